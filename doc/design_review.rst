@@ -1,0 +1,190 @@
+=========================
+Marcy-RFDAC design review
+=========================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it. Each row below is a fault that was shown with a failing
+case, with its severity, the fix now in the design, and the test or check
+that covers it. Rows R1 to R11 and the open row O1 come from the review of
+the first plan. Rows S1 to S5 come from the review of the changes that
+followed it. No bench has run yet, so every covering test is still planned.
+
+A serious fault loses or corrupts data, lets a failing part pass, or makes a
+production test unusable. A moderate fault breaks a figure, a budget or the
+coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
+*Marcy-RFDAC interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After a completed write both bridge toggles are 1. ``core_rst_n``
+       alone clears the core half, which then sees a changed request and
+       executes the old write again, and a new write can end OKAY before the
+       core has taken it, with torn data. ``presetn`` alone fails the same
+       way.
+     - serious
+     - Both halves are reset by either reset, each synchronized into its own
+       clock. The APB half answers ``pslverr`` until it has seen both halves
+       leave reset.
+     - top bench ``test=reset_core`` and ``test=reset_apb``, signoff
+       crossings (planned)
+   * - R2
+     - A TAP start written during core reset runs March C- after the
+       release, and every later core reset runs it again while samples
+       flow, overwriting both table banks.
+     - serious
+     - The start is a toggled event. The core side follows the toggle
+       without starting while in reset, and ``rejected`` reports a start that
+       was not accepted.
+     - top bench ``test=mbist`` and ``test=reset_core`` (planned)
+   * - R3
+     - Registers behind clock gates never saw the reset. After reset the
+       alignment buffer replays up to 15 old samples, and unknown power-up
+       values can lock the modulator error and the selector pointer. The
+       64-cycle minimum was shorter than the 68 cycles of history and
+       pipeline.
+     - serious
+     - Every stateful register has a reset value, every clock gate opens
+       during reset, and coefficients reset to pass-through. The 128-cycle
+       minimum is derived from the clocks that the reset must clear.
+     - four-state simulation, channel bench ``test=reset``, top bench
+       ``test=reset_core`` (planned)
+   * - R4
+     - Map and delays sat in ``pclk`` and drove core logic without a
+       crossing. A delay step from 7 to 8 can read as 15 or 0 for a cycle,
+       and a map change can give a channel another channel's sample and
+       valid.
+     - serious
+     - Map and delays are core registers written through the bridge, with a
+       shadow set that APPLY switches for all channels at one edge.
+       ``presetn`` leaves them unchanged.
+     - top bench ``test=mapdelay``, signoff crossings (planned)
+   * - R5
+     - A core reset clears done and the fail bits at once while the ``tck``
+       copy of done stays 1 for up to 40 ns, so a Capture-DR can read done
+       with a cleared fail bit and log a pass for a failing macro.
+     - moderate
+     - Done and the fail bits reach ``tck`` as a held copy by request and
+       acknowledge, and the TAP's copy changes only on a complete transfer.
+     - top bench ``test=mbist_fault`` with core reset pulses around
+       Capture-DR (planned)
+   * - R6
+     - The stated latency of 23 cycles did not follow from the plan's own
+       stages and counting rule, which give 20, so a bench written from the
+       specification would check a wrong figure.
+     - moderate
+     - The separate feed stage is gone and the count is worked edge by
+       edge, 19 cycles at the top and 16 in the partition.
+     - top bench ``test=workload`` figures ``latency_cycles`` and
+       ``latency_spread_cycles``, channel bench ``test=workload`` (planned)
+   * - R7
+     - APPLY and SWAP went to one partition per transfer, so channel 7
+       changed about 310 core cycles (about 100 samples) after channel 0 and
+       the array transmitted with mixed corrections.
+     - moderate
+     - The master broadcasts them to all eight partitions through registers
+       of equal depth, so they act on the same edge everywhere.
+     - top bench ``test=mapdelay`` (planned)
+   * - R8
+     - One ``bist_data`` bit could not carry two data backgrounds, and 10 x
+       256 operations counted a single pass.
+     - moderate
+     - March C- runs with a solid background of one data bit, 2,560
+       operations per macro.
+     - channel bench ``test=bist``, top bench ``test=mbist`` and
+       ``test=mbist_fault`` on RTL and final netlists (planned)
+   * - R9
+     - The macro clocks ran freely. The kit's Liberty charges 1.345 pJ per
+       clock edge whatever the chip enable, so each macro draws about 3.0 mW
+       and all 64 about 190 mW, which breaks the IR split and compares the
+       two loads on a wrong basis.
+     - serious
+     - Each macro clock is gated in its wrapper by the chip enable. Sign-off
+       takes the macros' Liberty power, the MBIST case uses 1.2 mW per macro,
+       the drop is split 0.4% in a partition and 2.0% at the top, and the
+       bumps are pad-sized sources.
+     - signoff power and ir at both levels, IR script for the heavier load
+       (planned)
+   * - R10
+     - The partition area left out the scan swap and the 8 to 24% growth
+       from clock tree, repair and hold buffers, so utilization would land at
+       66 to 73%.
+     - moderate
+     - The core is sized after the scan swap with 16% growth, 90 x 181 um,
+       and is resized from the first placed run.
+     - utilization check at placement and after routing (planned)
+   * - R11
+     - The top's fixed stages hold about 4,900 scan flops, so its four
+       chains could come out longer than a partition's.
+     - moderate
+     - Scan flops are budgeted per level (about 1,225 per top chain against
+       1,350), the feed stage is gone, and the counts are checked at the first
+       synthesis.
+     - scan shift simulation with its chain lengths (planned)
+   * - O1
+     - Open and not shown. A table write that passes its check just as the
+       TAP starts MBIST might be lost without ``pslverr``.
+     - open
+     - The check is made in the partition when the access arrives. MBIST
+       starts only when the master is idle, and ``bist_mode`` reaches the
+       partitions through as many registers as the configuration path, so a
+       write issued in or after the start cycle ends with ``pslverr``.
+     - top bench ``test=bridge``, a table write and an MBIST start in the
+       same cycle in both orders (planned)
+   * - S1
+     - ``trst_n`` alone returns ``start_req`` to 0. If it was 1, the core
+       side sees a change and runs March C- during traffic, overwriting both
+       tables.
+     - serious
+     - ``trst_n`` is synchronized into ``core_clk``, and the seen copy follows
+       the toggle while it is asserted and for three cycles after. The toggle
+       synchronizer has three stages, so the reset arrives no later than the
+       change.
+     - top bench ``test=reset_tap``, idle and during a run (planned)
+   * - S2
+     - With one selector pointer for both signs, each positive half-wave of
+       a sine starts where the last negative half-wave stopped. The mismatch
+       error of every half-wave then adds a new term whose sum is not
+       bounded, so cell mismatch shows in band at the signal's harmonics
+       instead of being shaped.
+     - moderate
+     - Each rail keeps one pointer for positive and one for negative codes.
+     - channel bench ``test=workload`` against the model (planned)
+   * - S3
+     - The reset synchronizers asserted their outputs at the asynchronous
+       instant, so the synchronous reset reached flop inputs untimed. A
+       register taking a write, such as the bridge's held data, could take
+       the reset in some bits and the new value in others.
+     - serious
+     - Two plain flops follow the asynchronous stages of every reset
+       synchronizer, so assertion and release are both synchronous and
+       timed.
+     - top bench ``test=reset_core`` and ``test=reset_apb`` asserting in
+       each cycle of a transfer, signoff slack and crossings (planned)
+   * - S4
+     - The top's chains pass between ``core_clk`` and ``pclk`` flops, and
+       those clocks were declared asynchronous in shift, so the chain
+       crossings went untimed and a hold failure at a lockup latch would
+       only show on the tester.
+     - serious
+     - In shift the two clocks are edge-aligned and timed as one synchronous
+       group. In capture only one of them pulses per pattern.
+     - signoff slack in the shift and capture modes, scan shift simulation
+       through every chain (planned)
+   * - S5
+     - After a passing run, a second start left done 1 and the old fail bits
+       in the TAP until the new result arrived. A Capture-DR in that window
+       read the previous pass for a macro that now fails.
+     - serious
+     - Update-DR with start clears the TAP's result copy and sets
+       ``pending``, and the TAP takes only a result tagged with its latest
+       start.
+     - top bench ``test=mbist``, a repeated run captured right after its
+       start, and ``test=mbist_fault`` (planned)

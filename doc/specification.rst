@@ -1,0 +1,970 @@
+=========================
+Marcy-RFDAC specification
+=========================
+
+Marcy-RFDAC generates the unary cell codes and trim words for the eight RF-DACs
+of a massive-MIMO transmitter. Each channel takes one pair of 16-bit I and Q
+samples every third core cycle, interpolates by three, corrects IQ imbalance
+and droop in a complex FIR, requantizes each rail to a signed 6-bit code in a
+fifth-order error-feedback delta-sigma modulator, and rotates each magnitude
+across 31 unary cells by data-weighted averaging. A lookup indexed by both
+magnitudes adds two 16-bit trim words for code-dependent errors. Every channel
+emits 96 bits in every cycle of the 1,105.92 MHz core clock, 768 bits in all.
+
+The block is built in ASAP7 as the top level ``rfdac_top``, which holds eight
+copies of one hardened partition, ``rfdac_channel`` (instances ``u_ch0`` to
+``u_ch7`` from west to east). The top holds the sample inputs, an 8x8 channel
+map, an alignment delay per channel, the APB3 register bank, an IEEE 1149.1 TAP
+and the MBIST controller. Every port and register is listed in the document
+*Marcy-RFDAC interface*.
+
+Figures marked "plan" or "estimate" come from the area estimate and the kit's
+data. Each is replaced by a measured figure, with the name of the run that
+made it, once the flow produces one.
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Basis
+   * - Core clock
+     - 1,105.92 MHz (904.2 ps) at SS, 0.63 V, 100 C
+     - requirement
+   * - Sample rate
+     - 368.64 MS/s per channel, one pair every third cycle
+     - requirement
+   * - Output
+     - one code pair per cycle per channel, 96 bits
+     - requirement
+   * - Cells
+     - about 33,500 per partition, about 30,000 in the top, about 298,000 in all
+     - estimate
+   * - Memories
+     - 8 macros ``fakeram7_256x32`` per partition, 64 in all
+     - requirement
+   * - Latency
+     - 19 cycles at the top, 16 in the partition, limit 24
+     - derived below
+   * - FIR taps
+     - ``TAPS`` = 3 (range 1 to 4)
+     - plan
+
+Design rules
+============
+
+The RTL is Verilog, one module per file named after the module, one statement
+per line. Every flop is written as ``always @(posedge clk)`` with a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. The only
+exceptions are the asynchronous-clear stages inside the reset synchronizer and
+the TAP controller's flops, which ``trst_n`` clears directly as IEEE 1149.1
+expects and which are not scanned.
+The RTL holds no latch outside the clock gate wrapper, and the flow adds the
+scan lockup latches. The internal reset of every module is ``rst_n``, active
+low and synchronous.
+
+SRAMs, clock gates and synchronizers stand behind wrappers.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``rfdac_clock_gate``
+     - Instance ``u_icg`` of ``ICGx1_ASAP7_75t_R``. Ports ``clk``,
+       ``enable``, ``test_enable`` and ``gclk``. The test enable is driven by
+       ``scan_en`` everywhere.
+   * - ``rfdac_sync``
+     - ``STAGES`` plain flops (default 2) with a synchronous reset to 0, for
+       single-bit toggles only. Ports ``clk``, ``rst_n``, ``d`` and ``q``.
+   * - ``rfdac_reset_sync``
+     - ``STAGES`` flops with asynchronous clear (3 into ``core_clk``, 2 into
+       ``pclk`` and ``tck``), then two plain flops without reset, so that both
+       assertion and release of ``rst_n_out`` are synchronous to ``clk`` and
+       timed. A mux after the flops passes the raw reset straight through when
+       ``test_mode`` is 1. The two plain flops are scan flops. The
+       asynchronous-clear stages are not scanned.
+   * - ``rfdac_sram_256x32``
+     - Instance ``u_icg`` of ``rfdac_clock_gate`` enabled by ``ce``, and
+       instance ``u_macro`` of ``fakeram7_256x32`` on the gated clock with
+       ``ce_in`` = ``ce``. Ports ``clk``, ``scan_en``, ``ce``, ``we``,
+       ``addr[7:0]``, ``wdata[31:0]`` and ``rdata[31:0]``.
+
+The macro clock is gated because the kit's Liberty charges 1.345 pJ on each
+clock edge whether or not the macro is enabled. A freely clocked macro would
+draw about 3.0 mW at 1,105.92 MHz, and 64 of them about 190 mW.
+
+Every simulation, and sign-off, uses the project's own model of
+``fakeram7_256x32``, because the kit's behavioral model ORs write data into the
+array. The model writes with a true overwrite. An enabled read edge loads
+``rd_out`` with the addressed word, while an enabled write edge or an edge with
+``ce`` low makes ``rd_out`` unknown, as the kit's model does. The array starts
+unknown. For the MBIST fault run the plusargs ``+stuck_ram=TEXT`` and
+``+stuck_bit=N`` force bit N of every word read to 0 in each model instance
+whose hierarchical name contains TEXT.
+
+Clocks and modes
+================
+
+.. list-table:: Clock periods by mode
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Clock (SDC name = port)
+     - func
+     - mbist
+     - shift
+     - capture
+     - Source
+   * - ``core_clk``
+     - 904.2 ps
+     - 904.2 ps
+     - 10 ns
+     - 10 ns
+     - transmit clock generator, entering at the notch
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - APB host
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - tester or board
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Case analysis and clock relations
+   * - func
+     - 0
+     - 0
+     - The three clocks are asynchronous to each other.
+   * - mbist
+     - 0
+     - 0
+     - As func, with the MBIST select register (``bist_mode_q``) held at 1.
+   * - shift
+     - 1
+     - 1
+     - ``core_clk`` and ``pclk`` are edge-aligned from the tester and timed as
+       one synchronous group, so the chain crossings between them are timed.
+       ``tck`` is asynchronous.
+   * - capture
+     - 1
+     - 0
+     - Only one of ``core_clk`` and ``pclk`` pulses in a pattern, so the two
+       are logically exclusive. ``tck`` is asynchronous.
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode,
+and OCV is 5% early and late. The TAP runs in every mode. The partition has the
+same mode names with ``core_clk`` alone, and its mbist mode holds the
+registered ``bist_mode`` at 1. The macro has only a typical timing view, so
+the paths into and out of it are timed with a 10% derate on the macro, and
+their slack is an estimate.
+
+Channel data path
+=================
+
+All arithmetic is two's complement and bit-exact with the reference model.
+Each stage produces one result in every cycle whether or not a sample arrives.
+Samples come with a valid strobe and no back-pressure. Edges are counted from
+the edge at which the top's sample register captures a sample (edge 0).
+
+.. list-table:: Stages and capture edges
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Unit
+     - Registered at that edge
+   * - 0
+     - ``rfdac_sample_in``
+     - ``smp_valid`` and ``smp_data`` at the top's pins
+   * - 1
+     - ``rfdac_channel_map``
+     - valid and data of input channel ``map[n]`` for output channel n
+   * - 2
+     - ``rfdac_align_delay``
+     - delayed sample and valid, in a register beside the partition's north
+       pins
+   * - 3
+     - ``rfdac_ch_input``
+     - partition input register
+   * - 4 to 7
+     - ``rfdac_interp3``
+     - history and phase at 4, filter output ``z`` at 7
+   * - 8 to 12
+     - ``rfdac_cfir``
+     - three multiplier stages from 8, adder tree, sums at 12
+   * - 13
+     - ``rfdac_cfir``
+     - scaled and saturated ``u``
+   * - 14 to 15
+     - ``rfdac_dsm5``
+     - partial sum at 14, code ``y`` and error ``e`` at 15
+   * - 16
+     - ``rfdac_dwa``
+     - sign and magnitude of I and Q
+   * - 17 to 18
+     - ``rfdac_dwa``, ``rfdac_cal_lut``
+     - pointer and macro address at 17, thermometer and trim word at 18
+   * - 19
+     - ``rfdac_ch_output``
+     - output register at the south pins
+
+Interpolator
+------------
+
+The interpolator keeps the last four samples of each rail, ``x0`` (newest) to
+``x3``, and a phase counter ``ph``. At each edge where the partition input
+register holds a valid sample, the history shifts the sample in and ``ph`` is
+set to 0. At any other edge ``ph`` steps 0, 1, 2, 0. History and phase reset to
+zero. In each cycle, with history and phase as they stand after that cycle's
+update, the sum is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``ph``
+     - ``s``
+   * - 0
+     - ``-10*x0 + 88*x1 + 202*x2 - 24*x3``
+   * - 1
+     - ``-24*x0 + 202*x1 + 88*x2 - 10*x3``
+   * - 2
+     - ``256*x1``
+
+and the output is ``z = (s + 64) >>> 7``, rounded half up, 18 bits signed, in
+units of half an input LSB. The largest magnitude is 324 x 32,768 / 128 =
+82,944. The phases are the polyphase parts of the symmetric 11-tap prototype
+``[-10, -24, 0, 88, 202, 256, 202, 88, 0, -24, -10] / 256``, whose gain is 3 in
+total and 1 per phase, so a constant input ``x`` gives ``z = 2*x``. The
+constants are built in CSD as 202 = 256 - 64 + 8 + 2, 88 = 64 + 16 + 8,
+24 = 16 + 8 and 10 = 8 + 2. A sample taken by the partition input register at
+edge 3 enters the history at edge 4 and first shows in the phase 0 output of
+that cycle.
+
+Complex FIR
+-----------
+
+The FIR has ``TAPS`` taps (parameter of ``rfdac_channel``, 1 to 4, planned 3,
+with no override from the top). Tap k has four signed 16-bit coefficients in
+Q2.14 (16,384 = 1.0), named ``ii`` for I to I, ``qi`` for Q to I, ``iq`` for I
+to Q and ``qq`` for Q to Q. The sums are exact, and 38 bits hold them.
+
+::
+
+   acc_i[t] = sum over k of ( ii[k]*z_i[t-k] + qi[k]*z_q[t-k] )
+   acc_q[t] = sum over k of ( iq[k]*z_i[t-k] + qq[k]*z_q[t-k] )
+
+Here ``z[t-k]`` is the interpolator output of k cycles earlier, zero after
+reset. The FIR uses 4 x ``TAPS`` multipliers of 18 x 16 bits (radix-4 Booth,
+compressor tree and final adder over three register stages) and an adder tree.
+It occupies edges 8 to 12 at every value of ``TAPS``, so the latency does not
+depend on the tap count.
+
+The coefficients are held twice. Configuration writes go to the shadow set,
+and the APPLY command copies the whole shadow set into the active set in one
+cycle. All products of one output are formed at the first multiplier stage
+(edge 8) from the active set of that cycle, so no output uses a mixed set. Both
+sets reset to pass-through (``ii[0] = qq[0] = 16384``, all others 0). An APPLY
+registered at the partition's configuration input at edge E changes the active
+set at edge E+1. The first output built with the new set has its ``z`` enter
+the FIR at edge E+2 and reaches the code outputs at edge E+13.
+
+Scaling and overload
+--------------------
+
+Edge 13 scales each rail into modulator units with
+``u = sat16((acc + 32768) >>> 16)``, saturating to -32,768 and 32,767. The
+result is Q5.10, in which 1,024 is one code step. Saturation sets the rail's
+sticky overload flag. With pass-through coefficients a constant input gives
+``u = x/2``, so a full-scale input reaches about 16 code steps.
+
+Delta-sigma modulator
+---------------------
+
+Each rail has a fifth-order error-feedback loop in Q5.10.
+
+::
+
+   v[n] = u[n] + 5*e[n-1] - 10*e[n-2] + 10*e[n-3] - 5*e[n-4] + e[n-5]
+   w    = v[n] + 512
+   r    = w >>> 10
+   e[n] = (w & 1023) - 512          so v[n] = 1024*r + e[n], e in [-512, 511]
+   y[n] = clip(r, -31, +31)
+
+The fed-back error is always the rounding residue ``e``, never the clipping
+difference, so the loop stays bounded when the code clips. Clipping sets the
+rail's sticky overload flag. Without clipping ``1024*y[n] = u[n] - (1 - z^-1)^5
+e[n]``, so the noise transfer function is ``(1 - z^-1)^5`` with five zeros at
+DC and the signal passes with unit gain.
+
+The feedback terms add between -15,857 and +15,856 to ``u``, so no code can
+clip while ``|u|`` stays within 16,399. With pass-through coefficients a
+constant full-scale input gives ``|u|`` of 16,384, inside that range. The
+interpolator's overshoot (peak gain 324/256) can raise ``|u|`` to 20,736 on
+the worst input sequence, so a full-scale input can clip on peaks, and any
+coefficient gain above one makes clipping more likely. ``v`` fits in 17
+bits.
+
+Edge 14 registers the partial sum ``u[n] - 10*e[n-2] + 10*e[n-3] - 5*e[n-4] +
+e[n-5]``, and edge 15 registers ``y[n]`` and ``e[n]`` from the partial sum plus
+``5*e[n-1]``. That last addition is the one-cycle loop. Because ``e[n]``
+depends only on the low 10 bits of ``w``, the loop closes through a 10-bit
+add of three operands (partial sum, ``4*e``, ``e``). The error history resets
+to 0.
+
+Selector
+--------
+
+Edge 16 registers the sign ``s = (y < 0)`` and the magnitude ``m = |y|`` (0 to
+31) of each rail. Each rail keeps two pointers, ``p_pos`` and ``p_neg`` (0 to
+30, reset 0), so that positive and negative codes rotate over the cells
+separately and each sign's cell mismatch is shaped.
+
+For ``m > 0`` the selector takes ``p = s ? p_neg : p_pos``, sets unary bit j
+(0 to 30) when ``((j - p) mod 31) < m``, and moves that pointer to ``(p + m)
+mod 31``. For ``m = 0`` all unary bits are 0, the sign output is 0 and neither
+pointer moves. For ``m = 31`` all bits are 1 and the pointer stays where it
+was. Edge 17 registers ``p``, ``m``, ``s`` and the updated pointer (the second
+one-cycle loop), edge 18 the rotated thermometer, and edge 19 the output.
+
+Calibration lookup
+------------------
+
+The lookup index is ``{m_i[4:0], m_q[4:0]}`` from the edge-16 register, so
+table word ``i = 32*m_i + m_q``. Bits [9:8] of the index choose the macro
+(quarter) and bits [7:0] the word. A table word holds ``trim_i`` in [15:0] and
+``trim_q`` in [31:16].
+
+Each partition has eight macros in the unit ``u_lut``. Bank A is
+``u_ram_a0`` to ``u_ram_a3`` (quarters 0 to 3, macro index m = 0 to 3) and
+bank B is ``u_ram_b0`` to ``u_ram_b3`` (m = 4 to 7). The flag ``active_bank``
+(0 for A, 1 for B, reset 0) chooses the bank that the data path reads. Outside
+MBIST only the addressed macro of the active bank is enabled for the data path
+in a cycle. Its address runs from the edge-16 register through the BIST mux
+into the macro at edge 17, and the read data enters the trim register at edge
+18, selected by the quarter and bank registered at edge 17. The read select is
+delayed with the read data, so every trim word comes wholly from one bank.
+Read data is used only from an edge at which its macro was enabled for a read,
+because the macro returns unknown data otherwise.
+
+The other bank is the shadow bank and is free for configuration reads and
+writes in every cycle. A table access from the configuration port goes to the
+shadow bank only. The lookup takes it from the configuration input register
+(edge E) and clocks it into the macro at edge E+1, and the partition registers
+the read data at edge E+2. The collar ``u_collar`` inside ``u_lut`` registers
+the MBIST inputs and returns the registered ``bist_mode`` and the eight fail
+bits.
+
+The trim register loads 0 whenever its read was not a
+data-path read, so the trim words are 0 while ``bist_mode`` is 1. The table is
+not reset, so trim words are undefined until software loads a table. They are
+data and never control anything.
+
+Latency
+-------
+
+The count starts at the edge at which ``rfdac_sample_in`` captures a valid
+sample and ends at the edge at which the output register first shows a code
+that depends on it, at zero alignment delay.
+
+.. list-table:: Worked count
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - the top's sample register captures the sample
+   * - 1
+     - the map register holds it for output channel n
+   * - 2
+     - the alignment output register holds it (delay 0 passes it through)
+   * - 3
+     - the partition input register holds it
+   * - 4
+     - it enters the history as ``x0`` and ``ph`` is 0, so this cycle's sum
+       uses it
+   * - 7
+     - ``z`` of that cycle is registered
+   * - 8
+     - the first multiplier stage forms its products
+   * - 12
+     - ``acc_i`` and ``acc_q`` are registered
+   * - 13
+     - ``u``
+   * - 14
+     - partial sum
+   * - 15
+     - ``y`` and ``e``
+   * - 16
+     - sign and magnitude
+   * - 17
+     - pointer and selector inputs, macro address
+   * - 18
+     - thermometer and trim word
+   * - 19
+     - output register shows the first code that depends on the sample
+
+The latency is 19 cycles at the top and 16 cycles from the partition input
+register, against the limit of 24, a margin of 5 cycles. Every channel has the
+same stages, so the latency is equal on all channels. An alignment delay of d
+samples adds d sample periods (3d cycles at the nominal rate).
+
+Top level
+=========
+
+Sample input, map and alignment
+-------------------------------
+
+Edge 0 registers ``smp_valid[7:0]`` and ``smp_data[255:0]``, with channel n on
+bits [32n+31:32n] as {I, Q}. At edge 1 output channel n takes the valid and
+data of input channel ``map[n]``. Edge 2 is the alignment stage of each output
+channel, with a delay d of 0 to 15 samples. Its 15-entry shift register moves
+one place whenever the mapped valid is 1, and ``entry[0]`` holds the sample of
+the previous valid. The stage outputs the incoming sample when d is 0 and
+``entry[d-1]`` otherwise, with the mapped valid. The entries reset to 0 and sit
+behind a clock gate enabled by the valid, whose enable includes the reset.
+
+The map resets to identity (``map[n] = n``) and the delays to 0. Both are core
+registers in ``rfdac_top_regs`` with a shadow and an active set. The APPLY
+command of the top copies both shadows into the active sets for all channels
+at one edge. A sample occupies one cycle at these stages, so the switch never
+splits a sample. Because the entries keep their history, a delay change from
+d to d' makes the channel repeat (d' > d) or skip (d' < d) as many samples as
+the delay changed, once. A map change between input channels whose valids
+fall on different cycles can give an output channel one sample more or less
+in that sample period, and its interpolator phase restarts at the next valid.
+``presetn`` leaves map and delays unchanged.
+
+Configuration path
+------------------
+
+Software reaches the core side through the APB bank ``rfdac_apb_regs``. It
+writes a target and a word address into CFG_ADDR and then reads or writes
+CFG_DATA. The bridge ``rfdac_cfg_bridge`` carries the request to ``core_clk``
+as a toggle with held data (write, target, address, write data) and returns an
+acknowledge toggle with held read data and error. The held data is stable
+while its toggle crosses. Both halves of the bridge are reset by either
+``core_rst_n`` or ``presetn``, each synchronized into its own clock, so that
+request, acknowledge and both seen copies return to 0 together and nothing is
+replayed or torn. The APB half answers ``pslverr`` until it has seen both
+halves leave reset. The core half sends its own reset state back as a
+synchronized level for this purpose.
+
+The master ``rfdac_cfg_master`` turns one request into one access of one cycle
+to one partition, to all eight partitions at once (broadcast, writes only), or
+to the top's core registers. It is registered at both ends and takes the
+partition's answer at its fixed latency, three cycles after the access leaves
+the partition pins. A missing answer is an error, and the error of a broadcast
+is the OR of the eight. A broadcast reaches every partition in the same cycle
+through registers of equal depth, so an APPLY or SWAP sent as a broadcast acts
+on the same edge in every channel. The master is idle when no access is
+outstanding.
+
+Inside the partition an access to the active bank, or any table access while
+the registered ``bist_mode`` is 1, ends in error and changes nothing. The
+check is made when the access reaches the partition, after its input register.
+
+MBIST
+-----
+
+The controller ``rfdac_mbist_ctrl`` runs March C- at core speed on all 64
+macros at once with a solid background, in which every bit of a word equals
+the single data bit ``bist_data``. The elements are up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), one operation per cycle,
+2,560 operations in all. Each operation (valid, write, address, data,
+compare) reaches every partition through the same number of registers, and
+each partition's collar ``u_collar`` keeps one sticky fail bit per macro.
+
+The run is started through the TAP. An Update-DR of MBIST_CTRL with the bit
+set toggles ``start_req`` in ``tck``, clears the TAP's copy of the result and
+sets ``pending``. The core side synchronizes the toggle in three stages and
+keeps a seen copy. While the core is in reset, and while ``trst_n``
+synchronized into ``core_clk`` is asserted and for three cycles after it
+releases, the seen copy follows the synchronized toggle and nothing starts.
+The toggle synchronizer has one stage more than the reset synchronizer's two
+plain flops, so the synchronized ``trst_n`` always arrives no later than the
+toggle change that ``trst_n`` causes. Outside these windows a change of the
+synchronized toggle is a start request. It is accepted when the controller is
+not running and the configuration master is idle, and is otherwise dropped
+with ``rejected`` set.
+
+An accepted start clears the fail bits (``bist_clear``), sets ``bist_mode_q``
+and runs the march. The path from ``bist_mode_q`` to each partition's
+registered ``bist_mode`` has the same number of registers as the path from the
+master's access register to the partition's configuration input register. A
+configuration access issued in the cycle of an accepted start, or later,
+therefore reaches its partition with ``bist_mode`` already registered there,
+and a table access ends in error. ``done`` is set after the last compare has
+returned, and ``bist_mode_q`` then falls. A run takes about 2,580 core cycles
+(2.3 us, 117 ``tck`` periods, estimate), of which the pipeline to the
+partitions and back is a planned 20.
+
+The result goes to ``tck`` as a held copy by request and acknowledge toggles,
+sent once at the end of a run and once at each rejection, with the value of
+the start toggle that the core side acted on. A run's result carries done 1,
+rejected 0 and the 64 fail bits. A rejection carries done 0, rejected 1 and
+fail bits 0. The TAP takes a result only while ``pending`` is 1 and only when
+its toggle value equals ``start_req``, and then clears ``pending``. An old
+result can therefore never be read after a new start. The march leaves every
+word of both banks at 0, so software reloads both tables after a run. The
+active bank and the coefficients are unchanged, and the codes go on with trim
+words of 0 during the run.
+
+Resets
+======
+
+The resets ``core_rst_n``, ``presetn`` and ``trst_n`` are active low and
+asynchronous at the pins. Every domain, and every partition, has its own
+``rfdac_reset_sync``, and every register that holds state has a reset value.
+Every clock gate's enable includes its domain's reset, so gated registers see
+the reset too. In test mode the synchronizers are bypassed and the tester
+controls reset.
+
+Assertion reaches a synchronizer's output after two edges of its clock (three
+when it meets the first plain flop's edge), and the next edge loads every
+reset value. A domain is therefore cleared within four periods of its clock.
+Release takes the asynchronous stages plus the two plain flops, so the
+synchronized reset rises after the fifth ``core_clk`` edge, or the fourth
+``pclk`` or ``tck`` edge, after the pin rises. In simulation, with the pin
+changed away from an edge, the sixth ``core_clk`` edge after ``core_rst_n``
+rises is the first that captures samples.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 13 22 40 25
+
+   * - Reset
+     - Synchronized into
+     - Clears
+     - Leaves alone
+   * - ``core_rst_n``
+     - ``core_clk`` (top and each partition), ``pclk`` (APB half of the
+       bridge), ``tck`` (TAP half of the MBIST result crossing)
+     - the data path of every channel, map (identity) and delays (0),
+       coefficients (pass-through), ``active_bank`` (A), overload flags, the
+       master, the MBIST controller and fail bits, both halves of the bridge
+       and both halves of the result crossing. Samples are dropped, CFG_DATA
+       answers ``pslverr`` at once, and an MBIST start is absorbed without a
+       run. The outputs are 0.
+     - table contents, APB registers, the TAP and its result copy
+   * - ``presetn``
+     - ``pclk``, ``core_clk``
+     - the APB bank (CFG_ADDR 0, last_error 0) and both halves of the bridge.
+       Every APB access during the reset ends at once with ``pslverr``. An
+       access that the core side had already taken is completed there and its
+       answer dropped, and one that had not is dropped whole.
+     - every core register, tables, coefficients, map, delays, MBIST, TAP
+   * - ``trst_n``
+     - the TAP directly, ``tck`` (TAP half of the result crossing),
+       ``core_clk`` (seen copy of the start toggle)
+     - the TAP state machine (Test-Logic-Reset, IR holds IDCODE),
+       ``start_req``, ``pending`` and the result copy. The core side's seen
+       copy is reloaded. It never starts MBIST.
+     - everything else in ``core_clk``, and ``pclk``. A run in progress goes on,
+       and its result is not taken by the TAP.
+
+You must hold each reset for at least the minimum below. The minimum follows
+from the slowest clock that the reset must clear. A reset must hold until every copy of it has cleared its domain, so that both
+halves of every crossing are in reset together before either leaves it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - Copies to clear
+     - Minimum
+   * - ``core_rst_n``
+     - ``core_clk`` 4 cycles (3.6 ns), ``pclk`` 4 periods (40 ns), ``tck`` 4
+       periods (80 ns = 88.5 core cycles). Every ``core_clk`` register,
+       including the 15-entry alignment buffers and the modulator history,
+       clears on a single edge, so pipeline depth does not set the length.
+     - 128 core cycles (115.7 ns). This covers two ``tck`` and two ``pclk``
+       periods with their synchronizers' plain flops (60 ns), and the full
+       80 ns with 35.7 ns to spare.
+   * - ``presetn``
+     - ``pclk`` 4 periods (40 ns), ``core_clk`` 4 cycles
+     - 4 ``pclk`` cycles (40 ns)
+   * - ``trst_n``
+     - the TAP's own flops at once, ``tck`` 4 periods (80 ns), ``core_clk`` 4
+       cycles
+     - 4 ``tck`` cycles (80 ns), with ``tck`` running
+
+The benches apply each reset at its minimum length, alone and together, from a
+random start state, in mid-traffic and in each cycle of a transfer between
+clocks, and make an access in the first cycle after each reset ends.
+
+Test
+====
+
+Every flop is a scan flop except the TAP's (the ``tck`` domain) and the
+asynchronous-clear stages of the reset synchronizers. The project's scripts
+swap and stitch the scan flops after floorplan and global placement, ordered
+by placement. ``scan_en`` has its own buffer tree and drives every clock gate's
+test enable.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Chains
+     - Rule and planned length
+   * - partition
+     - 4 (``scan_in[3:0]``)
+     - Equal within 2%, each ending in a lockup latch. About 5,400 scan flops
+       (estimate), so about 1,350 per chain, with at most 27 flops between the
+       longest and the shortest.
+   * - top
+     - 4 (``scan_in[35:32]``)
+     - None longer than a partition's chain. About 4,900 scan flops
+       (estimate, 3,840 of them alignment storage of 8 x 15 x 32 bits), so
+       about 1,225 per chain, 9% below a partition's. A lockup latch stands
+       wherever a chain passes between ``core_clk`` and ``pclk`` flops and at
+       each end.
+
+The 32 partition chains and the 4 top chains have their own ports, with
+``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` serving ``u_chn``. ``scan_out``
+is tied to 0 in the RTL and driven once the flow stitches the chains. In shift,
+``core_clk`` and ``pclk`` are edge-aligned and every chain crossing between
+them is timed as synchronous, with the lockup latch adding half a cycle of hold
+margin. In capture only one of them pulses per pattern. ``tck`` is in no chain.
+Loading one pattern takes about 1,377 shift cycles, 13.8 us at 100 MHz
+(estimate).
+
+MBIST runs March C- through the TAP as described above, and is simulated on
+the final netlists of both levels.
+
+Floorplan
+=========
+
+The outline is an L around the transmit clock generator, which takes a notch
+at the north-east corner and drives ``core_clk`` in at the notch's inner
+corner. The sizes below derive from the area estimate and are recomputed from
+the first placed run. The scripts find macros, pins and regions by query and
+compute every coordinate from the outline, so when you change the estimate the
+whole floorplan moves with it.
+
+.. list-table:: Partition core area (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - um2
+     - Basis
+   * - 33,500 cells at about 0.18 um2
+     - 6,030
+     - estimate
+   * - scan swap, about 5,400 flops from ``DFFHQNx1`` (0.2916 um2) to
+       ``SDFHx1`` (0.3645 um2)
+     - 394
+     - Liberty
+   * - clock tree, repair and hold buffers, 16% of the above
+     - 1,028
+     - estimate
+   * - standard cells in all
+     - 7,452
+     -
+   * - eight macros of 8.36 x 42 um
+     - 2,809
+     - LEF
+   * - core at 63% utilization, (7,452 + 2,809) / 0.63
+     - 16,287
+     -
+
+A core of 90 x 181 um (16,290 um2) holds this at an aspect of about 2, as
+the partitions must be about twice as tall as wide.
+
+.. list-table:: Die and row (plan)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - pitch
+     - 90 um partition plus 8 um plain channel = 98 um, within the 10 um
+       limit for channels
+   * - die width
+     - 8 x 90 + 7 x 8 = 776 um plus 3 um at each side, 782 um
+   * - partition row
+     - 3 um above the south edge, so north edges at y = 184 um, with ``u_chn``
+       from x = 3 + 98n to 93 + 98n
+   * - notch
+     - 3/8 of the width, 293 um, from x = 489 to 782 um
+   * - partitions under the notch
+     - ``u_ch5`` starts at x = 493 um, so ``u_ch5`` to ``u_ch7`` lie beneath
+       the notch
+   * - feed strip
+     - 15 um between the partitions' north edges and the notch (y = 184 to
+       199 um), for the wires and alignment output registers of ``u_ch5`` to
+       ``u_ch7``
+   * - die height
+     - notch floor at y = 199 um is 4/5 of the height, so 199 / 0.8 = 249 um,
+       and the notch is 50 um tall
+   * - north-west arm
+     - 489 x 65 um (y = 184 to 249 um)
+
+The top's logic needs about 6,700 um2 (30,000 cells at 0.18 um2, scan swap and
+16% growth, estimate), about a fifth of the arm and the east feed strip. The
+top is shaped by the notch, its pins and the partition row, not by its cell
+area. In the arm the sample inputs, map and alignment stand behind the sample
+pins, the APB bank and bridge in the west, and the TAP and MBIST controller
+near the middle. Each channel's alignment output register stands next to its
+partition's north pins.
+
+The 427 pins of samples, APB, TAP, scan and the slow clocks and resets lie on
+the arm's north edge on M5 and M7, about 1.1 um apart, ordered by channel so
+that the map and delays sit under their pins. The 768 code pins lie on the
+die's south edge directly below each partition's code pins.
+
+Inside a partition the data flows from north to south, with the input register
+and interpolator in the north, the FIR in the middle, and the modulator,
+selector and output register in the south. The eight macros form one block in
+the southern half as two rows of two facing pairs. In each pair the west macro
+is mirrored so that both pin edges (M4, along the 42 um side) face a shared 12
+um channel holding the BIST muxes, address registers and hold buffers of both.
+A pair is 8.36 + 12 + 8.36 = 28.7 um wide, so a row of two pairs takes 57.4 um
+of the 90 um width and two rows take 84 um of height. Pair k holds quarter k of
+bank A and bank B. The 96 code pins are on M5 along the south edge, and the
+other 149 pins, the clock pin among them, on M5 along the north edge, about 0.6
+um apart. Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry
+power.
+
+Clock tree
+==========
+
+``core_clk`` enters at the notch's inner corner, at about (489, 199) um. A
+trunk runs 98 um west along the feed strip to the row's centre at x = 391 um.
+A balanced tree of three levels then reaches the eight partition clock pins at
+the centres of their north edges (x = 48 + 98n um), branching at x = 195 and
+587 um, then at 97, 293, 489 and 685 um. Every path from the centre is 343 um
+long, so the partitions are clocked within a planned 15 ps of each other. The
+top's own registers hang from the same levels, matched to the partitions'
+insertion delay, because the boundary paths and the 30 ps port-register window
+depend on it.
+
+Inside a partition the tree starts at the north pin. Each macro's clock
+passes through its own clock gate, which is a leaf of the register tree, so
+the tree builder does not give the macros a tree of their own. ``pclk`` and
+``tck`` have small trees in the arm. Clock gates with a test enable serve each
+macro (enabled with ``ce``), the alignment buffers (enabled on valid), the
+configuration registers and the MBIST controller.
+
+Power grid and IR drop
+======================
+
+The supplies are VDD and VSS. Partitions use M1 and M2 rails with M5 and M6
+straps and have their supply pins on M6. The top adds M7 straps that reach the
+partitions' M6, and an M8 and M9 mesh fed from bumps at a 50 um pitch over the
+whole outline except the notch. Sign-off takes the bumps as pad-sized source
+points.
+
+The limit is 3% per rail at 1.25 times the heavier load. Static drop scales
+with current, so at the load's own power the limit is 3% / 1.25 = 2.4%,
+shared between the levels because their drops add.
+
+.. list-table:: IR drop budget per rail at 1.0 x load (0.63 V)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share
+     - Drop
+   * - partition (rails to M6 pins)
+     - 0.4%
+     - 2.5 mV
+   * - top (bumps to partition M6)
+     - 2.0%
+     - 12.6 mV
+   * - total
+     - 2.4%
+     - 15.1 mV
+
+The two loads are the full functional load on all channels, and MBIST at
+core speed on all 64 macros at the specification's 1.2 mW per macro (76.8 mW,
+estimate) with the MBIST logic's own activity. In functional use a partition
+enables one macro per cycle (9.6 mW for all eight partitions), so the MBIST
+case adds about 67 mW of macro power, while the functional case has the full
+data path activity. Sign-off takes the macros' power from their Liberty for
+the workload, and the project's IR script checks whichever load gives more
+drop on each rail.
+
+Timing budgets
+==============
+
+.. list-table:: Port budgets at the top
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Ports
+     - Budget
+     - Left for the block
+   * - ``smp_*`` inputs
+     - 480 ps input delay
+     - 424 ps of the 904.2 ps period
+   * - ``code_*`` outputs
+     - 320 ps output delay
+     - 584 ps
+   * - APB
+     - 4 ns
+     - 6 ns of 10 ns
+   * - TAP
+     - 40% of 20 ns, 8 ns
+     - 12 ns, and 2 ns for ``tap_tdo``, which is launched on the falling
+       edge
+   * - scan
+     - 40% of 10 ns, 4 ns
+     - 6 ns
+
+Budgets are measured from the mean clock arrival at the port registers, which
+must lie within 30 ps of it. Every partition input and output is registered
+within 10 um of its pin, so every boundary path is register to register at
+both levels. The partition's own port budgets are the top's less the top's
+wires, and are set in the partition's sign-off configuration from the first
+top placement.
+
+Setup after placement is planned within 5% of the 904.2 ps period at SS, with
+scan flops, clock gates, OCV and uncertainty. The two one-cycle loops (the
+modulator error and the selector pointer) and the macro paths are placed and
+sized first and may use SLVT cells. SLVT is capped at 28% of the cells at each
+level, about 9,380 cells in a partition and 8,400 in the top (estimate).
+
+Verification
+============
+
+The reference model in ``model/`` is written in Python and is bit-exact and
+cycle-exact with this specification. Its generator writes the test vectors in
+``tests/cases/``, which are committed with it and marked as generated. Each
+file is hex text with one line per cycle, read with ``$readmemh``.
+
+.. list-table:: Vector files
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Line format
+   * - ``chan_CASE_stim.hex``
+     - 9 hex digits, bit 32 ``smp_valid``, [31:16] ``smp_i``, [15:0]
+       ``smp_q``, driven on the partition pins during cycle k and sampled at
+       the rising edge that ends it
+   * - ``chan_CASE_expect.hex``
+     - 24 hex digits, the 96 output bits {``code_trim_q``, ``code_trim_i``,
+       ``code_q_sign``, ``code_q_unary``, ``code_i_sign``,
+       ``code_i_unary``} seen after the rising edge that ends cycle k + 16
+   * - ``chan_CASE_coef.hex``
+     - 16 lines of 4 hex digits, tap k and coefficient j (ii, qi, iq, qq) at
+       line 4k + j. Lines of taps at or above ``TAPS`` are 0 and ignored.
+   * - ``table_CASE.hex``
+     - 1,024 lines of 8 hex digits, table word i at line i
+   * - ``top_CASE_stim.hex``
+     - 66 hex digits, {``smp_valid[7:0]``, ``smp_data[255:0]``}
+   * - ``top_CASE_expect.hex``
+     - 192 hex digits, eight 96-bit channel words with channel 7 first, seen
+       after the edge that ends cycle k + 19
+   * - ``top_CASE_cfg.hex``
+     - line 0 MAP, line 1 DELAY, 8 hex digits each. The same table and
+       coefficients are broadcast to every channel.
+
+The expected outputs assume this start, which you must repeat in any bench
+that reads them. After reset the bench writes the table
+into bank B (the shadow bank after reset), writes SWAP, writes the
+coefficients and APPLY, waits at least 24 cycles with no valid sample, and
+then plays the stimulus from line 0. With zero input the data path stays in
+its reset state, so this equals a start from reset with the table and
+coefficients in place.
+
+Each bench checks itself and ends with BENCH PASS or BENCH FAIL. The channel
+bench runs on ``rfdac_channel`` and the top bench on ``rfdac_top``. The cases
+named below are planned.
+
+.. list-table:: Channel bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - case ``workload``, random coefficients near pass-through and a
+       multi-tone input, checked cycle by cycle, throughput of one code pair
+       per cycle
+   * - ``test=reset``
+     - resets at the minimum length from a random start state and in
+       mid-traffic, the first sample after reset against the model, no
+       answer on the configuration port during reset
+   * - ``test=config``
+     - register map, unmapped and read-only errors, the fixed answer latency
+       with back-to-back accesses, APPLY timing, the sticky flags and their
+       clearing
+   * - ``test=table``
+     - table loads, read-back, access to the active bank, SWAP in
+       mid-traffic with every trim word from one bank
+   * - ``test=bist``
+     - the MBIST port protocol, March C- on the partition with all fail bits
+       clear, compares against the wrong background that must set all eight,
+       ``bist_clear``, table accesses rejected during ``bist_mode``
+   * - ``test=overload``
+     - case ``overload``, coefficients above unit gain so that scaling
+       saturates and the modulator clips, the loop staying bounded, the
+       overload flags
+
+.. list-table:: Top bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - case ``workload`` on all channels, throughput, the figures
+       ``latency_cycles`` (19) and ``latency_spread_cycles`` (0), and the
+       activity for power
+   * - ``test=reset_core``
+     - ``core_rst_n`` alone at 128 cycles and together with the others, in
+       mid-traffic, in each cycle of a bridge transfer and of a result
+       transfer, an MBIST start during reset, an access in the first cycle
+       after
+   * - ``test=reset_apb``
+     - ``presetn`` alone at 4 ``pclk`` cycles in each cycle of a bridge
+       transfer, no replay and no torn write, an access in the first cycle
+       after
+   * - ``test=reset_tap``
+     - ``trst_n`` alone at 4 ``tck`` cycles, idle and during a run, never
+       starting MBIST, a start in the first cycle after
+   * - ``test=bridge``
+     - the APB map, ``pslverr`` cases, auto-increment, broadcast, the top's
+       core registers, a table write in the cycle that MBIST starts in both
+       orders
+   * - ``test=mapdelay``
+     - case ``mapdelay``, map and delay changes with APPLY in mid-traffic,
+       broadcast coefficient APPLY and SWAP in mid-traffic, every channel
+       switching on the same edge
+   * - ``test=mbist``
+     - March C- through the TAP on all 64 macros, a repeated run captured
+       right after its start (pending 1, done 0), a start while running, a
+       start during core reset, the run time
+   * - ``test=mbist_fault``
+     - with ``+stuck_ram`` and ``+stuck_bit`` added, one stuck bit reported
+       as that macro's fail bit only, and core reset pulses around
+       Capture-DR of MBIST_STATUS
+   * - ``test=tap``
+     - IR capture, IDCODE, BYPASS for every unused code, Test-Logic-Reset
+
+Outside the benches, sign-off checks crossings, timing in every mode, power
+and IR drop. The project's own scripts cover the scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, the IR drop at the heavier load, utilization and the other
+floorplan and scan targets.
