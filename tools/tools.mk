@@ -1,0 +1,33 @@
+# Tool commands of the build
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# Threads are fixed, so that runs repeat and share the machine predictably.
+SYNTH_THREADS  := 8
+LAYOUT_THREADS := 8
+SYNTH_EFFORT   := medium
+
+# Synthesis
+# $(call synthesize,TOP,FILES,SDC,OUT,PARAMETERS,BLACKBOXES,MACRO_LIBS)
+synthesize = mkdir -p $(4) && \
+	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBS='$(7)' \
+	SYNTH_LIBS='$(KIT_LIBS)' SYNTH_LEFS='$(KIT_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(4)/synth.log
+
+# Cell counts of a netlist
+# $(call count_cells,TOP,NETLIST,OUT)
+count_cells = $(SYNTH_TOOL) counts $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
+	$(foreach lib,$(MACRO_LIBS),--macro-lib $(lib)) --top $(1) -o $(3) $(2)
+
+# Layout
+# $(call layout,SCRIPT,LOG): the script reads its inputs from FLOW_* variables.
+layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit -log $(2) $(1)
+
+# Version lines for the run records
+tool_versions = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
+	$(SIM_TOOL) --version; $(EQUIV_TOOL) --version
