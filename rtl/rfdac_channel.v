@@ -1,7 +1,7 @@
 // Channel partition
 
 module rfdac_channel #(
-  parameter TAPS = 3
+  parameter TAPS = 4
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
