@@ -1,0 +1,70 @@
+# Channel partition, MBIST mode
+
+# Units
+# Times are in ps and capacitances in fF, as in the kit's Liberty.
+
+# core_clk
+create_clock -name core_clk -period 904.2 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Mode
+# MBIST mode: the functional mode with the collar's registered MBIST select held
+# at 1, so that only the MBIST paths into the macros are timed. The flop keeps
+# the true value and drives it inverted on QN.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins {u_lut.u_collar.mode_q*/QN}]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The calibration macro has a typical view only, so its delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+set_load 5 [get_ports code_*]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Samples
+set_input_delay {*}$outside -max 400 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+
+# Codes to the cell arrays
+set_output_delay {*}$outside -max 400 [get_ports code_*]
+set_output_delay {*}$outside -min 0 [get_ports code_*]
+
+# Configuration port
+set_input_delay {*}$outside -max 400 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {cfg_rvalid cfg_rdata[*] cfg_error sts_overload[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_rvalid cfg_rdata[*] cfg_error sts_overload[*]}]
+
+# MBIST port
+set_input_delay {*}$outside -max 400 [get_ports bist_* -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports bist_* -filter "direction == input"]
+set_output_delay {*}$outside -max 400 [get_ports bist_fail[*]]
+set_output_delay {*}$outside -min 0 [get_ports bist_fail[*]]
+
+# Scan port
+# The chains end in lockup latches, which change half a cycle after the edge,
+# so scan_out leaves the top less of the cycle while it is idle in this mode.
+set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 150 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# Reset
+# core_rst_n is asynchronous and enters through the reset synchronizer, so its
+# path is bounded to one period instead of timed against core_clk.
+set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n]
+# The synchronizer's first stage takes the release at any time, so no hold check applies.
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,90 @@
+# Top level, scan capture mode
+
+# Units
+# Times are in ps and capacitances in fF, as in the kit's Liberty.
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 27 [get_clocks {core_clk pclk tck}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk pclk tck}]
+
+# Mode
+# Scan capture: one edge of one clock at the tester rate, resets under tester control.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+set_load 5 [get_ports code_*]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival pclk]
+set tap_outside [at_mean_arrival tck]
+
+# core_clk: samples
+set_input_delay {*}$core_outside -max 480 [get_ports {smp_valid[*] smp_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {smp_valid[*] smp_data[*]}]
+
+# core_clk: codes to the cell arrays
+set_output_delay {*}$core_outside -max 320 [get_ports code_*]
+set_output_delay {*}$core_outside -min 0 [get_ports code_*]
+
+# core_clk: scan ports
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+
+# pclk: APB
+set_input_delay {*}$apb_outside -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# tck: TAP
+set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_outside -min 0 [get_ports {tap_tms tap_tdi}]
+set_output_delay {*}$tap_outside -max 8000 [get_ports tap_tdo]
+set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
+
+# Resets
+# The tester drives core_rst_n and presetn straight to the registers through the bypass.
+set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+# trst_n resets the TAP directly and asynchronously in every mode, so its path
+# is bounded to one core period instead of timed.
+set_max_delay 904.2 -ignore_clock_latency -from [get_ports trst_n]
+# The TAP takes the release at any time, so no hold check applies.
+set_false_path -hold -from [get_ports trst_n]
+
+# Crossings between pclk and core_clk
+# The configuration bridge passes a request toggle and held data each way; the
+# held data are stable while the toggle crosses, so each path is bounded to one
+# core period instead of timed against the other clock.
+set_max_delay 904.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+# Hold between unrelated clocks has no meaning, so it is not checked.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+
+# Crossings between tck and core_clk
+# The MBIST start toggle and the held result cross by request and acknowledge,
+# bounded to one core period like the bridge.
+set_max_delay 904.2 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay 904.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+# Hold between unrelated clocks has no meaning, so it is not checked.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

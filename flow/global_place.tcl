@@ -1,0 +1,3 @@
+# Global placement
+
+global_placement -timing_driven -density $place_density

@@ -1,0 +1,92 @@
+# Outline queries shared by the stages
+
+proc um {value} {
+    global dbu
+    expr {$value / double($dbu)}
+}
+
+proc dbu {value} {
+    global dbu
+    expr {int(round($value * $dbu))}
+}
+
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
+}
+
+# Partition instances in index order
+proc partition_insts {} {
+    global block partition_prefix partition_count
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {![regexp "^${partition_prefix}(\[0-9\]+)\$" [$inst getName] -> index]} {
+            error "geometry: block [$inst getName] is not a partition"
+        }
+        lappend found [list $index $inst]
+    }
+    if {[llength $found] != $partition_count} {
+        error "geometry: found [llength $found] partitions, expected $partition_count"
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# Die width, height and the notch's inner corner, from the die polygon
+# The notch is the one corner of the bounding box that the polygon leaves out.
+proc outline {} {
+    global block
+    set points [[$block getDieAreaPolygon] getPoints]
+    set box [$block getDieArea]
+    set width [um [$box xMax]]
+    set height [um [$box yMax]]
+    set inner {}
+    foreach point $points {
+        lassign $point x y
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            lappend inner [um $x] [um $y]
+        }
+    }
+    if {[llength $inner] != 2} {
+        error "geometry: the die is not an L with one notch"
+    }
+    return [list $width $height {*}$inner]
+}
+
+# Box of an instance in microns
+proc inst_box {inst} {
+    set box [$inst getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# Track origin and step of a layer in one direction
+proc track_pattern {layer_name direction} {
+    global block
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "geometry: no tracks on $layer_name"
+    }
+    set lines [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    list [um [lindex $lines 0]] [um [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+
+proc on_track {layer_name direction value} {
+    lassign [track_pattern $layer_name $direction] origin step
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+# Row height of the placement site
+proc row_height {} {
+    global site
+    foreach lib [[ord::get_db] getLibs] {
+        set found [$lib findSite $site]
+        if {$found ne "NULL"} {
+            return [um [$found getHeight]]
+        }
+    }
+    error "geometry: no site $site"
+}
