@@ -359,6 +359,7 @@ module rfdac_top (
     .mbist_running  (mbist_running),
     .mbist_rejected (mbist_rejected),
     .mbist_fail     (mbist_fail),
+    .overload       (overload),
     .map_active     (map_active),
     .delay_active   (delay_active)
   );

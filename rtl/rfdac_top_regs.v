@@ -13,6 +13,7 @@ module rfdac_top_regs (
   input  wire        mbist_running,
   input  wire        mbist_rejected,
   input  wire [63:0] mbist_fail,
+  input  wire [15:0] overload,
   output reg  [23:0] map_active,
   output reg  [31:0] delay_active
 );
@@ -22,6 +23,7 @@ module rfdac_top_regs (
   localparam [11:0] ADDR_DELAY         = 12'h002;
   localparam [11:0] ADDR_MAP_ACTIVE    = 12'h003;
   localparam [11:0] ADDR_DELAY_ACTIVE  = 12'h004;
+  localparam [11:0] ADDR_OVERLOAD      = 12'h005;
   localparam [11:0] ADDR_MBIST_STATUS  = 12'h008;
   localparam [11:0] ADDR_MBIST_FAIL_LO = 12'h009;
   localparam [11:0] ADDR_MBIST_FAIL_HI = 12'h00A;
@@ -29,6 +31,7 @@ module rfdac_top_regs (
 
   reg  [23:0] map_shadow;
   reg  [31:0] delay_shadow;
+  reg  [15:0] overload_q;
   reg  [31:0] read_value;
   reg         read_only;
   reg         mapped;
@@ -58,6 +61,10 @@ module rfdac_top_regs (
       end
       ADDR_DELAY_ACTIVE: begin
         read_value = delay_active;
+        read_only = 1'b1;
+      end
+      ADDR_OVERLOAD: begin
+        read_value = {16'd0, overload_q};
         read_only = 1'b1;
       end
       ADDR_MBIST_STATUS: begin
@@ -103,6 +110,14 @@ module rfdac_top_regs (
         delay_active <= delay_shadow;
       end
     end
+  end
+
+  // sample the partitions' overload flags
+  always @(posedge clk) begin
+    if (!rst_n)
+      overload_q <= 16'd0;
+    else
+      overload_q <= overload;
   end
 
   // answer in the cycle of the access
