@@ -4,7 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
 
-BUILD := build
+BUILD ?= build
 
 include tools/tools.mk
 
@@ -12,17 +12,20 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VTS          := RVT LVT SLVT
-KIT_LIBS     := $(foreach vt,$(VTS), \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# $(call kit_libs,CORNER) with CORNER one of SS, TT and FF
+kit_libs      = $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_LIBS     := $(call kit_libs,SS)
 KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LIBS   := $(LIB_DIR)/fakeram7_256x32.lib
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CORES   := 8
 
 # Cells kept out of synthesis
 # Weak cells crowd the pins (the kit's own list); DFFHQx4 has no scan twin;
@@ -39,32 +42,89 @@ CHANNEL_FILES := $(call design_files,designs/rfdac_channel.json)
 TOP_FILES     := $(call design_files,designs/rfdac_top.json)
 TOP_OWN_FILES := $(filter-out $(CHANNEL_FILES),$(TOP_FILES))
 
-.PHONY: all synth-channel place-channel synth-top place-top channel-taps \
-	signoff-early check check-floorplan clean
+.PHONY: all synth-channel place-channel channel-views synth-top place-top channel-taps \
+	pictures signoff-early signoff-early-channel signoff-early-top check check-floorplan \
+	check-floorplan-channel check-floorplan-top ci-flow clean FORCE
 
-all: place-channel
+all: place-top pictures
+
+# Content stamps
+# Each stage depends on a stamp that holds the hashes of its input files and
+# of its settings. The stamp is written again only when one of them changes,
+# so a stage is redone for new content, and a file that is only touched
+# redoes nothing.
+STAMPS := $(BUILD)/stamps
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) has new inputs"; fi
 
 # Channel partition
 
 CHANNEL_SYNTH   := $(BUILD)/rfdac_channel/synth
 CHANNEL_PLACE   ?= $(BUILD)/rfdac_channel/place
 CHANNEL_NETLIST ?= $(CHANNEL_SYNTH)/rfdac_channel.v
+CHANNEL_VIEWS   := $(BUILD)/rfdac_channel/views
 
 synth-channel: $(CHANNEL_SYNTH)/rfdac_channel.v
 
-$(CHANNEL_SYNTH)/rfdac_channel.v: $(CHANNEL_FILES) constraints/rfdac_channel_func.sdc tools/synth.tcl
+CHANNEL_SYNTH_INPUTS := $(CHANNEL_FILES) constraints/rfdac_channel_func.sdc tools/synth.tcl tools/tools.mk
+CHANNEL_SYNTH_SETTINGS := $(CHANNEL_SYNTH) $(SYNTH_DONT_USE) $(KIT_LIBS) $(MACRO_LIBS)
+
+$(STAMPS)/synth-channel: FORCE
+	@$(call stamp,$(CHANNEL_SYNTH_INPUTS),$(CHANNEL_SYNTH_SETTINGS))
+
+$(CHANNEL_SYNTH)/rfdac_channel.v: $(STAMPS)/synth-channel
 	$(call synthesize,rfdac_channel,$(CHANNEL_FILES),constraints/rfdac_channel_func.sdc,$(CHANNEL_SYNTH),,,$(MACRO_LIBS))
 
 place-channel: $(CHANNEL_PLACE)/rfdac_channel.def
 
-$(CHANNEL_PLACE)/rfdac_channel.def: $(CHANNEL_NETLIST) constraints/rfdac_channel_func.sdc \
-		flow/rfdac_channel.tcl $(wildcard flow/*.tcl)
+CHANNEL_PLACE_INPUTS := $(CHANNEL_NETLIST) constraints/rfdac_channel_func.sdc $(wildcard flow/*.tcl) tools/tools.mk
+CHANNEL_PLACE_SETTINGS := $(CHANNEL_PLACE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(KIT_LEFS) $(MACRO_LIBS) $(MACRO_LEFS)
+
+$(STAMPS)/place-channel: $(CHANNEL_NETLIST) FORCE
+	@$(call stamp,$(CHANNEL_PLACE_INPUTS),$(CHANNEL_PLACE_SETTINGS))
+
+$(CHANNEL_PLACE)/rfdac_channel.def: $(STAMPS)/place-channel
 	mkdir -p $(CHANNEL_PLACE)
-	FLOW_LEVEL=rfdac_channel FLOW_NETLIST=$< FLOW_OUT=$(CHANNEL_PLACE) \
+	FLOW_LEVEL=rfdac_channel FLOW_NETLIST=$(CHANNEL_NETLIST) FLOW_OUT=$(CHANNEL_PLACE) \
 	FLOW_SDC=constraints/rfdac_channel_func.sdc \
 	KIT_LIBS='$(KIT_LIBS)' KIT_LEFS='$(KIT_LEFS)' MACRO_LIBS='$(MACRO_LIBS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	FLOW_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call layout,flow/place.tcl,$(CHANNEL_PLACE)/place.log)
+
+# Channel views for the top
+# The abstract and one timing model a corner come from the placed partition.
+# The models' constraints are the functional ones without the input drivers,
+# which the model would count into every arc. The functional case analysis
+# stays: without it the reset's test bypass gives core_rst_n a setup time of
+# most of a period, which is false in the functional modes. scan_en and
+# test_mode then have no arcs, and the top holds both constant in every mode.
+VIEW_CORNERS := ss tt ff
+corner_name   = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+channel-views: $(CHANNEL_VIEWS)/rfdac_channel.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(CHANNEL_VIEWS)/rfdac_channel_$(corner).lib)
+
+$(CHANNEL_VIEWS)/rfdac_channel_views.sdc: constraints/rfdac_channel_func.sdc Makefile
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+CHANNEL_VIEW_INPUTS := $(CHANNEL_PLACE)/rfdac_channel.odb $(CHANNEL_VIEWS)/rfdac_channel_views.sdc \
+	flow/top/block_views.tcl tools/tools.mk
+CHANNEL_VIEW_SETTINGS := $(CHANNEL_VIEWS) $(VIEW_CORNERS) $(MACRO_LIBS)
+
+$(STAMPS)/channel-views: $(CHANNEL_PLACE)/rfdac_channel.def $(CHANNEL_VIEWS)/rfdac_channel_views.sdc FORCE
+	@$(call stamp,$(CHANNEL_VIEW_INPUTS),$(CHANNEL_VIEW_SETTINGS))
+
+$(CHANNEL_VIEWS)/rfdac_channel.lef: $(STAMPS)/channel-views
+	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_PLACE)/rfdac_channel.odb VIEW_LEF=$@ \
+	KIT_LIBS= MACRO_LIBS= PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(CHANNEL_VIEWS)/rfdac_channel_lef.log)
+
+$(CHANNEL_VIEWS)/rfdac_channel_%.lib: $(STAMPS)/channel-views
+	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_PLACE)/rfdac_channel.odb VIEW_LIB=$@ VIEW_CORNER=$* \
+	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc \
+	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS='$(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(CHANNEL_VIEWS)/rfdac_channel_$*.log)
 
 # Cell counts over the sizing parameter
 # Each count synthesizes a wrapper made in the build folder, so the RTL keeps its default.
@@ -84,29 +144,84 @@ $(BUILD)/rfdac_channel/taps%/cell_usage.txt: $(CHANNEL_FILES) constraints/rfdac_
 
 # Top level
 
-TOP_SYNTH := $(BUILD)/rfdac_top/synth
-TOP_PLACE := $(BUILD)/rfdac_top/place
+TOP_SYNTH   := $(BUILD)/rfdac_top/synth
+TOP_PLACE   := $(BUILD)/rfdac_top/place
+CHANNEL_LEF := $(CHANNEL_VIEWS)/rfdac_channel.lef
+CHANNEL_LIB := $(CHANNEL_VIEWS)/rfdac_channel_ss.lib
 
 # The partition is a hardened block: synthesis keeps it as an instance and
-# times its pins by the block's timing view where one is built, else by guess.
-CHANNEL_VIEW ?= $(wildcard $(BUILD)/rfdac_channel/views/rfdac_channel_ss.lib)
-
+# times its pins by the slow view of the placed partition.
 synth-top: $(TOP_SYNTH)/rfdac_top.v
 
-$(TOP_SYNTH)/rfdac_top.v: $(TOP_FILES) constraints/rfdac_top_func.sdc tools/synth.tcl $(CHANNEL_VIEW)
-	$(call synthesize,rfdac_top,$(TOP_FILES),constraints/rfdac_top_func.sdc,$(TOP_SYNTH),,rfdac_channel,$(MACRO_LIBS) $(CHANNEL_VIEW))
+TOP_SYNTH_INPUTS := $(TOP_FILES) $(CHANNEL_LIB) constraints/rfdac_top_func.sdc tools/synth.tcl tools/tools.mk
+TOP_SYNTH_SETTINGS := $(TOP_SYNTH) $(SYNTH_DONT_USE) $(KIT_LIBS)
+
+$(STAMPS)/synth-top: $(CHANNEL_LIB) FORCE
+	@$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_SETTINGS))
+
+$(TOP_SYNTH)/rfdac_top.v: $(STAMPS)/synth-top
+	$(call synthesize,rfdac_top,$(TOP_FILES),constraints/rfdac_top_func.sdc,$(TOP_SYNTH),,rfdac_channel,$(CHANNEL_LIB))
+
+place-top: $(TOP_PLACE)/rfdac_top.def
+
+TOP_PLACE_INPUTS := $(TOP_SYNTH)/rfdac_top.v $(CHANNEL_LEF) $(CHANNEL_LIB) constraints/rfdac_top_func.sdc \
+	$(filter-out flow/top/block_views.tcl,$(wildcard flow/top/*.tcl)) flow/scan_swap.tcl tools/tools.mk
+TOP_PLACE_SETTINGS := $(TOP_PLACE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(KIT_LEFS)
+
+$(STAMPS)/place-top: $(TOP_SYNTH)/rfdac_top.v $(CHANNEL_LEF) $(CHANNEL_LIB) FORCE
+	@$(call stamp,$(TOP_PLACE_INPUTS),$(TOP_PLACE_SETTINGS))
+
+$(TOP_PLACE)/rfdac_top.def: $(STAMPS)/place-top
+	mkdir -p $(TOP_PLACE)
+	FLOW_NETLIST=$(TOP_SYNTH)/rfdac_top.v FLOW_OUT=$(TOP_PLACE) FLOW_SDC=constraints/rfdac_top_func.sdc \
+	KIT_LIBS='$(KIT_LIBS)' KIT_LEFS='$(KIT_LEFS)' MACRO_LIBS=$(CHANNEL_LIB) MACRO_LEFS=$(CHANNEL_LEF) \
+	FLOW_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SCAN_SWAP=flow/top/scan_swap.tcl FLOW_SCAN_STITCH=flow/top/scan_stitch.tcl \
+	$(call layout,flow/top/run.tcl,$(TOP_PLACE)/place.log)
+
+# Layout pictures
+pictures: $(CHANNEL_PLACE)/rfdac_channel.png $(TOP_PLACE)/rfdac_top.png
+
+$(CHANNEL_PLACE)/rfdac_channel.png: $(CHANNEL_PLACE)/rfdac_channel.def scripts/layout_picture.tcl
+	KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+$(TOP_PLACE)/rfdac_top.png: $(TOP_PLACE)/rfdac_top.def scripts/layout_picture.tcl
+	KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS=$(CHANNEL_LEF) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # Checks
 
 check: check-floorplan signoff-early
 
-check-floorplan: $(CHANNEL_PLACE)/rfdac_channel.def
+check-floorplan: check-floorplan-channel check-floorplan-top
+
+check-floorplan-channel: $(CHANNEL_PLACE)/rfdac_channel.def
 	FLOW_LEVEL=rfdac_channel CHECK_DEF=$< KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-signoff-early: $(CHANNEL_PLACE)/rfdac_channel.def $(TOP_SYNTH)/rfdac_top.v
-	signoff run signoff/rfdac_channel.toml --early $(CHANNEL_PLACE)/rfdac_channel.def
-	signoff run signoff/rfdac_top.toml --early $(TOP_SYNTH)/rfdac_top.v
+check-floorplan-top: $(TOP_PLACE)/rfdac_top.def $(CHANNEL_PLACE)/rfdac_channel.def
+	FLOW_LEVEL=rfdac_top CHECK_DEF=$< KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS=$(CHANNEL_LEF) \
+	CHECK_PARTITION_CHAINS=$(CHANNEL_PLACE)/scan_chains.txt \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Early sign-off on each placed level
+# The top reads the partition's views from this build folder.
+signoff-early: signoff-early-channel signoff-early-top
+
+signoff-early-channel: $(CHANNEL_PLACE)/rfdac_channel.def
+	signoff run -j $(SIGNOFF_CORES) signoff/rfdac_channel.toml --early $< \
+		--out $(BUILD)/signoff/rfdac_channel.early
+
+signoff-early-top: $(TOP_PLACE)/rfdac_top.def channel-views
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --early $< \
+		--out $(BUILD)/signoff/rfdac_top.early
+
+# Continuous integration of the flow
+# Both levels are synthesized and placed, the partition's views written, and
+# the floorplan checks and early sign-off run on each placed level. Make takes
+# the prerequisites in this order.
+ci-flow: place-channel channel-views place-top pictures check-floorplan signoff-early
 
 clean:
-	rm -rf $(BUILD)/rfdac_channel $(BUILD)/rfdac_top
+	rm -rf $(BUILD)/rfdac_channel $(BUILD)/rfdac_top $(STAMPS)

@@ -67,6 +67,10 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 # Each reset is asynchronous and enters through its own synchronizer (the TAP's
 # directly), so its path is bounded to one core period instead of timed.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports {core_rst_n presetn trst_n}]
+# The partitions' timing view shows the first stage of their reset synchronizer
+# as a setup check at core_rst_n, which is timed only from a clocked arrival.
+# The zero delay on core_clk gives it one; the bound above still governs.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 # The first synchronizer stage takes the release at any time, so no hold check applies.
 set_false_path -hold -from [get_ports {core_rst_n presetn trst_n}]
 

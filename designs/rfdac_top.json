@@ -62,7 +62,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rfdac_top.tcl",
+    "config": "flow/top/settings.tcl",
     "sdc": [
       "constraints/rfdac_top_func.sdc"
     ]

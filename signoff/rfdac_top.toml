@@ -1,12 +1,17 @@
 # Top level sign-off
-include = "signoff/rfdac_top.limits.toml"
+# The bump feed points come from the placed top's power grid.
+include = ["signoff/rfdac_top.limits.toml", "$build/rfdac_top/place/power_sources.toml"]
 design = "designs/rfdac_top.json"
 patience = 3
 
+# Build folder, which make passes as -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/rfdac_top/synth/rfdac_top.v"
-def = "build/rfdac_top/route/rfdac_top.def"
-gds = "build/rfdac_top/route/rfdac_top.gds"
+synth = "$build/rfdac_top/synth/rfdac_top.v"
+def = "$build/rfdac_top/route/rfdac_top.def"
+gds = "$build/rfdac_top/route/rfdac_top.gds"
 
 # Modes
 [[mode]]
@@ -52,9 +57,9 @@ input_pct = [0.0, 40.0]
 # Channel partition, hardened
 [[macro]]
 name = "rfdac_channel"
-lef = "build/rfdac_channel/views/rfdac_channel.lef"
-gds = "build/rfdac_channel/route/rfdac_channel.gds"
-lib = { slow = "build/rfdac_channel/views/rfdac_channel_ss.lib", typical = "build/rfdac_channel/views/rfdac_channel_tt.lib", fast = "build/rfdac_channel/views/rfdac_channel_ff.lib" }
+lef = "$build/rfdac_channel/views/rfdac_channel.lef"
+gds = "$build/rfdac_channel/route/rfdac_channel.gds"
+lib = { slow = "$build/rfdac_channel/views/rfdac_channel_ss.lib", typical = "$build/rfdac_channel/views/rfdac_channel_tt.lib", fast = "$build/rfdac_channel/views/rfdac_channel_ff.lib" }
 
 # Calibration table macro inside the partitions
 [[macro]]

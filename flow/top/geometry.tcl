@@ -1,4 +1,4 @@
-# Outline queries shared by the stages
+# Outline and netlist queries shared by the stages
 
 proc um {value} {
     global dbu
@@ -89,4 +89,49 @@ proc row_height {} {
         }
     }
     error "geometry: no site $site"
+}
+
+# Clock port of a register, back through buffers, inverters and clock gates
+proc clock_source {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] isBlock]} {
+            return ""
+        }
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        set inputs [lmap pin [$driver getITerms] {
+            if {![$pin isInputSignal]} continue
+            set pin
+        }]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Pattern that string match takes for a name as it stands
+proc literal_pattern {name} {
+    string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $name
 }

@@ -123,9 +123,42 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Repair setup
+# The feeds to the partitions beneath the notch run 300 um and more from the
+# arm, and need repeaters sized for time, not for slew alone.
+if {$timed} {
+    repair_timing -setup
+}
+
 # Legalize
+# check_placement stops the run on an illegal cell or partition.
 detailed_placement
 check_placement -verbose
+
+# Check the supply connections
+# Every supply pin of a cell or partition must be on a supply net of its own
+# kind, and each net's grid must reach every pin.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr unconnected
+            if {$unconnected <= 10} {
+                puts "place: [$inst getName] [[$iterm getMTerm] getName] is on no $type net"
+            }
+        }
+    }
+}
+if {$unconnected} {
+    error "place: $unconnected supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+puts "place: every supply pin is connected"
 
 # Report the code buffers' offset from their pins
 set code_offset 0.0
@@ -144,12 +177,53 @@ foreach base $code_ports {
 }
 puts [format "place: %d cells drive code pins, at most %.2f um beside them" $code_buffers $code_offset]
 
+# Check the constraints
+# check_setup returns 0 when it finds an untimed endpoint.
+if {$timed && ![check_setup -verbose -unconstrained_endpoints]} {
+    error "place: some endpoints are not constrained"
+}
+
 # Report timing
 if {$timed} {
     estimate_parasitics -placement
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end > $out/setup_ends.txt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $out/setup_paths.txt
+    report_checks -path_delay min -group_path_count 20 > $out/hold_paths.txt
+}
+
+# Report the worst setup path between each pair of units
+# A unit is the first part of a name with its index dropped, so that the
+# eight alignment delays count as one; a port counts as "port".
+proc unit_of {name} {
+    if {![regexp {^([^./]+)[./]} $name -> unit]} {
+        return port
+    }
+    regsub {[0-9]+$} $unit "" unit
+    return $unit
+}
+if {$timed} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set key "[unit_of $start] -> [unit_of $end]"
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack $start $end]
+        }
+    }
+    set units [open $out/setup_units.txt w]
+    foreach entry [lsort -real -index 1 [lmap key [dict keys $worst] { list $key [lindex [dict get $worst $key] 0] }]] {
+        lassign $entry key slack
+        lassign [dict get $worst $key] slack start end
+        set line [format "%-36s %9.2f  %s -> %s" $key $slack $start $end]
+        puts $units $line
+        puts "place: worst $line"
+    }
+    close $units
 }
 
 # Report where each unit stands

@@ -74,3 +74,11 @@ foreach stage $stages {
     write_def $result.def
     puts "flow: $design_top $stage done in [expr {[clock seconds] - $started}] s, wrote $result.def"
 }
+
+# Write the placed design
+if {[lindex $stages end] eq [lindex $all_stages end]} {
+    write_def $out/$design_top.def
+    write_db $out/$design_top.odb
+    write_verilog $out/$design_top.v
+    puts "flow: wrote $out/$design_top.def"
+}

@@ -1,7 +1,7 @@
 # Top level layout settings
 
 set design_top rfdac_top
-set threads 4
+set threads 8
 
 # Floorplan
 # The row of partitions sets the outline. The notch for the clock generator
@@ -41,6 +41,8 @@ set group_gap 4.0
 # The router's checker treats the notch as an obstruction and marks a pin
 # that touches its edge, so the clock pin stands this far inside it.
 set notch_pin_clearance 0.1
+# The floorplan check holds core_clk within this reach of the notch corner.
+set clock_corner_reach 1.0
 set apb_group {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata
     apb_pready apb_pslverr}
 set test_group {core_rst_n tck trst_n tap_tms tap_tdi tap_tdo test_mode scan_en}
@@ -69,6 +71,28 @@ set m9_resistance 8.9e-3
 # VDD and VSS alternate on a 50 um array that covers the outline but the notch.
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Scan
+# The top's own chains use the last four scan ports. The TAP's clock is in no
+# chain. The first stage of each synchronizer (the wrapper's stage_q[0]) stays
+# a plain flop, so that its output feeds the second stage alone and no chain
+# passes through a node that can go metastable.
+set scan_chains 4
+set scan_swap {DFFHQNx1 SDFHx1}
+set scan_enable scan_en
+set scan_enable_fanout 24
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_clocks {pclk core_clk}
+set scan_unscanned_clocks {tck}
+set scan_first_stages {{*.stage_q\[0\]*}}
+set partition_scan_chains 4
+
+# Routing
+# The partitions route up to M6 and the top up to M7; M8 and M9 carry the
+# supply mesh alone.
+set partition_top_layer M6
+set top_routing_layer M7
+set top_supply_layer M9
 
 # Placement
 set place_density 0.60

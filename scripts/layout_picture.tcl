@@ -1,4 +1,4 @@
-# Layout picture of the top level
+# Layout picture of a placed level
 
 # Read the views and the layout
 foreach lef [concat $::env(KIT_LEFS) $::env(MACRO_LEFS)] {
