@@ -31,7 +31,28 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "rfdac_channel_tb",
+    "files": [
+      "tb/rfdac_channel_tb.v",
+      "tb/rfdac_channel_ref.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=config",
+      "+test=table",
+      "+test=bist",
+      "+test=bist_stuck +stuck_ram=u_ram_b2 +stuck_bit=5",
+      "+test=overload",
+      "+test=rounding"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rfdac_model.py",
   "macros": [

@@ -105,3 +105,9 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain"
+
+# Power from the workload's window of sustained traffic
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
