@@ -225,3 +225,27 @@ ci-flow: place-channel channel-views place-top pictures check-floorplan signoff-
 
 clean:
 	rm -rf $(BUILD)/rfdac_channel $(BUILD)/rfdac_top $(STAMPS)
+
+# Scan shift and four-state reset checks
+# Both call the simulator through the script in tools/. The scan check shifts
+# through every chain of the placed netlists, the partitions' included in the
+# top's; the four-state check runs the RTL and the synthesized netlists of
+# both levels from an unknown state.
+.PHONY: check-scan check-fourstate
+
+SIMULATE      ?= tools/simulate.sh
+SIM_THREADS   ?= 4
+SCAN_OUT      ?= $(BUILD)/scan
+FOURSTATE_OUT ?= $(BUILD)/fourstate
+SIM_CHECK_ENV  = SIMULATE='$(SIMULATE)' SIM_THREADS=$(SIM_THREADS) KIT_VERILOG=$(PLATFORM_DIR)/verilog/stdcell
+
+check-scan: $(CHANNEL_PLACE)/rfdac_channel.def $(TOP_PLACE)/rfdac_top.def
+	$(SIM_CHECK_ENV) python3 tests/scan/run_scan.py \
+		--channel-netlist $(CHANNEL_PLACE)/rfdac_channel.v --channel-chains $(CHANNEL_PLACE)/scan_chains.txt \
+		--top-netlist $(TOP_PLACE)/rfdac_top.v --top-chains $(TOP_PLACE)/scan_chains.txt \
+		--out $(SCAN_OUT)
+
+check-fourstate: $(CHANNEL_NETLIST) $(TOP_SYNTH)/rfdac_top.v
+	$(SIM_CHECK_ENV) python3 tests/fourstate/run_fourstate.py \
+		--channel-netlist $(CHANNEL_NETLIST) --top-netlist $(TOP_SYNTH)/rfdac_top.v \
+		--out $(FOURSTATE_OUT)
