@@ -7,7 +7,11 @@ cases through it. Each row below is a fault that was shown with a failing
 case, with its severity, the fix now in the design, and the test or check
 that covers it. Rows R1 to R11 and the open row O1 come from the review of
 the first plan. Rows S1 to S5 come from the review of the changes that
-followed it. No bench has run yet, so every covering test is still planned.
+followed it. The channel bench runs named below exist and pass on the RTL.
+The top bench runs and the sign-off checks are planned, because the top bench
+is still being written and no level is routed yet. R11 is not met. Figures
+marked ci-flow come from the latest run of the flow from an empty build folder
+through placement, as in *Marcy-RFDAC specification*.
 
 A serious fault loses or corrupts data, lets a failing part pass, or makes a
 production test unusable. A moderate fault breaks a figure, a budget or the
@@ -33,7 +37,7 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Both halves are reset by either reset, each synchronized into its own
        clock. The APB half answers ``pslverr`` until it has seen both halves
        leave reset.
-     - top bench ``test=reset_core`` and ``test=reset_apb``, signoff
+     - top bench ``test=reset_core`` and ``test=reset_apb``, sign-off
        crossings (planned)
    * - R2
      - A TAP start written during core reset runs March C- after the
@@ -54,8 +58,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Every stateful register has a reset value, every clock gate opens
        during reset, and coefficients reset to pass-through. The 128-cycle
        minimum is derived from the clocks that the reset must clear.
-     - four-state simulation, channel bench ``test=reset``, top bench
-       ``test=reset_core`` (planned)
+     - channel bench ``test=reset`` (passes). Four-state simulation, top
+       bench ``test=reset_core`` (planned).
    * - R4
      - Map and delays sat in ``pclk`` and drove core logic without a
        crossing. A delay step from 7 to 8 can read as 15 or 0 for a cycle,
@@ -65,7 +69,7 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Map and delays are core registers written through the bridge, with a
        shadow set that APPLY switches for all channels at one edge.
        ``presetn`` leaves them unchanged.
-     - top bench ``test=mapdelay``, signoff crossings (planned)
+     - top bench ``test=mapdelay``, sign-off crossings (planned)
    * - R5
      - A core reset clears done and the fail bits at once while the ``tck``
        copy of done stays 1 for up to 40 ns, so a Capture-DR can read done
@@ -82,8 +86,9 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - moderate
      - The separate feed stage is gone and the count is worked edge by
        edge, 19 cycles at the top and 16 in the partition.
-     - top bench ``test=workload`` figures ``latency_cycles`` and
-       ``latency_spread_cycles``, channel bench ``test=workload`` (planned)
+     - channel bench ``test=workload``, ``latency_cycles`` 16 (passes). Top
+       bench ``test=workload``, ``latency_cycles`` and
+       ``latency_spread_cycles`` (planned).
    * - R7
      - APPLY and SWAP went to one partition per transfer, so channel 7
        changed about 310 core cycles (about 100 samples) after channel 0 and
@@ -98,8 +103,9 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - moderate
      - March C- runs with a solid background of one data bit, 2,560
        operations per macro.
-     - channel bench ``test=bist``, top bench ``test=mbist`` and
-       ``test=mbist_fault`` on RTL and final netlists (planned)
+     - channel bench ``test=bist`` and ``test=bist_stuck`` on the RTL
+       (pass). Top bench ``test=mbist`` and ``test=mbist_fault`` on RTL and
+       final netlists (planned).
    * - R9
      - The macro clocks ran freely. The kit's Liberty charges 1.345 pJ per
        clock edge whatever the chip enable, so each macro draws about 3.0 mW
@@ -110,32 +116,37 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        takes the macros' Liberty power, the MBIST case uses 1.2 mW per macro,
        the drop is split 0.4% in a partition and 2.0% at the top, and the
        bumps are pad-sized sources.
-     - signoff power and ir at both levels, IR script for the heavier load
+     - sign-off power and ir at both levels, IR script for the heavier load
        (planned)
    * - R10
      - The partition area left out the scan swap and the 8 to 24% growth
        from clock tree, repair and hold buffers, so utilization would land at
        66 to 73%.
      - moderate
-     - The core is sized after the scan swap with 16% growth, 90 x 181 um,
-       and is resized from the first placed run.
-     - utilization check at placement and after routing (planned)
+     - The flow sizes the core from the synthesized area after the scan
+       swap, with 16% growth, at 63% (80.082 x 160.380 um in ci-flow).
+     - floorplan check at placement passes, 58.7% as placed and 64.5% with
+       growth (ci-flow). After routing (planned).
    * - R11
      - The top's fixed stages hold about 4,900 scan flops, so its four
        chains could come out longer than a partition's.
      - moderate
-     - Scan flops are budgeted per level (about 1,225 per top chain against
-       1,350), the feed stage is gone, and the counts are checked at the first
-       synthesis.
-     - scan shift simulation with its chain lengths (planned)
+     - Not met. The top has 5,202 scan flops in chains of 1,300 and 1,301
+       against the partition's 1,085 (ci-flow), and its alignment buffers
+       alone hold 3,840. Open and listed as pending in sign-off. Under study:
+       alignment storage as a latch array outside the chains, or another
+       change of the architecture. Nothing is decided.
+     - floorplan check of the stitched chains (fails), scan shift
+       simulation (planned)
    * - O1
      - Open and not shown. A table write that passes its check just as the
        TAP starts MBIST might be lost without ``pslverr``.
      - open
      - The check is made in the partition when the access arrives. MBIST
-       starts only when the master is idle, and ``bist_mode`` reaches the
-       partitions through as many registers as the configuration path, so a
-       write issued in or after the start cycle ends with ``pslverr``.
+       starts only when the master is idle and no request reaches it in the
+       same cycle, and ``bist_mode`` reaches the partition no later than an
+       access issued after the start. A write in the start's cycle therefore
+       rejects the start, and a later write ends with ``pslverr``.
      - top bench ``test=bridge``, a table write and an MBIST start in the
        same cycle in both orders (planned)
    * - S1
@@ -156,7 +167,7 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        instead of being shaped.
      - moderate
      - Each rail keeps one pointer for positive and one for negative codes.
-     - channel bench ``test=workload`` against the model (planned)
+     - channel bench ``test=workload`` against the model (passes)
    * - S3
      - The reset synchronizers asserted their outputs at the asynchronous
        instant, so the synchronous reset reached flop inputs untimed. A
@@ -166,8 +177,10 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Two plain flops follow the asynchronous stages of every reset
        synchronizer, so assertion and release are both synchronous and
        timed.
-     - top bench ``test=reset_core`` and ``test=reset_apb`` asserting in
-       each cycle of a transfer, signoff slack and crossings (planned)
+     - channel bench ``test=reset``, reset in each cycle around a table
+       access (passes). Top bench ``test=reset_core`` and
+       ``test=reset_apb`` in each cycle of a transfer, sign-off slack and
+       crossings (planned).
    * - S4
      - The top's chains pass between ``core_clk`` and ``pclk`` flops, and
        those clocks were declared asynchronous in shift, so the chain
@@ -176,7 +189,7 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - serious
      - In shift the two clocks are edge-aligned and timed as one synchronous
        group. In capture only one of them pulses per pattern.
-     - signoff slack in the shift and capture modes, scan shift simulation
+     - sign-off slack in the shift and capture modes, scan shift simulation
        through every chain (planned)
    * - S5
      - After a passing run, a second start left done 1 and the old fail bits

@@ -220,11 +220,12 @@ register. All timing is in ``core_clk``.
    * - ``cfg_rdata[31:0]``
      - out
      - 32
-     - read data, 0 for writes and errors
+     - read data, 0 for writes and errors, and 0 whenever ``cfg_rvalid`` is 0
    * - ``cfg_error``
      - out
      - 1
-     - the access was rejected and changed nothing
+     - the access was rejected and changed nothing. 0 whenever
+       ``cfg_rvalid`` is 0.
    * - ``sts_overload[1:0]``
      - out
      - 2
@@ -267,8 +268,9 @@ register. All timing is in ``core_clk``.
      - 4 each
      - the partition's four chains, ``scan_out`` 0 in the RTL
 
-The top leaves ``sts_overload`` unconnected, and software reads the flags
-from each partition's STATUS register.
+The top samples every partition's ``sts_overload`` into its OVERLOAD
+register, so software can read all sixteen flags at once. Each partition's
+STATUS register holds the same flags and clears them.
 
 APB registers
 =============
@@ -277,8 +279,11 @@ The APB bank runs on ``pclk`` with APB3 timing. An access has a setup cycle
 (``apb_psel`` 1, ``apb_penable`` 0) and one or more access cycles
 (``apb_penable`` 1), and ends in the access cycle in which ``apb_pready`` is 1.
 ``apb_pslverr`` and ``apb_prdata`` are valid in that cycle. ``apb_pready`` is 1
-in the first access cycle for every register but CFG_DATA. Addresses are byte
-addresses decoded in full, and every access is a 32-bit word.
+in the first access cycle for every register but CFG_DATA. The bank decodes
+the access in the setup cycle, so a register write, the sending of a core
+request and the answer registers all take effect at the rising edge that ends
+the setup cycle. Addresses are byte addresses decoded in full, and every
+access is a 32-bit word.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +302,8 @@ addresses decoded in full, and every access is a 32-bit word.
      - R
      - bit 0 core_ready (both bridge halves out of reset), bit 1 last_error
        (the last CFG_DATA access ended with ``pslverr``), bit 2 busy (a
-       request is outstanding in the bridge). Reset 0.
+       request is outstanding in the bridge). Reset 0. The bus waits during
+       CFG_DATA, so a read of STATUS sees busy at 0 in normal use.
    * - 0x008
      - CFG_ADDR
      - R/W
@@ -319,11 +325,15 @@ A write to ID or STATUS ends with ``pslverr`` and has no effect. A CFG_DATA
 access ends at once, in its first access cycle, with ``pslverr`` and without
 crossing when the target is invalid, when it is a read with target 8, or when
 core_ready is 0. Otherwise it crosses, waits for the answer and ends with
-``pslverr`` set to the core's error bit. The number of wait cycles depends on
-the phase of the two clocks, so a bench must not expect a fixed count. With
-auto-increment set, CFG_ADDR[11:0] counts up by one, wrapping within 12 bits,
-after every CFG_DATA access that crossed, whatever its outcome. Every CFG_DATA
-access sets last_error to its own ``pslverr``.
+``pslverr`` set to the core's error bit. The bridge takes the answer when its
+acknowledge returns and ends the access four ``pclk`` cycles later. A reset of
+either domain that clears the answer while it is taken reaches the APB half
+within those cycles, so such an access ends with ``pslverr``. The number of
+wait cycles depends on the phase of the two clocks, so a bench must not expect
+a fixed count. With auto-increment set, CFG_ADDR[11:0] counts up by one,
+wrapping within 12 bits, at the edge that sends the request, so after every
+CFG_DATA access that crossed, whatever its outcome. Every CFG_DATA access sets
+last_error to its own ``pslverr``.
 
 Core registers of the top
 =========================
@@ -363,6 +373,12 @@ addresses. ``presetn`` leaves every one of these registers unchanged, and
      - DELAY_ACTIVE
      - R
      - delays in use
+   * - 0x005
+     - OVERLOAD
+     - R
+     - sticky overload flags of every partition, channel n in bits
+       [2n+1:2n] (bit 2n the I rail), sampled into a register in every
+       cycle. Clear them in each partition's STATUS register. Reset 0.
    * - 0x008
      - MBIST_STATUS
      - R
@@ -379,9 +395,11 @@ addresses. ``presetn`` leaves every one of these registers unchanged, and
 
 Fail bit 8n + m belongs to macro m of ``u_chn``. The fail bits follow the
 partitions' sticky bits, so during a run they show the failures found so far.
-An access to any other address, or a write to a read-only register, ends in
-error and changes nothing. APPLY takes effect at the edge after the write
-reaches the register bank.
+These registers answer in the cycle of the access, and the master registers
+the answer. An access to any other address, or a write to a read-only
+register, ends in error and changes nothing. A read of COMMAND returns 0
+without error. APPLY takes effect at the edge after the write reaches the
+register bank.
 
 Partition registers
 ===================
@@ -407,7 +425,9 @@ Addresses are word addresses on ``cfg_addr``.
      - R/W1C
      - bit 0 ``active_bank`` (R, 0 = A), bit 1 overload I and bit 2 overload
        Q (sticky, a written 1 clears), bit 3 registered ``bist_mode`` (R).
-       Reset 0.
+       Reset 0. A flag sets within four cycles of the edge that registers a
+       saturated ``u`` or a clipped code, and a written 1 clears it within
+       four cycles of the write's edge E.
    * - 0x002
      - INFO
      - R
@@ -468,18 +488,20 @@ The configuration master drives one access per cycle at most, holding
 A write followed by a read of the same register in the next cycle returns the
 new value. After a SWAP at edge E+1 the first data-path read from the new
 active bank is clocked into its macro at edge E+2, and its trim word reaches
-the code outputs at edge E+4. After an APPLY at edge E+1 the first output built
-with the new coefficients enters the FIR at edge E+2 and reaches the code
-outputs at edge E+13. While the partition is in reset it answers nothing and
-its outputs are 0, so the master records an error.
+the code outputs at edge E+4. After an APPLY at edge E+1 the first products
+built with the new coefficients are registered at edge E+2 and reach the code
+outputs at edge E+13. Every tap of one output uses the same set. While the
+partition is in reset it answers nothing and its outputs are 0, so the master
+records an error.
 
 MBIST port protocol
 ===================
 
-The top's MBIST controller drives the MBIST port of every partition through
-the same number of registers, so every partition sees each operation in the
-same cycle. That number equals the depth of the configuration path from the
-master's access register to the partition pins.
+The top's MBIST controller drives the MBIST port of every partition from its
+own registers through one stage register beside each partition
+(``u_bist_stage0`` to ``u_bist_stage7``), so every partition sees each
+operation in the same cycle. The fail bits return through the same stage
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -492,23 +514,31 @@ master's access register to the partition pins.
        ``bist_data``, ``bist_compare`` and ``bist_clear`` at the pins
    * - edge B
      - the collar registers them. From here, while the registered
-       ``bist_mode`` is 1, all eight macros take their inputs from MBIST and
-       the trim words are 0.
+       ``bist_mode`` is 1, all eight macros take their inputs from MBIST.
    * - edge B+1
      - every macro performs the operation with ``ce`` = ``bist_valid``,
        ``we`` = ``bist_write``, ``addr`` = ``bist_addr`` and write data of
-       32 copies of ``bist_data``. A registered ``bist_clear`` clears the
-       eight fail bits.
+       32 copies of ``bist_data``. A registered ``bist_clear`` empties the
+       eight fail bits, and wins over a fail bit set at the same edge.
    * - edge B+2
-     - when the operation's ``bist_compare`` was 1, each macro's read data is
-       compared with 32 copies of the operation's ``bist_data``, and a
-       mismatch sets that macro's fail bit, seen on ``bist_fail`` after this
-       edge
+     - when the operation was a read that was issued (registered
+       ``bist_mode`` and ``bist_valid`` 1, ``bist_write`` 0) with
+       ``bist_compare`` 1, each macro's read data is compared with 32 copies
+       of the operation's ``bist_data``, and a mismatch sets that macro's
+       fail bit, seen on ``bist_fail`` after this edge
+   * - edge B+3
+     - when ``bist_mode`` was registered as 1 at edge B, the code outputs
+       show trim words of 0 from this edge on
 
 Operations are applied and compared only while the registered ``bist_mode``
-is 1. The fail bits are cleared by ``bist_clear`` and by the partition reset,
-and by nothing else. The controller raises ``bist_mode`` one cycle before the
-first operation and lowers it after the last compare has returned.
+is 1. Idle cycles and writes are never compared, whatever ``bist_compare``
+and ``bist_data`` hold. The fail bits are cleared by ``bist_clear`` and by the
+partition reset, and by nothing else. If the registered ``bist_mode`` falls
+at edge F, the trim words stay 0 at the code outputs up to and including edge
+F+2, and the data path's trim words return from edge F+3. The controller
+raises ``bist_mode`` together with the ``bist_clear`` pulse, one cycle before
+the first operation, and lowers it eight cycles after the last operation,
+when the last compare has returned.
 
 .. list-table:: March C- as driven
    :header-rows: 1
@@ -590,9 +620,11 @@ Data registers shift LSB first.
 
 To run MBIST you load MBIST_CTRL, shift a 1 and pass Update-DR, then load
 MBIST_STATUS and capture it until ``pending`` is 0. The core side sees the
-start three to four cycles after Update-DR. A run takes about 2,580 core cycles
-(2.3 us, 117 ``tck`` periods, estimate), and its result reaches the TAP a few
-``tck`` periods later.
+start three to four cycles after Update-DR. A run takes 2,568 core cycles from
+the edge that accepts the start (2.32 us, about 116 ``tck`` periods). Its
+result then crosses to ``tck`` and is shown after a window of four ``tck``
+cycles in which no core reset arrives, about seven ``tck`` periods after the
+run ends. A core reset inside that window leaves ``pending`` at 1.
 
 .. list-table:: Reading MBIST_STATUS
    :header-rows: 1
@@ -605,7 +637,7 @@ start three to four cycles after Update-DR. A run takes about 2,580 core cycles
    * - 0
      - 0
      - 1
-     - the latest start has no result yet
+     - the latest start has no result yet, and the fail bits are not valid
    * - 1
      - 0
      - 0
@@ -614,8 +646,9 @@ start three to four cycles after Update-DR. A run takes about 2,580 core cycles
    * - 0
      - 1
      - 0
-     - the latest start was not accepted because a run was in progress or a
-       configuration access was outstanding, so start again
+     - the latest start was not accepted because a run was in progress, or
+       a configuration access was outstanding or arrived in the same cycle,
+       so start again. No fail bits are returned.
    * - 0
      - 0
      - 0
@@ -652,16 +685,21 @@ Resets at the ports
      - a start at any Update-DR after ``trst_n`` rises, since reaching
        Update-DR takes more ``tck`` cycles than the reset needs to release
    * - MBIST start
-     - absorbed during ``core_rst_n``, without a run and without setting
-       rejected
-     - a toggle that reaches the core side's synchronizer output after the
-       core reset has released
+     - absorbed during ``core_rst_n`` or ``trst_n``, and for three cycles
+       after the synchronized reset releases, without a run and without
+       setting rejected
+     - a toggle whose synchronized copy changes at the eighth ``core_clk``
+       edge after ``core_rst_n`` (or ``trst_n``) rises, or later
    * - configuration port
      - no answer, outputs 0
      - an access captured at the sixth edge after ``core_rst_n`` rises
    * - MBIST port
      - registered inputs 0, fail bits 0
      - as the configuration port
+
+These figures hold in the functional modes. In test mode (``test_mode`` = 1)
+every reset synchronizer is bypassed, the minimum lengths do not apply, and a
+reset of one cycle clears every register.
 
 Requests that meet
 ==================
@@ -698,8 +736,15 @@ Requests that meet
    * - a COEF write and APPLY
      - in order of arrival. APPLY copies the shadow set as it stands at its
        edge.
-   * - a STATUS write of 1 in the cycle a new overload occurs
+   * - a STATUS write of 1 and a new overload registered at the edge at
+       which the write takes effect
      - the flag stays 1, because setting wins over clearing
+   * - STATUS cleared while the data path still overloads, or while samples
+       have stopped after an overloading input
+     - the flag sets again at once. The interpolator keeps its last four
+       samples until valid samples arrive, so the flags stop only after at
+       least four valid samples that do not overload it, such as zeros, or
+       after a reset.
    * - a MAP or DELAY change in mid-traffic
      - nothing moves until APPLY, which switches all channels at one edge.
        Samples stay whole. A delay step repeats or skips that many samples
@@ -710,8 +755,11 @@ Requests that meet
      - the master is busy until its answer returns, so a start seen then is
        rejected (rejected 1, no run). The write ends OKAY and is in the
        table. A later accepted run overwrites the whole table.
-   * - a table write and the cycle in which MBIST starts, start first or in
-       the same cycle
+   * - a table write and the cycle in which MBIST starts, both reaching
+       the core side in the same cycle
+     - the request makes the master busy, so the start is rejected (rejected
+       1, no run). The write ends OKAY and is in the table.
+   * - a table write and the cycle in which MBIST starts, start first
      - the start is accepted, ``bist_mode`` reaches the partition no later
        than the write, and the write ends with ``pslverr`` and changes
        nothing
@@ -731,18 +779,27 @@ Requests that meet
      - ends with ``pslverr`` when the APB half enters reset. The core side
        executed it whole or not at all, and never executes it after the
        release.
+   * - a reset of either domain while the APB half takes the answer
+     - the access ends with ``pslverr``, because the reset reaches the APB
+       half within the four ``pclk`` cycles between taking the answer and
+       ending the access
    * - an MBIST start during ``core_rst_n``
      - absorbed, no run, tables unchanged. The TAP keeps ``pending`` at 1.
    * - ``core_rst_n`` during a run
      - the run stops, ``bist_mode`` falls, the fail bits clear and the tables
        hold partly written data until reloaded. The TAP keeps ``pending`` at
        1 and receives no result.
+   * - ``core_rst_n`` while a result crosses to the TAP, or within the four
+       ``tck`` cycles after the TAP takes it
+     - the TAP does not show it and keeps ``pending`` at 1 until the next
+       start. The core reset does not clear the TAP's result copy.
    * - a start while MBIST runs
      - rejected. The run goes on and its result shows in the top's
        MBIST_STATUS and MBIST_FAIL registers, but the TAP takes only the
        rejection.
-   * - a start while a configuration access is outstanding
-     - rejected
+   * - a start while a configuration access is outstanding, or in the cycle
+       in which a request reaches the master
+     - rejected, with done 0, rejected 1 and no fail bits at the TAP
    * - a second start before the first has a result
      - the TAP takes only the result for the latest start
    * - ``trst_n`` alone

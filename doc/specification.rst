@@ -19,8 +19,10 @@ and the MBIST controller. Every port and register is listed in the document
 *Marcy-RFDAC interface*.
 
 Figures marked "plan" or "estimate" come from the area estimate and the kit's
-data. Each is replaced by a measured figure, with the name of the run that
-made it, once the flow produces one.
+data. A measured figure names the run that made it: a record in the table of
+runs (r001 and on), a run of a testbench, or "ci-flow", the latest run of the
+flow from an empty build folder through placement (``make ci-flow``), which
+has no record of its own yet.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -39,17 +41,24 @@ made it, once the flow produces one.
      - one code pair per cycle per channel, 96 bits
      - requirement
    * - Cells
-     - about 33,500 per partition, about 30,000 in the top, about 298,000 in all
-     - estimate
+     - 33,238 per partition and 15,027 in the top's own logic, 280,931 in
+       all
+     - ci-flow synthesis
    * - Memories
      - 8 macros ``fakeram7_256x32`` per partition, 64 in all
      - requirement
    * - Latency
      - 19 cycles at the top, 16 in the partition, limit 24
-     - derived below
+     - derived below. 16 measured by the channel bench (``test=workload``)
    * - FIR taps
-     - ``TAPS`` = 3 (range 1 to 4)
-     - plan
+     - ``TAPS`` = 4 (range 1 to 4)
+     - r001
+
+The plan estimated 33,500 cells for a partition and 30,000 for the top.
+``TAPS`` = 4 brings the partition nearest its estimate (32,783 cells in r001,
+33,238 in ci-flow). The top's own logic synthesizes to 15,027 cells
+(ci-flow), about half of its estimate. Its function is complete at that size,
+and nothing was added to reach the estimate.
 
 Design rules
 ============
@@ -202,10 +211,13 @@ the edge at which the top's sample register captures a sample (edge 0).
      - partition input register
    * - 4 to 7
      - ``rfdac_interp3``
-     - history and phase at 4, filter output ``z`` at 7
+     - history, phase and the phase's four taps at 4, carry-save sum at 5,
+       rounding carry at 6, filter output ``z`` at 7
    * - 8 to 12
      - ``rfdac_cfir``
-     - three multiplier stages from 8, adder tree, sums at 12
+     - multiplier carry-save pair at 8, low and middle product bits at 9,
+       products at 10, carry-save sum of the products at 11, rounded sums at
+       12
    * - 13
      - ``rfdac_cfir``
      - scaled and saturated ``u``
@@ -249,16 +261,22 @@ and the output is ``z = (s + 64) >>> 7``, rounded half up, 18 bits signed, in
 units of half an input LSB. The largest magnitude is 324 x 32,768 / 128 =
 82,944. The phases are the polyphase parts of the symmetric 11-tap prototype
 ``[-10, -24, 0, 88, 202, 256, 202, 88, 0, -24, -10] / 256``, whose gain is 3 in
-total and 1 per phase, so a constant input ``x`` gives ``z = 2*x``. The
-constants are built in CSD as 202 = 256 - 64 + 8 + 2, 88 = 64 + 16 + 8,
-24 = 16 + 8 and 10 = 8 + 2. A sample taken by the partition input register at
-edge 3 enters the history at edge 4 and first shows in the phase 0 output of
-that cycle.
+total and 1 per phase, so a constant input ``x`` gives ``z = 2*x``.
+
+The sum is formed at half scale, ``s/2``, from shifted copies of the taps in
+CSD, 101 = 128 - 32 + 4 + 1, 44 = 32 + 8 + 4, 12 = 8 + 4 and 5 = 4 + 1. Phase
+2 passes ``x1`` through the 128 term of the 101 tap. Edge 4 registers the four
+taps of the coming phase beside the history, so that the phase select does not
+load the adders. Edge 5 registers the carry-save pair of the twelve rows,
+edge 6 the rounding carry of the low six bits, and edge 7 the result, twice
+(one copy feeds the products of each output rail). A sample taken by the
+partition input register at edge 3 enters the history at edge 4 and first
+shows in the phase 0 output of that cycle.
 
 Complex FIR
 -----------
 
-The FIR has ``TAPS`` taps (parameter of ``rfdac_channel``, 1 to 4, planned 3,
+The FIR has ``TAPS`` taps (parameter of ``rfdac_channel``, 1 to 4, set to 4,
 with no override from the top). Tap k has four signed 16-bit coefficients in
 Q2.14 (16,384 = 1.0), named ``ii`` for I to I, ``qi`` for Q to I, ``iq`` for I
 to Q and ``qq`` for Q to Q. The sums are exact, and 38 bits hold them.
@@ -269,19 +287,30 @@ to Q and ``qq`` for Q to Q. The sums are exact, and 38 bits hold them.
    acc_q[t] = sum over k of ( iq[k]*z_i[t-k] + qq[k]*z_q[t-k] )
 
 Here ``z[t-k]`` is the interpolator output of k cycles earlier, zero after
-reset. The FIR uses 4 x ``TAPS`` multipliers of 18 x 16 bits (radix-4 Booth,
-compressor tree and final adder over three register stages) and an adder tree.
-It occupies edges 8 to 12 at every value of ``TAPS``, so the latency does not
-depend on the tap count.
+reset. The FIR uses 4 x ``TAPS`` multipliers of 18 x 16 bits. Each forms nine
+radix-4 Booth rows, reduces them to a carry-save pair and registers it at edge
+8. The final adder is split in parts of 14, 10 and 10 bits, so that no carry
+runs through more than ten bits in a stage. The low and middle parts are added
+at edge 9, and the carries are passed up and the high part added at edge 10.
+The adder tree of each output rail reduces its 2 x ``TAPS`` products to a
+carry-save pair at edge 11, and adds it with the rounding constant at edge 12.
+The FIR occupies edges 8 to 12 at every value of ``TAPS``, so the latency does
+not depend on the tap count.
+
+Full-adder and majority cells are kept out of synthesis. Carry chains built
+of them missed the placed clock by about 60 ps at SS (r001).
 
 The coefficients are held twice. Configuration writes go to the shadow set,
 and the APPLY command copies the whole shadow set into the active set in one
-cycle. All products of one output are formed at the first multiplier stage
-(edge 8) from the active set of that cycle, so no output uses a mixed set. Both
-sets reset to pass-through (``ii[0] = qq[0] = 16384``, all others 0). An APPLY
-registered at the partition's configuration input at edge E changes the active
-set at edge E+1. The first output built with the new set has its ``z`` enter
-the FIR at edge E+2 and reaches the code outputs at edge E+13.
+cycle. Each shadow coefficient stands behind its own clock gate, opened by a
+write to it, and the active set behind one gate, opened by APPLY. Reset opens
+every gate. All products of one output are formed at the first multiplier
+stage (edge 8) from the active set of that cycle, so every tap of one output
+uses one set. Both sets reset to pass-through (``ii[0] = qq[0] = 16384``, all
+others 0). An APPLY registered at the partition's configuration input at edge
+E changes the active set at edge E+1. The first products built with the new
+set are registered at edge E+2, and their output reaches the code outputs at
+edge E+13.
 
 Scaling and overload
 --------------------
@@ -289,8 +318,17 @@ Scaling and overload
 Edge 13 scales each rail into modulator units with
 ``u = sat16((acc + 32768) >>> 16)``, saturating to -32,768 and 32,767. The
 result is Q5.10, in which 1,024 is one code step. Saturation sets the rail's
-sticky overload flag. With pass-through coefficients a constant input gives
+sticky overload flag, and the top's OVERLOAD register shows the flags of
+every partition. With pass-through coefficients a constant input gives
 ``u = x/2``, so a full-scale input reaches about 16 code steps.
+
+The interpolator's history changes only with a valid sample. When samples stop,
+it keeps its last four and goes on producing their three phases, so the channel
+goes on producing the codes of that input. If that input overloads the channel,
+the flags set again right after every clear, and only valid samples that do not
+overload it, or a reset, end it. The reference model behaves the same way. To
+stop the flags after an overload, you send at least four zero samples, which
+flush the history.
 
 Delta-sigma modulator
 ---------------------
@@ -469,11 +507,17 @@ The master ``rfdac_cfg_master`` turns one request into one access of one cycle
 to one partition, to all eight partitions at once (broadcast, writes only), or
 to the top's core registers. It is registered at both ends and takes the
 partition's answer at its fixed latency, three cycles after the access leaves
-the partition pins. A missing answer is an error, and the error of a broadcast
-is the OR of the eight. A broadcast reaches every partition in the same cycle
-through registers of equal depth, so an APPLY or SWAP sent as a broadcast acts
-on the same edge in every channel. The master is idle when no access is
-outstanding.
+the partition pins. The top's core registers answer in the cycle of the
+access, and the master registers that answer. A missing answer is an error,
+and the error of a broadcast is the OR of the eight. A broadcast reaches every
+partition in the same cycle through registers of equal depth, so an APPLY or
+SWAP sent as a broadcast acts on the same edge in every channel. The master is
+idle when no access is outstanding and no new request arrives in that cycle.
+
+The APB half takes the answer when the acknowledge toggle returns, and ends
+the access four ``pclk`` cycles later. A reset of either domain that clears
+the answer while it is taken reaches the APB half within those four cycles,
+so such an access ends with ``pslverr`` instead of a torn answer.
 
 Inside the partition an access to the active bank, or any table access while
 the registered ``bist_mode`` is 1, ends in error and changes nothing. The
@@ -487,40 +531,60 @@ macros at once with a solid background, in which every bit of a word equals
 the single data bit ``bist_data``. The elements are up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), one operation per cycle,
 2,560 operations in all. Each operation (valid, write, address, data,
-compare) reaches every partition through the same number of registers, and
-each partition's collar ``u_collar`` keeps one sticky fail bit per macro.
+compare) passes from the controller's registers through one stage register
+beside each partition (``u_bist_stage0`` to ``u_bist_stage7``) to the
+partition pins, and each partition's collar ``u_collar`` keeps one sticky fail
+bit per macro. The collar compares only reads that were issued (registered
+``bist_mode`` and ``bist_valid`` 1, ``bist_write`` 0), so idle cycles and
+writes never look at the macro outputs. The fail bits return through the same
+stage registers.
 
 The run is started through the TAP. An Update-DR of MBIST_CTRL with the bit
 set toggles ``start_req`` in ``tck``, clears the TAP's copy of the result and
 sets ``pending``. The core side synchronizes the toggle in three stages and
-keeps a seen copy. While the core is in reset, and while ``trst_n``
-synchronized into ``core_clk`` is asserted and for three cycles after it
-releases, the seen copy follows the synchronized toggle and nothing starts.
+keeps a seen copy. The toggle synchronizer ``u_start_sync`` and the seen copy
+are cleared by ``trst_n`` synchronized into ``core_clk``, not by the core
+reset, so the seen copy can follow the toggle during a core reset. While the
+core reset or the synchronized ``trst_n`` is asserted, and for three cycles
+after either releases, the seen copy follows the synchronized toggle and
+nothing starts.
 The toggle synchronizer has one stage more than the reset synchronizer's two
 plain flops, so the synchronized ``trst_n`` always arrives no later than the
 toggle change that ``trst_n`` causes. Outside these windows a change of the
 synchronized toggle is a start request. It is accepted when the controller is
 not running and the configuration master is idle, and is otherwise dropped
-with ``rejected`` set.
+with ``rejected`` set. A request that reaches the master in the same cycle as
+the start makes the master busy, so the start is rejected and the access goes
+on.
 
 An accepted start clears the fail bits (``bist_clear``), sets ``bist_mode_q``
-and runs the march. The path from ``bist_mode_q`` to each partition's
-registered ``bist_mode`` has the same number of registers as the path from the
-master's access register to the partition's configuration input register. A
-configuration access issued in the cycle of an accepted start, or later,
-therefore reaches its partition with ``bist_mode`` already registered there,
-and a table access ends in error. ``done`` is set after the last compare has
-returned, and ``bist_mode_q`` then falls. A run takes about 2,580 core cycles
-(2.3 us, 117 ``tck`` periods, estimate), of which the pipeline to the
-partitions and back is a planned 20.
+at the edge A that accepts it, and runs the march. ``bist_mode_q`` reaches the
+collar's register at edge A+2, through the stage register. An access issued by
+the master after the accepting edge is in the master's access register at
+A+1 at the earliest and in the partition's configuration input register at
+A+2, so it meets the registered ``bist_mode`` there, and a table access ends
+in error. The first operation is registered at A+1 and the last at A+2560,
+and the last operation's fail bit is back in the stage registers five cycles
+later. ``done`` is set,
+and ``bist_mode_q`` falls, at edge A+2568, eight cycles after the last
+operation. A run therefore takes 2,568 core cycles from the accepting edge
+(2.32 us, about 116 ``tck`` periods).
 
-The result goes to ``tck`` as a held copy by request and acknowledge toggles,
-sent once at the end of a run and once at each rejection, with the value of
-the start toggle that the core side acted on. A run's result carries done 1,
+The result goes to ``tck`` by request and acknowledge toggles, sent once at
+the end of a run and once at each rejection. The message registers hold done,
+rejected and the value of the start toggle that the core side acted on. The
+fail bits come from the stage registers, which do not change after done until
+the next accepted start or core reset. A run's result carries done 1,
 rejected 0 and the 64 fail bits. A rejection carries done 0, rejected 1 and
 fail bits 0. The TAP takes a result only while ``pending`` is 1 and only when
-its toggle value equals ``start_req``, and then clears ``pending``. An old
-result can therefore never be read after a new start. The march leaves every
+its toggle value equals ``start_req``. It shows the result, and clears
+``pending``, only after a window of four ``tck`` cycles in which no core reset
+arrives. A core reset clears the TAP's receiving side (its synchronizer,
+acknowledge and window) through ``u_core_rst_tck_sync``, but not its result
+copy. A core reset inside the window, or a start absorbed during a core reset,
+leaves ``pending`` at 1 until the next start. An old result can therefore
+never be read after a new start, and a result cleared by a core reset while it
+was taken is never shown. The march leaves every
 word of both banks at 0, so software reloads both tables after a run. The
 active bank and the coefficients are unchanged, and the codes go on with trim
 words of 0 during the run.
@@ -532,8 +596,51 @@ The resets ``core_rst_n``, ``presetn`` and ``trst_n`` are active low and
 asynchronous at the pins. Every domain, and every partition, has its own
 ``rfdac_reset_sync``, and every register that holds state has a reset value.
 Every clock gate's enable includes its domain's reset, so gated registers see
-the reset too. In test mode the synchronizers are bypassed and the tester
-controls reset.
+the reset too.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Instance
+     - Reset
+     - Into
+     - Asynchronous stages
+   * - ``u_core_rst_sync``
+     - ``core_rst_n``
+     - ``core_clk``
+     - 3
+   * - ``u_presetn_core_sync``
+     - ``presetn``
+     - ``core_clk``
+     - 3
+   * - ``u_trst_core_sync``
+     - ``trst_n``
+     - ``core_clk``
+     - 3
+   * - ``u_presetn_sync``
+     - ``presetn``
+     - ``pclk``
+     - 2
+   * - ``u_core_rst_pclk_sync``
+     - ``core_rst_n``
+     - ``pclk``
+     - 2
+   * - ``u_core_rst_tck_sync``
+     - ``core_rst_n``
+     - ``tck``
+     - 2
+   * - ``u_chn.u_rst_sync``
+     - ``core_rst_n``
+     - ``core_clk`` of the partition
+     - 3
+
+``core_rst_n`` goes to the partitions unsynchronized, and each partition
+synchronizes it itself. The TAP takes ``trst_n`` directly.
+
+In test mode (``test_mode`` = 1) every reset synchronizer is bypassed and the
+tester controls reset. The 128-cycle minimum below then does not apply, and a
+reset of one cycle clears every register.
 
 Assertion reaches a synchronizer's output after two edges of its clock (three
 when it meets the first plain flop's edge), and the next edge loads every
@@ -570,8 +677,8 @@ rises is the first that captures samples.
        answer dropped, and one that had not is dropped whole.
      - every core register, tables, coefficients, map, delays, MBIST, TAP
    * - ``trst_n``
-     - the TAP directly, ``tck`` (TAP half of the result crossing),
-       ``core_clk`` (seen copy of the start toggle)
+     - the TAP directly, with its half of the result crossing, and
+       ``core_clk`` (start synchronizer and seen copy)
      - the TAP state machine (Test-Logic-Reset, IR holds IDCODE),
        ``start_req``, ``pending`` and the result copy. The core side's seen
        copy is reloaded. It never starts MBIST.
@@ -579,8 +686,9 @@ rises is the first that captures samples.
        and its result is not taken by the TAP.
 
 You must hold each reset for at least the minimum below. The minimum follows
-from the slowest clock that the reset must clear. A reset must hold until every copy of it has cleared its domain, so that both
-halves of every crossing are in reset together before either leaves it.
+from the slowest clock that the reset must clear. A reset must hold until every
+copy of it has cleared its domain, so that both halves of every crossing are in
+reset together before either leaves it.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -612,31 +720,38 @@ clocks, and make an access in the first cycle after each reset ends.
 Test
 ====
 
-Every flop is a scan flop except the TAP's (the ``tck`` domain) and the
-asynchronous-clear stages of the reset synchronizers. The project's scripts
-swap and stitch the scan flops after floorplan and global placement, ordered
-by placement. ``scan_en`` has its own buffer tree and drives every clock gate's
+Every flop is a scan flop except the TAP's (the ``tck`` domain, 157 flops at
+the top), the asynchronous-clear stages of the reset synchronizers, and the
+first stage of each toggle synchronizer (``rfdac_sync``), so that no chain
+passes through a node that can go metastable. The project's scripts swap and
+stitch the scan flops after floorplan and global placement, ordered by
+placement. ``scan_en`` has its own buffer tree and drives every clock gate's
 test enable.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (ci-flow)
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 14 18 34 34
 
    * - Level
      - Chains
-     - Rule and planned length
+     - Rule
+     - As stitched
    * - partition
      - 4 (``scan_in[3:0]``)
-     - Equal within 2%, each ending in a lockup latch. About 5,400 scan flops
-       (estimate), so about 1,350 per chain, with at most 27 flops between the
-       longest and the shortest.
+     - Equal within 2%, each ending in a lockup latch.
+     - 4,340 scan flops, four chains of 1,085
    * - top
      - 4 (``scan_in[35:32]``)
-     - None longer than a partition's chain. About 4,900 scan flops
-       (estimate, 3,840 of them alignment storage of 8 x 15 x 32 bits), so
-       about 1,225 per chain, 9% below a partition's. A lockup latch stands
-       wherever a chain passes between ``core_clk`` and ``pclk`` flops and at
-       each end.
+     - None longer than a partition's chain. A lockup latch wherever a chain
+       passes between ``core_clk`` and ``pclk`` flops and at each end.
+     - 5,202 scan flops, chains of 1,300, 1,301, 1,300 and 1,301 with one or
+       two lockup latches each. Not met.
+
+The top's chains are 216 flops (20%) longer than a partition's. The alignment
+buffers alone hold 3,840 scan flops (8 x 15 x 32 bits), so no ordering of the
+top's own logic can meet the rule. The miss is open and listed as pending in
+the sign-off configuration. *Marcy-RFDAC design review*, row R11, gives the
+case and the fixes under study.
 
 The 32 partition chains and the 4 top chains have their own ports, with
 ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` serving ``u_chn``. ``scan_out``
@@ -644,8 +759,8 @@ is tied to 0 in the RTL and driven once the flow stitches the chains. In shift,
 ``core_clk`` and ``pclk`` are edge-aligned and every chain crossing between
 them is timed as synchronous, with the lockup latch adding half a cycle of hold
 margin. In capture only one of them pulses per pattern. ``tck`` is in no chain.
-Loading one pattern takes about 1,377 shift cycles, 13.8 us at 100 MHz
-(estimate).
+Loading one pattern takes as many shift cycles as the longest chain and its
+lockup latches, about 1,303, 13.0 us at 100 MHz (ci-flow).
 
 MBIST runs March C- through the TAP as described above, and is simulated on
 the final netlists of both levels.
@@ -655,106 +770,151 @@ Floorplan
 
 The outline is an L around the transmit clock generator, which takes a notch
 at the north-east corner and drives ``core_clk`` in at the notch's inner
-corner. The sizes below derive from the area estimate and are recomputed from
-the first placed run. The scripts find macros, pins and regions by query and
-compute every coordinate from the outline, so when you change the estimate the
-whole floorplan moves with it.
+corner. The flow computes the partition's size from its synthesized netlist,
+and the die from the partition's abstract, so a new netlist moves the whole
+floorplan. The scripts find macros, pins and regions by query and compute
+every coordinate from the outline.
 
-.. list-table:: Partition core area (estimate)
+Partition size
+--------------
+
+The flow measures the standard-cell area of the synthesized netlist and adds
+the scan swap (each ``DFFHQNx1`` that becomes an ``SDFHx1`` grows by 0.0729
+um2) and the four lockup latches. The core area then allows 16% growth for
+the clock tree, repair and hold buffers, adds the macros and is set for 63%
+utilization.
+
+::
+
+   core area = (cell area x 1.16 + macro area) / 0.63
+
+The core width is the square root of half the core area, rounded up to whole
+sites (0.054 um), and the height is twice the width, rounded up to whole rows
+(0.27 um), so the partition is twice as tall as wide. A margin of 1.08 um on
+every side gives the partition's outline.
+
+.. list-table:: Partition size (ci-flow)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 64 36
 
    * - Item
-     - um2
-     - Basis
-   * - 33,500 cells at about 0.18 um2
-     - 6,030
-     - estimate
-   * - scan swap, about 5,400 flops from ``DFFHQNx1`` (0.2916 um2) to
-       ``SDFHx1`` (0.3645 um2)
-     - 394
-     - Liberty
-   * - clock tree, repair and hold buffers, 16% of the above
-     - 1,028
-     - estimate
-   * - standard cells in all
-     - 7,452
-     -
-   * - eight macros of 8.36 x 42 um
-     - 2,809
-     - LEF
-   * - core at 63% utilization, (7,452 + 2,809) / 0.63
-     - 16,287
-     -
+     - Value
+   * - standard cells as synthesized (33,238 cells)
+     - 4,226.4 um2
+   * - scan swap (4,340 flops)
+     - 316.4 um2
+   * - lockup latches (4)
+     - 0.9 um2
+   * - macros (8 of 8.36 x 42 um)
+     - 2,809.0 um2
+   * - core area, (4,543.7 x 1.16 + 2,809.0) / 0.63
+     - 12,825 um2
+   * - core
+     - 80.082 x 160.380 um
+   * - partition outline
+     - 82.242 x 162.540 um
 
-A core of 90 x 181 um (16,290 um2) holds this at an aspect of about 2, as
-the partitions must be about twice as tall as wide.
+The plan assumed 0.18 um2 a cell and a core of 90 x 181 um. The synthesized
+cells average 0.127 um2, so the partition is smaller. The first placement at
+``TAPS`` = 4 had a core of 79.4 x 159.0 um from the netlist of that time
+(r003).
 
-.. list-table:: Die and row (plan)
+Die and row
+-----------
+
+The flow reads the partition's width W and height H from its abstract and
+builds the row of partitions and the die around it.
+
+.. list-table:: Die and row (ci-flow)
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 46 32
 
    * - Item
-     - Derivation
-   * - pitch
-     - 90 um partition plus 8 um plain channel = 98 um, within the 10 um
-       limit for channels
+     - Rule
+     - Value
+   * - pitch P
+     - W plus an 8 um channel, rounded up to 0.432 um (whole sites and M5
+       tracks)
+     - 90.288 um
+   * - channel
+     - P - W, at most 10 um
+     - 8.046 um
+   * - row origin
+     - 3 um from the west and south edges, rounded up to 0.432 um and to
+       whole rows
+     - (3.024, 3.240) um
    * - die width
-     - 8 x 90 + 7 x 8 = 776 um plus 3 um at each side, 782 um
-   * - partition row
-     - 3 um above the south edge, so north edges at y = 184 um, with ``u_chn``
-       from x = 3 + 98n to 93 + 98n
-   * - notch
-     - 3/8 of the width, 293 um, from x = 489 to 782 um
-   * - partitions under the notch
-     - ``u_ch5`` starts at x = 493 um, so ``u_ch5`` to ``u_ch7`` lie beneath
-       the notch
-   * - feed strip
-     - 15 um between the partitions' north edges and the notch (y = 184 to
-       199 um), for the wires and alignment output registers of ``u_ch5`` to
-       ``u_ch7``
+     - 2 x 3.024 um + 7P + W
+     - 720.306 um
+   * - notch floor
+     - row origin + H + 15 um of feed strip
+     - y = 180.780 um
    * - die height
-     - notch floor at y = 199 um is 4/5 of the height, so 199 / 0.8 = 249 um,
-       and the notch is 50 um tall
+     - notch floor / (1 - 1/5)
+     - 225.976 um
+   * - notch
+     - 3/8 of the die width from the east edge, down to the notch floor
+     - 270.116 x 45.196 um from x = 450.190 um
    * - north-west arm
-     - 489 x 65 um (y = 184 to 249 um)
+     - notch's west edge, by the height above the partitions
+     - 450.190 x 60.196 um
 
-The top's logic needs about 6,700 um2 (30,000 cells at 0.18 um2, scan swap and
-16% growth, estimate), about a fifth of the arm and the east feed strip. The
-top is shaped by the notch, its pins and the partition row, not by its cell
-area. In the arm the sample inputs, map and alignment stand behind the sample
-pins, the APB bank and bridge in the west, and the TAP and MBIST controller
-near the middle. Each channel's alignment output register stands next to its
-partition's north pins.
+The flow stops when a channel exceeds 10 um or when the notch does not stand
+over exactly three partitions. In the current outline ``u_ch5`` starts at x =
+454.464 um, east of the notch's west edge, and ``u_ch4`` ends at x = 446.418
+um, west of it. The core keeps 0.54 um away from the notch, and the notch
+holds no rows, straps or routes. The feed strip between the partitions' north
+edges and the notch carries the wires and alignment output registers of
+``u_ch5`` to ``u_ch7``.
+
+Placement
+---------
+
+The top's own logic stands in the arm, in the feed strip and in the eight rows
+south of the partitions, which hold the code-port buffers. Row pieces
+narrower than 10 um are removed, so no cell stands in a channel or beside the
+row of partitions. In the arm the sample inputs, map and alignment stand behind
+the sample pins, the APB bank and bridge in the west, and the TAP and MBIST
+controller near the middle. Each channel's alignment output register stands
+next to its partition's north pins.
 
 The 427 pins of samples, APB, TAP, scan and the slow clocks and resets lie on
-the arm's north edge on M5 and M7, about 1.1 um apart, ordered by channel so
-that the map and delays sit under their pins. The 768 code pins lie on the
-die's south edge directly below each partition's code pins.
+the arm's north edge, on M5 and M7 in turn, 0.949 um apart (ci-flow). They are
+grouped with APB in the west, then channels 0 to 3, the TAP and test pins, and
+channels 4 to 7, so that the map and delays sit under their pins.
+``core_clk`` is on M6 on the first track above the notch floor, 0.1 um west of
+the notch, because the router's checker treats the notch as an obstruction and
+marks a pin that touches its edge. The 768 code pins lie on M5 on the die's
+south edge, directly below each partition's code pins.
 
 Inside a partition the data flows from north to south, with the input register
 and interpolator in the north, the FIR in the middle, and the modulator,
-selector and output register in the south. The eight macros form one block in
-the southern half as two rows of two facing pairs. In each pair the west macro
-is mirrored so that both pin edges (M4, along the 42 um side) face a shared 12
-um channel holding the BIST muxes, address registers and hold buffers of both.
-A pair is 8.36 + 12 + 8.36 = 28.7 um wide, so a row of two pairs takes 57.4 um
-of the 90 um width and two rows take 84 um of height. Pair k holds quarter k of
-bank A and bank B. The 96 code pins are on M5 along the south edge, and the
-other 149 pins, the clock pin among them, on M5 along the north edge, about 0.6
-um apart. Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry
-power.
+selector and output register in the south. The eight macros form two rows of
+two facing pairs, 4.05 um above the core's south edge. The west pair of each
+row stands against the core's west edge and the east pair against its east
+edge, which leaves the middle to the modulator, selector and output logic. In
+each pair the bank A macro is mirrored so that both pin edges (M4, along the
+42 um side) face a shared 12 um channel holding the BIST muxes, address
+registers and hold buffers of both. Pair k holds quarter k of bank A and bank
+B. Two rows of 42 um macros are taller than half the core, so the block cannot
+lie wholly in the southern half. It reaches about 91 um from the partition's
+south edge (r002), and the floorplan check asks that its middle lies in the
+southern half. The 96 code pins are on M5 along the south edge, and the other
+149 pins, the clock pin at the middle among them, on M5 along the north edge.
+Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
 
 Clock tree
 ==========
 
-``core_clk`` enters at the notch's inner corner, at about (489, 199) um. A
-trunk runs 98 um west along the feed strip to the row's centre at x = 391 um.
-A balanced tree of three levels then reaches the eight partition clock pins at
-the centres of their north edges (x = 48 + 98n um), branching at x = 195 and
-587 um, then at 97, 293, 489 and 685 um. Every path from the centre is 343 um
-long, so the partitions are clocked within a planned 15 ps of each other. The
-top's own registers hang from the same levels, matched to the partitions'
+The clock tree is not built yet, and this section is the plan, given for the
+current outline. ``core_clk`` enters at the notch's inner corner, at (450.190,
+180.780) um. A trunk runs about 90 um west along the feed strip to the row's
+centre at x = 360.153 um. A balanced tree of three levels then reaches the
+eight partition clock pins at the middle of their north edges (x = 44.145 +
+90.288n um), branching at the centres of the two halves and then of the four
+quarters of the row, so that every path from the row's centre is 316 um long
+and the partitions are clocked within a planned 15 ps of each other. The top's
+own registers hang from the same levels, matched to the partitions'
 insertion delay, because the boundary paths and the 30 ps port-register window
 depend on it.
 
@@ -762,17 +922,24 @@ Inside a partition the tree starts at the north pin. Each macro's clock
 passes through its own clock gate, which is a leaf of the register tree, so
 the tree builder does not give the macros a tree of their own. ``pclk`` and
 ``tck`` have small trees in the arm. Clock gates with a test enable serve each
-macro (enabled with ``ce``), the alignment buffers (enabled on valid), the
-configuration registers and the MBIST controller.
+macro (enabled with ``ce``), the alignment entries (enabled on valid), each
+shadow coefficient of a partition (enabled by its write) and the active
+coefficient set (enabled by APPLY). Every gate is also enabled during reset.
 
 Power grid and IR drop
 ======================
 
 The supplies are VDD and VSS. Partitions use M1 and M2 rails with M5 and M6
-straps and have their supply pins on M6. The top adds M7 straps that reach the
-partitions' M6, and an M8 and M9 mesh fed from bumps at a 50 um pitch over the
-whole outline except the notch. Sign-off takes the bumps as pad-sized source
-points.
+straps at a 5.4 um pitch and have their supply pins on M6.
+
+The top has no M5 or M6 straps, which leaves M3 to M6 to the feed and code
+wires. Its M1 and M2 rails reach M7 straps (0.544 um wide at a 5.4 um pitch)
+through stacked vias of the least width, and the same M7 straps land on the
+partitions' M6 supply pins. M8 and M9 form a mesh of 1.6 um straps at a 10 um
+pitch under the bumps. The bumps stand on a 50 um array over the outline,
+VDD and VSS in a checkerboard, with 16 um pads and none in the notch (35 VDD
+and 34 VSS bumps, ci-flow). Sign-off takes the bumps as pad-sized source
+points. The drop has not been measured yet at either level.
 
 The limit is 3% per rail at 1.25 times the heavier load. Static drop scales
 with current, so at the load's own power the limit is 3% / 1.25 = 2.4%,
@@ -834,15 +1001,40 @@ Timing budgets
 Budgets are measured from the mean clock arrival at the port registers, which
 must lie within 30 ps of it. Every partition input and output is registered
 within 10 um of its pin, so every boundary path is register to register at
-both levels. The partition's own port budgets are the top's less the top's
-wires, and are set in the partition's sign-off configuration from the first
-top placement.
+both levels. The partition's sign-off configuration sets an external delay
+of up to 400 ps on its sample, configuration, MBIST, status and code ports.
+That figure is a plan until the top's wires to the partition pins are routed
+and timed.
 
-Setup after placement is planned within 5% of the 904.2 ps period at SS, with
-scan flops, clock gates, OCV and uncertainty. The two one-cycle loops (the
-modulator error and the selector pointer) and the macro paths are placed and
-sized first and may use SLVT cells. SLVT is capped at 28% of the cells at each
-level, about 9,380 cells in a partition and 8,400 in the top (estimate).
+Setup after placement is planned within 5% of the 904.2 ps period at SS (45
+ps), with scan flops, clock gates, OCV and uncertainty. The two one-cycle
+loops (the modulator error and the selector pointer) and the macro paths are
+placed and sized first and may use SLVT cells. SLVT is capped at 28% of the
+cells at each level, about 9,300 cells in a partition and 4,200 in the top
+(ci-flow cell counts).
+
+.. list-table:: Partition timing after placement (ideal clocks, SS, func)
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Run
+     - WNS
+     - TNS
+     - Notes
+   * - r002, ``TAPS`` = 3
+     - -42.6 ps
+     - -208.6 ps
+     - worst in ``u_interp`` (phase select), 4.5% SLVT cells, 59.2%
+       utilization as placed
+   * - r003, ``TAPS`` = 4
+     - -46.3 ps
+     - -704 ps
+     - just outside the 45 ps allowed, worst in ``u_interp``, ``u_dsm``
+       and ``u_cfir``
+
+The interpolator's taps have since been registered beside the history at edge
+4 to take the phase select off the adders. No placed timing of that RTL is
+recorded yet.
 
 Verification
 ============
@@ -854,31 +1046,46 @@ file is hex text with one line per cycle, read with ``$readmemh``.
 
 .. list-table:: Vector files
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
    * - File
      - Line format
-   * - ``chan_CASE_stim.hex``
+   * - ``chan_CASE_tN_stim.hex``
      - 9 hex digits, bit 32 ``smp_valid``, [31:16] ``smp_i``, [15:0]
        ``smp_q``, driven on the partition pins during cycle k and sampled at
        the rising edge that ends it
-   * - ``chan_CASE_expect.hex``
+   * - ``chan_CASE_tN_expect.hex``
      - 24 hex digits, the 96 output bits {``code_trim_q``, ``code_trim_i``,
        ``code_q_sign``, ``code_q_unary``, ``code_i_sign``,
        ``code_i_unary``} seen after the rising edge that ends cycle k + 16
-   * - ``chan_CASE_coef.hex``
+   * - ``chan_CASE_tN_coef.hex``
      - 16 lines of 4 hex digits, tap k and coefficient j (ii, qi, iq, qq) at
        line 4k + j. Lines of taps at or above ``TAPS`` are 0 and ignored.
-   * - ``table_CASE.hex``
+   * - ``chan_CASE_tN_flags.hex``
+     - one line, the two sticky overload flags (bit 0 I, bit 1 Q) after the
+       last expected line
+   * - ``table_CASE_tN.hex``
      - 1,024 lines of 8 hex digits, table word i at line i
-   * - ``top_CASE_stim.hex``
+   * - ``top_CASE_tN_stim.hex``
      - 66 hex digits, {``smp_valid[7:0]``, ``smp_data[255:0]``}
-   * - ``top_CASE_expect.hex``
+   * - ``top_CASE_tN_expect.hex``
      - 192 hex digits, eight 96-bit channel words with channel 7 first, seen
        after the edge that ends cycle k + 19
-   * - ``top_CASE_cfg.hex``
-     - line 0 MAP, line 1 DELAY, 8 hex digits each. The same table and
-       coefficients are broadcast to every channel.
+   * - ``top_CASE_tN_cfg.hex``
+     - line 0 MAP, line 1 DELAY, 8 hex digits each
+   * - ``top_CASE_tN_coef.hex``, ``top_CASE_tN_table.hex``
+     - as for the channel. The same table and coefficients are broadcast to
+       every channel.
+   * - ``top_CASE_tN_flags.hex``
+     - one line of 4 hex digits, the flags of channel n in bits [2n+1:2n] as
+       in the OVERLOAD register
+
+N is the value of ``TAPS`` that the file was made for, 1 to 4, and a bench
+reads the files of the ``TAPS`` that INFO reports. The channel cases are
+``workload`` (coefficients near pass-through, a multi-tone input),
+``fullscale`` (coefficients above unit gain and full-scale input, so that
+scaling saturates and the modulator clips) and ``passthru`` (reset
+coefficients). The top has the case ``workload``.
 
 The expected outputs assume this start, which you must repeat in any bench
 that reads them. After reset the bench writes the table
@@ -889,8 +1096,14 @@ its reset state, so this equals a start from reset with the table and
 coefficients in place.
 
 Each bench checks itself and ends with BENCH PASS or BENCH FAIL. The channel
-bench runs on ``rfdac_channel`` and the top bench on ``rfdac_top``. The cases
-named below are planned.
+bench runs on ``rfdac_channel`` and the top bench on ``rfdac_top``. Beside the
+vectors, the channel bench checks every cycle against a cycle-level reference
+of the partition written in the bench from this specification, so that runs
+with random traffic, accesses and resets are checked too. It checks
+``cfg_rdata`` and ``cfg_error`` in answer cycles and during reset only, and
+holds the overload flags to within four cycles of the edge that sets or
+clears them. The channel runs below exist and pass. The top bench is being
+written, and its runs are planned.
 
 .. list-table:: Channel bench runs
    :header-rows: 1
@@ -899,30 +1112,58 @@ named below are planned.
    * - Run
      - Covers
    * - ``test=workload``
-     - case ``workload``, random coefficients near pass-through and a
-       multi-tone input, checked cycle by cycle, throughput of one code pair
-       per cycle
+     - the latency of one full-scale sample from the reset state, then case
+       ``workload`` checked cycle by cycle, throughput of one code pair per
+       cycle, the window for power
    * - ``test=reset``
-     - resets at the minimum length from a random start state and in
-       mid-traffic, the first sample after reset against the model, no
-       answer on the configuration port during reset
+     - resets at the minimum length in mid-traffic and in each cycle around
+       a table access, from a state away from the reset values, registers
+       back at their reset values, accesses in each of the first cycles
+       after release, the test-mode bypass and one-cycle resets in test mode
    * - ``test=config``
-     - register map, unmapped and read-only errors, the fixed answer latency
-       with back-to-back accesses, APPLY timing, the sticky flags and their
-       clearing
+     - register map, INFO read-only, unmapped addresses, APPLY in each phase
+       of the sample strobe, coefficients covering every radix-4 digit of
+       every multiplier, SWAP in mid-traffic, APPLY and SWAP in one write,
+       back-to-back accesses, the overload flags and their clearing,
+       random accesses back to back over the whole map
    * - ``test=table``
-     - table loads, read-back, access to the active bank, SWAP in
-       mid-traffic with every trim word from one bank
+     - every word of both banks through the shadow side, errors from the
+       active bank with its words kept, accesses around the rise and fall of
+       ``bist_mode``
    * - ``test=bist``
-     - the MBIST port protocol, March C- on the partition with all fail bits
-       clear, compares against the wrong background that must set all eight,
-       ``bist_clear``, table accesses rejected during ``bist_mode``
+     - a window of ``bist_mode`` without operations (trim words 0, table
+       accesses rejected), a wrong expectation that fails all eight macros
+       and its ``bist_clear``, March C- with every fail bit clear
+   * - ``test=bist_stuck``
+     - with ``+stuck_ram=u_ram_b2 +stuck_bit=5``, March C- twice with only
+       that macro's fail bit set, cleared by ``bist_clear`` and by reset
    * - ``test=overload``
-     - case ``overload``, coefficients above unit gain so that scaling
-       saturates and the modulator clips, the loop staying bounded, the
-       overload flags
+     - case ``fullscale``, the flags after it, flags held while zero samples
+       follow, each rail cleared alone, set again at twice the gain and
+       cleared while traffic runs
+   * - ``test=rounding``
+     - each multiplier of each tap pinned on the rounding threshold of the
+       scale stage from both sides, so that one product bit lost or gained
+       shows in the codes
 
-.. list-table:: Top bench runs
+.. list-table:: Channel bench results (sign-off checks on this RTL)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - runs
+     - 8 of 8 end with BENCH PASS
+   * - ``code_pairs_per_cycle``
+     - 1.0
+   * - ``latency_cycles``
+     - 16
+   * - line and branch coverage
+     - 100%
+   * - mutants caught
+     - 30 of 30, and 20 of 20 in the control set
+
+.. list-table:: Top bench runs (planned)
    :header-rows: 1
    :widths: 22 78
 
@@ -949,7 +1190,7 @@ named below are planned.
        core registers, a table write in the cycle that MBIST starts in both
        orders
    * - ``test=mapdelay``
-     - case ``mapdelay``, map and delay changes with APPLY in mid-traffic,
+     - map and delay changes with APPLY in mid-traffic,
        broadcast coefficient APPLY and SWAP in mid-traffic, every channel
        switching on the same edge
    * - ``test=mbist``
