@@ -27,6 +27,9 @@ count_cells = $(SYNTH_TOOL) counts $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
 # Layout
 # $(call layout,SCRIPT,LOG): the script reads its inputs from FLOW_* variables.
 layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit -log $(2) $(1)
+# $(call layout_hooked,SCRIPT,LOG): as layout, with the hooks that give the
+# layout tool's own options to the stages after placement.
+layout_hooked = LAYOUT_HOOKS=tools/layout_hooks.tcl $(call layout,$(1),$(2))
 
 # Version lines for the run records
 tool_versions = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
