@@ -142,6 +142,81 @@ $(BUILD)/rfdac_channel/taps%/cell_usage.txt: $(CHANNEL_FILES) constraints/rfdac_
 	python3 scripts/taps_wrapper.py $* $(@D)/wrapper/rfdac_channel_taps$*.v
 	$(call synthesize,rfdac_channel_taps$*,$(CHANNEL_FILES) $(@D)/wrapper/rfdac_channel_taps$*.v,constraints/rfdac_channel_func.sdc,$(@D),,,$(MACRO_LIBS))
 
+# Channel partition after placement
+# Clock tree and repair, routing with fill, the GDS merge and the views of
+# the routed partition. The layout stages hold the slow and fast corners in
+# one session, so that hold is repaired at both.
+CHANNEL_CTS    := $(BUILD)/rfdac_channel/cts
+CHANNEL_ROUTE  := $(BUILD)/rfdac_channel/route
+CHANNEL_ROUTED_VIEWS := $(BUILD)/rfdac_channel/views_routed
+FAST_LIBS      := $(call kit_libs,FF)
+STAGE_SCRIPTS  := flow/route/load.tcl flow/route/report.tcl flow/route/rfdac_channel.tcl flow/rfdac_channel.tcl
+KIT_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no layout of its memory macros, which stay empty in the GDS.
+GDS_ALLOW_EMPTY := fakeram7_.*
+
+.PHONY: cts-channel route-channel gds-channel channel-views-routed
+
+# $(call channel_stage,SCRIPT,DATABASE,OUT)
+channel_stage = mkdir -p $(3) && \
+	FLOW_LEVEL=rfdac_channel FLOW_DB=$(2) FLOW_OUT=$(3) FLOW_SDC=constraints/rfdac_channel_func.sdc \
+	FLOW_SHIFT_SDC=constraints/rfdac_channel_shift.sdc SLOW_LIBS='$(KIT_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	FLOW_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout_hooked,$(1),$(3)/$(notdir $(basename $(1))).log)
+
+cts-channel: $(CHANNEL_CTS)/rfdac_channel.odb
+
+CHANNEL_CTS_INPUTS := $(CHANNEL_PLACE)/rfdac_channel.odb constraints/rfdac_channel_func.sdc \
+	constraints/rfdac_channel_shift.sdc \
+	flow/route/cts.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
+CHANNEL_CTS_SETTINGS := $(CHANNEL_CTS) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+
+$(STAMPS)/cts-channel: $(CHANNEL_PLACE)/rfdac_channel.def FORCE
+	@$(call stamp,$(CHANNEL_CTS_INPUTS),$(CHANNEL_CTS_SETTINGS))
+
+$(CHANNEL_CTS)/rfdac_channel.odb: $(STAMPS)/cts-channel
+	$(call channel_stage,flow/route/cts.tcl,$(CHANNEL_PLACE)/rfdac_channel.odb,$(CHANNEL_CTS))
+
+route-channel: $(CHANNEL_ROUTE)/rfdac_channel.def
+
+CHANNEL_ROUTE_INPUTS := $(CHANNEL_CTS)/rfdac_channel.odb constraints/rfdac_channel_func.sdc \
+	constraints/rfdac_channel_shift.sdc \
+	flow/route/route.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
+CHANNEL_ROUTE_SETTINGS := $(CHANNEL_ROUTE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+
+$(STAMPS)/route-channel: $(CHANNEL_CTS)/rfdac_channel.odb FORCE
+	@$(call stamp,$(CHANNEL_ROUTE_INPUTS),$(CHANNEL_ROUTE_SETTINGS))
+
+$(CHANNEL_ROUTE)/rfdac_channel.def: $(STAMPS)/route-channel
+	$(call channel_stage,flow/route/route.tcl,$(CHANNEL_CTS)/rfdac_channel.odb,$(CHANNEL_ROUTE))
+
+gds-channel: $(CHANNEL_ROUTE)/rfdac_channel.gds
+
+$(CHANNEL_ROUTE)/rfdac_channel.gds: $(CHANNEL_ROUTE)/rfdac_channel.def flow/route/merge_gds.py
+	klayout -zz -r flow/route/merge_gds.py -rd design_def=$< -rd out_gds=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS) $(MACRO_LEFS)' \
+		-rd cell_gds='$(KIT_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(CHANNEL_ROUTE)/merge_gds.log
+
+# Views of the routed partition
+# As for the placed partition, with the routed database and its extracted
+# wires.
+channel-views-routed: $(CHANNEL_ROUTED_VIEWS)/rfdac_channel.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_$(corner).lib)
+
+$(CHANNEL_ROUTED_VIEWS)/rfdac_channel.lef: $(CHANNEL_ROUTE)/rfdac_channel.def flow/top/block_views.tcl
+	mkdir -p $(@D)
+	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_ROUTE)/rfdac_channel.odb VIEW_LEF=$@ \
+	KIT_LIBS= MACRO_LIBS= PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_lef.log)
+
+$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_%.lib: $(CHANNEL_ROUTE)/rfdac_channel.def \
+	$(CHANNEL_VIEWS)/rfdac_channel_views.sdc flow/top/block_views.tcl
+	mkdir -p $(@D)
+	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_ROUTE)/rfdac_channel.odb VIEW_LIB=$@ VIEW_CORNER=$* \
+	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc VIEW_SPEF=$(CHANNEL_ROUTE)/rfdac_channel.spef \
+	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS='$(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_$*.log)
+
 # Top level
 
 TOP_SYNTH   := $(BUILD)/rfdac_top/synth
