@@ -57,11 +57,13 @@ module rfdac_apb_regs (
   assign req_wdata = pwdata;
 
   // decode the setup phase, so that every output comes from a register
+  // An access that meets the reset still ends, with an error, so that no
+  // master waits on a bank in reset.
   always @(posedge clk) begin
     if (!rst_n) begin
       prdata <= 32'd0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready <= setup;
+      pslverr <= setup;
       cfg_word <= 12'd0;
       cfg_target <= 4'd0;
       cfg_auto <= 1'b0;

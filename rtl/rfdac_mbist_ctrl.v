@@ -62,7 +62,7 @@ module rfdac_mbist_ctrl (
   wire       send;
 
   // synchronize the start toggle, cleared by trst_n only
-  rfdac_sync #(.STAGES(2), .WIDTH(1)) u_start_sync (
+  rfdac_sync #(.STAGES(3), .WIDTH(1)) u_start_sync (
     .clk   (clk),
     .rst_n (trst_core_n),
     .d     (start_req),

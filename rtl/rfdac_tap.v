@@ -86,7 +86,7 @@ module rfdac_tap (
     endcase
   end
 
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state_q <= TEST_LOGIC_RESET;
     end else begin
@@ -95,7 +95,7 @@ module rfdac_tap (
   end
 
   // capture, shift and update the instruction
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift_q <= 4'd0;
     end else if (state_q == CAPTURE_IR) begin
@@ -105,7 +105,7 @@ module rfdac_tap (
     end
   end
 
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -121,7 +121,7 @@ module rfdac_tap (
   assign select_status = ir_q == IR_MBIST_STATUS;
 
   // capture and shift the selected data register
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_q <= 67'd0;
     end else if (state_q == CAPTURE_DR) begin
@@ -144,7 +144,7 @@ module rfdac_tap (
   end
 
   // drive tdo from the falling edge
-  always @(negedge tck) begin
+  always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state_q == SHIFT_IR) begin
@@ -159,7 +159,7 @@ module rfdac_tap (
   // toggle the start request on Update-DR of MBIST_CTRL with bit 1
   assign start = (state_q == UPDATE_DR) & select_ctrl & dr_q[0];
 
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_req_q <= 1'b0;
     end else if (start) begin
@@ -202,7 +202,7 @@ module rfdac_tap (
   end
 
   // clear the result copy at each start and fill it from a confirmed message
-  always @(posedge tck) begin
+  always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_q <= 1'b0;
       rejected_q <= 1'b0;
