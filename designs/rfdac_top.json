@@ -53,7 +53,32 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "rfdac_top_tb",
+    "files": [
+      "tb/rfdac_top_model.v",
+      "tb/rfdac_top_apb_master.v",
+      "tb/rfdac_top_tap_driver.v",
+      "tb/rfdac_top_tb.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=bridge",
+      "+test=mapdelay",
+      "+test=mbist",
+      "+test=mbist_fault +stuck_ram=u_ch5.u_lut.u_ram_a1 +stuck_bit=3",
+      "+test=tap"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rfdac_model.py",
   "macros": [

@@ -95,3 +95,9 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at each scan chain end and clock crossing"
+
+# Power from the workload's window of sustained traffic
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
