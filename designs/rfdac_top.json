@@ -76,7 +76,8 @@
       "+test=mapdelay",
       "+test=mbist",
       "+test=mbist_fault +stuck_ram=u_ch5.u_lut.u_ram_a1 +stuck_bit=3",
-      "+test=tap"
+      "+test=tap",
+      "+test=mbist_fault +stuck_ram=u_lut.u_ram +stuck_bit=30"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,4 +103,101 @@ module rfdac_top_tap_driver (
     end
   endtask
 
+  // As shift_dr, with a stay of two cycles in Pause-DR after the first pause_at bits
+  task shift_dr_paused(input integer length, input integer pause_at, input [127:0] data_in,
+                       output [127:0] data_out);
+    integer k;
+    reg ignored;
+    reg bit_out;
+    begin
+      data_out = 128'h0;
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      shifting = 1'b1;
+      for (k = 0; k < length; k = k + 1) begin
+        step(k == length - 1 || k == pause_at - 1, data_in[k], bit_out);
+        if (bit_out !== 1'b0 && bit_out !== 1'b1)
+          unknown_count = unknown_count + 1;
+        data_out[k] = bit_out;
+        if (k == pause_at - 1 && k != length - 1) begin
+          shifting = 1'b0;
+          step(1'b0, 1'b0, ignored);
+          step(1'b0, 1'b0, ignored);
+          step(1'b1, 1'b0, ignored);
+          step(1'b0, 1'b0, ignored);
+          shifting = 1'b1;
+        end
+      end
+      shifting = 1'b0;
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+    end
+  endtask
+
+  // As shift_ir, with a stay of two cycles in Pause-IR after the first pause_at bits
+  task shift_ir_paused(input [3:0] instruction, input integer pause_at, output [3:0] captured);
+    integer k;
+    reg ignored;
+    reg bit_out;
+    begin
+      step(1'b1, 1'b0, ignored);
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      shifting = 1'b1;
+      for (k = 0; k < 4; k = k + 1) begin
+        step(k == 3 || k == pause_at - 1, instruction[k], bit_out);
+        if (bit_out !== 1'b0 && bit_out !== 1'b1)
+          unknown_count = unknown_count + 1;
+        captured[k] = bit_out;
+        if (k == pause_at - 1 && k != 3) begin
+          shifting = 1'b0;
+          step(1'b0, 1'b0, ignored);
+          step(1'b0, 1'b0, ignored);
+          step(1'b1, 1'b0, ignored);
+          step(1'b0, 1'b0, ignored);
+          shifting = 1'b1;
+        end
+      end
+      shifting = 1'b0;
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+    end
+  endtask
+
+  // Capture-DR straight to Exit1-DR, so Update-DR takes the captured value;
+  // with pause, through Pause-DR and Exit2-DR on the way
+  task pass_dr(input pause);
+    reg ignored;
+    begin
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      step(1'b1, 1'b0, ignored);
+      if (pause) begin
+        step(1'b0, 1'b0, ignored);
+        step(1'b1, 1'b0, ignored);
+      end
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+    end
+  endtask
+
+  // The same for the instruction register, which then takes its capture value
+  task pass_ir(input pause);
+    reg ignored;
+    begin
+      step(1'b1, 1'b0, ignored);
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+      step(1'b1, 1'b0, ignored);
+      if (pause) begin
+        step(1'b0, 1'b0, ignored);
+        step(1'b1, 1'b0, ignored);
+      end
+      step(1'b1, 1'b0, ignored);
+      step(1'b0, 1'b0, ignored);
+    end
+  endtask
+
 endmodule

@@ -41,6 +41,7 @@ module rfdac_top_tb;
   localparam TAP_RESET_CYCLES  = 4;
   localparam MARCH_OPERATIONS  = 2560;
   localparam RUN_CYCLES        = 2568;
+  localparam MARCH_STOP_CYCLES = 498;
 
   // Stimulus sources
   localparam SOURCE_IDLE    = 0;
@@ -747,6 +748,13 @@ module rfdac_top_tb;
     end
   endtask
 
+  task automatic core_read_next_expect(input [3:0] target, input [11:0] word, input [31:0] expected,
+                                      input [31:0] mask);
+    begin
+      run_op(OP_CORE_NEXT, 1'b0, target, word, 32'h0, 1'b1, OKAY, expected, mask);
+    end
+  endtask
+
   task automatic core_write(input [3:0] target, input [11:0] word, input [31:0] data);
     begin
       run_op(OP_CORE, 1'b1, target, word, data, 1'b1, OKAY, 32'h0, 32'h0);
@@ -797,19 +805,30 @@ module rfdac_top_tb;
   endtask
 
   // Load rows of a table with auto-increment
-  task automatic load_rows(input [3:0] target, input which_bank, input integer rows, input integer columns,
-                           input integer pattern);
+  task automatic load_block(input [3:0] target, input which_bank, input integer first_row, input integer end_row,
+                            input integer columns, input integer pattern);
     integer row;
     integer column;
     begin
-      for (row = 0; row < rows; row = row + 1)
+      for (row = first_row; row < end_row; row = row + 1)
         for (column = 0; column < columns; column = column + 1)
           core_write_next(target, (which_bank ? TABLE_B : TABLE_A) + 32 * row + column,
                           table_value(pattern, 32 * row + column));
     end
   endtask
 
-  // Coefficient sets: 0 pass-through, 1 and 2 near unit gain, 3 with gain near two on I
+  task automatic load_rows(input [3:0] target, input which_bank, input integer rows, input integer columns,
+                           input integer pattern);
+    begin
+      load_block(target, which_bank, 0, rows, columns, pattern);
+    end
+  endtask
+
+  // Coefficient sets: 0 pass-through, 1 and 2 near unit gain, 3 with gain near two on I.
+  // Sets 4 to 7 rotate four words through the taps. In radix 4 their digits are
+  // 1 -2 1 -1 2 -2 1 -1, -2 1 -1 2 -2 1 -1 2, 1 -1 2 -2 1 -1 2 -2 and
+  // -1 2 -2 1 -1 2 -2 1 from the least significant, so every multiplier meets
+  // every digit value at every position over the four sets.
   function [15:0] coef_value(input integer set, input integer channel, input integer k);
     integer tap_number;
     integer j;
@@ -817,7 +836,14 @@ module rfdac_top_tb;
     begin
       tap_number = k / 4;
       j = k % 4;
-      if (set == 0) begin
+      if (set >= 4) begin
+        case ((set + tap_number + j) % 4)
+          0:       value = 16'hC9C9;
+          1:       value = 16'h7272;
+          2:       value = 16'h9C9D;
+          default: value = 16'h2727;
+        endcase
+      end else if (set == 0) begin
         value = (tap_number == 0 && (j == 0 || j == 3)) ? 16384 : 0;
       end else if (tap_number == 0 && (j == 0 || j == 3)) begin
         value = 16384 - 900 * set + 113 * channel + 57 * j;
@@ -913,30 +939,137 @@ module rfdac_top_tb;
     end
   endtask
 
-  // All three resets from time zero at their minimum lengths
+  // Reset pulses and single APB transfers that run beside a test. Tests post
+  // requests to these agents instead of using fork and join, because Verilator
+  // loses a fork's join state when it splits a long process into C++ functions.
+  reg     core_reset_pending = 1'b0;
+  reg     core_reset_busy = 1'b0;
+  real    core_reset_delay;
+  integer core_reset_length;
+
+  always begin : core_reset_agent
+    wait (core_reset_pending);
+    core_reset_pending = 1'b0;
+    if (core_reset_delay > 0.0)
+      #(core_reset_delay);
+    core_reset_pulse(core_reset_length);
+    core_reset_busy = 1'b0;
+  end
+
+  reg     apb_reset_pending = 1'b0;
+  reg     apb_reset_busy = 1'b0;
+  real    apb_reset_delay;
+
+  always begin : apb_reset_agent
+    wait (apb_reset_pending);
+    apb_reset_pending = 1'b0;
+    if (apb_reset_delay > 0.0)
+      #(apb_reset_delay);
+    apb_reset_pulse(APB_RESET_CYCLES);
+    apb_reset_busy = 1'b0;
+  end
+
+  reg     tap_reset_pending = 1'b0;
+  reg     tap_reset_busy = 1'b0;
+  real    tap_reset_delay;
+
+  always begin : tap_reset_agent
+    wait (tap_reset_pending);
+    tap_reset_pending = 1'b0;
+    if (tap_reset_delay > 0.0)
+      #(tap_reset_delay);
+    tap_reset_pulse(TAP_RESET_CYCLES);
+    tap_reset_busy = 1'b0;
+  end
+
+  reg        side_pending = 1'b0;
+  reg        side_busy = 1'b0;
+  real       side_delay;
+  reg        side_write;
+  reg [11:0] side_address;
+  reg [31:0] side_wdata;
+  reg [31:0] side_rdata;
+  integer    side_status;
+
+  always begin : side_access_agent
+    wait (side_pending);
+    side_pending = 1'b0;
+    if (side_delay > 0.0)
+      #(side_delay);
+    apb_access(side_write, side_address, side_wdata, side_rdata, side_status);
+    side_busy = 1'b0;
+  end
+
+  task automatic start_core_reset(input real delay, input integer cycles);
+    begin
+      core_reset_delay = delay;
+      core_reset_length = cycles;
+      core_reset_busy = 1'b1;
+      core_reset_pending = 1'b1;
+    end
+  endtask
+
+  // presetn and trst_n pulses always have their minimum lengths
+  task automatic start_apb_reset(input real delay);
+    begin
+      apb_reset_delay = delay;
+      apb_reset_busy = 1'b1;
+      apb_reset_pending = 1'b1;
+    end
+  endtask
+
+  task automatic start_tap_reset(input real delay);
+    begin
+      tap_reset_delay = delay;
+      tap_reset_busy = 1'b1;
+      tap_reset_pending = 1'b1;
+    end
+  endtask
+
+  task automatic start_side_access(input real delay, input write, input [11:0] address, input [31:0] wdata);
+    begin
+      side_delay = delay;
+      side_write = write;
+      side_address = address;
+      side_wdata = wdata;
+      side_busy = 1'b1;
+      side_pending = 1'b1;
+    end
+  endtask
+
+  task automatic wait_agents;
+    begin
+      wait (!core_reset_busy && !apb_reset_busy && !tap_reset_busy && !side_busy);
+    end
+  endtask
+
+  // Release the three resets from time zero at their minimum lengths
+  initial begin : release_core_reset
+    repeat (8) @(posedge core_clk);
+    check_zero_in_reset = 1'b1;
+    repeat (CORE_RESET_CYCLES - 8) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  end
+
+  initial begin : release_apb_reset
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+  end
+
+  initial begin : release_tap_reset
+    repeat (TAP_RESET_CYCLES) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+  end
+
+  // Wait for all three releases, then check the identification and tap count
   task power_up;
     reg [31:0] value;
     integer c;
     begin
-      fork
-        begin
-          repeat (8) @(posedge core_clk);
-          check_zero_in_reset = 1'b1;
-          repeat (CORE_RESET_CYCLES - 8) @(posedge core_clk);
-          @(negedge core_clk);
-          core_rst_n = 1'b1;
-        end
-        begin
-          repeat (APB_RESET_CYCLES) @(posedge pclk);
-          @(negedge pclk);
-          presetn = 1'b1;
-        end
-        begin
-          repeat (TAP_RESET_CYCLES) @(posedge tck);
-          @(negedge tck);
-          trst_n = 1'b1;
-        end
-      join
+      wait (core_rst_n === 1'b1 && presetn === 1'b1 && trst_n === 1'b1);
       cfg_addr_known = 1'b1;
       cfg_addr_value = 32'h0;
       ir_loaded = IR_IDCODE;
@@ -1508,30 +1641,24 @@ module rfdac_top_tb;
       // Long reset over an in-flight write; APB stays usable meanwhile
       note("core reset over a coefficient write, APB used during the reset");
       set_cfg_addr(1'b0, 4'd2, COEF_BASE + 4);
-      fork
-        begin
-          #(23.0);
-          core_reset_pulse(600);
-        end
-        begin
-          apb_access(1'b1, APB_CFG_DATA, 32'h0000_1357, value, status);
-          if (status == TIMEOUT)
-            fault("in-flight write hung over the core reset");
-          wait (core_rst_n === 1'b0);
-          #(100.0);
-          apb_read_expect(APB_STATUS, 32'h0, 32'h1, OKAY);
-          apb_read_expect(APB_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY);
-          apb_write_expect(APB_CFG_ADDR, {16'h0, 4'd1, TABLE_B + 12'd5}, OKAY);
-          apb_read_expect(APB_CFG_ADDR, {16'h0, 4'd1, TABLE_B + 12'd5}, 32'h8000_FFFF, OKAY);
-          cfg_addr_value = {16'h0, 4'd1, TABLE_B + 12'd5};
-          apb_read_expect(APB_CFG_DATA, 32'h0, 32'h0, SLVERR);
-          expect_at_once("CFG_DATA read during core reset");
-          apb_write_expect(APB_CFG_DATA, 32'hBAD0_0005, SLVERR);
-          expect_at_once("CFG_DATA write during core reset");
-          if (core_rst_n !== 1'b0)
-            fault("core reset ended ahead of the APB checks");
-        end
-      join
+      start_core_reset(23.0, 600);
+      apb_access(1'b1, APB_CFG_DATA, 32'h0000_1357, value, status);
+      if (status == TIMEOUT)
+        fault("in-flight write hung over the core reset");
+      wait (core_rst_n === 1'b0);
+      #(100.0);
+      apb_read_expect(APB_STATUS, 32'h0, 32'h1, OKAY);
+      apb_read_expect(APB_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY);
+      apb_write_expect(APB_CFG_ADDR, {16'h0, 4'd1, TABLE_B + 12'd5}, OKAY);
+      apb_read_expect(APB_CFG_ADDR, {16'h0, 4'd1, TABLE_B + 12'd5}, 32'h8000_FFFF, OKAY);
+      cfg_addr_value = {16'h0, 4'd1, TABLE_B + 12'd5};
+      apb_read_expect(APB_CFG_DATA, 32'h0, 32'h0, SLVERR);
+      expect_at_once("CFG_DATA read during core reset");
+      apb_write_expect(APB_CFG_DATA, 32'hBAD0_0005, SLVERR);
+      expect_at_once("CFG_DATA write during core reset");
+      if (core_rst_n !== 1'b0)
+        fault("core reset ended ahead of the APB checks");
+      wait_agents;
       first_core_access(1'b1, 4'd1, TABLE_B + 12'd6, 32'h600D_0006, value, first_status);
       if (first_status != OKAY)
         fault("first write after core_ready answered pslverr");
@@ -1565,15 +1692,9 @@ module rfdac_top_tb;
         old_value = model.table_word[model.table_index(channel, 1, index)];
         written = {trial[7:0], 8'h5C, ~old_value[15:0]};
         set_cfg_addr(1'b0, channel, word);
-        fork
-          begin
-            #(3.7 * trial);
-            core_reset_pulse(CORE_RESET_CYCLES);
-          end
-          begin
-            apb_access(1'b1, APB_CFG_DATA, written, value, status);
-          end
-        join
+        start_core_reset(3.7 * trial, CORE_RESET_CYCLES);
+        apb_access(1'b1, APB_CFG_DATA, written, value, status);
+        wait_agents;
         first_core_access(1'b1, (channel + 1) % 8, TABLE_B + 12'd0, {trial[15:0], 16'hF1F1}, value, first_status);
         if (first_status != OKAY)
           fault("first write after core_ready answered pslverr");
@@ -1624,7 +1745,6 @@ module rfdac_top_tb;
     integer post_channel;
     integer tries;
     integer n;
-    reg done;
     reg okay_seen;
     reg swap_trial;
     realtime began;
@@ -1666,83 +1786,77 @@ module rfdac_top_tb;
         for (n = 0; n < lanes; n = n + 1)
           banks_before[n] = model.bank[n];
         set_cfg_addr(1'b0, swap_trial ? BROADCAST : channel, word);
-        done = 1'b0;
         post_channel = (channel + 3) % 8;
         post_word = COEF_BASE + 4 * ((trial + 1) % taps) + 1;
         posted = {16'h0, 16'hC000 + trial[15:0]};
-        fork
-          begin
-            apb_access(1'b1, APB_CFG_DATA, written, value, status);
-            done = 1'b1;
-          end
-          begin
-            #(2.0 + (duration + 20.0) * trial / 30.0);
-            away_from_edges;
-            presetn = 1'b0;
+        start_side_access(0.0, 1'b1, APB_CFG_DATA, written);
+        #(2.0 + (duration + 20.0) * trial / 30.0);
+        away_from_edges;
+        presetn = 1'b0;
 
-            // The reset reaches the bank after two pclk edges; an access whose setup
-            // meets it ends at once with pslverr, and presetn rises after four edges
-            repeat (2) @(posedge pclk);
-            @(negedge pclk);
-            wait (done);
-            if (trial % 3 == 0) begin
-              apb.wait_limit = 3;
-              apb_access(1'b0, APB_ID, 32'h0, post_value, post_status);
-              apb.wait_limit = 100;
-              if (post_status != SLVERR || last_wait_cycles != 0)
-                fault($sformatf("trial %0d: ID read during presetn answered %0d after %0d wait cycles, expected pslverr at once",
-                                trial, post_status, last_wait_cycles));
-            end else begin
-              repeat (2) @(posedge pclk);
-              @(negedge pclk);
-            end
-            presetn = 1'b1;
-            cfg_addr_known = 1'b1;
-            cfg_addr_value = 32'h0;
-            apb.start_now = 1'b1;
+        // The reset reaches the bank after two pclk edges; an access whose setup
+        // meets it ends at once with pslverr, and presetn rises after four edges
+        repeat (2) @(posedge pclk);
+        @(negedge pclk);
+        wait (!side_busy);
+        if (trial % 3 == 0) begin
+          apb.wait_limit = 3;
+          apb_access(1'b0, APB_ID, 32'h0, post_value, post_status);
+          apb.wait_limit = 100;
+          if (post_status != SLVERR || last_wait_cycles != 0)
+            fault($sformatf("trial %0d: ID read during presetn answered %0d after %0d wait cycles, expected pslverr at once",
+                            trial, post_status, last_wait_cycles));
+        end else begin
+          repeat (2) @(posedge pclk);
+          @(negedge pclk);
+        end
+        presetn = 1'b1;
+        cfg_addr_known = 1'b1;
+        cfg_addr_value = 32'h0;
+        apb.start_now = 1'b1;
 
-            // Accesses from the first cycle after the reset: pslverr at once until the
-            // bank leaves reset at the fifth pclk edge, then normal answers
-            apb.wait_limit = 3;
-            tries = 0;
-            okay_seen = 1'b0;
-            while (!okay_seen && tries < 8) begin
-              if (trial % 2 == 0)
-                apb_access(1'b0, APB_ID, 32'h0, post_value, post_status);
-              else
-                apb_access(1'b1, APB_CFG_ADDR, {16'h0, post_channel[3:0], post_word}, post_value, post_status);
-              if (post_status == OKAY) begin
-                okay_seen = 1'b1;
-                if (trial % 2 == 0 && post_value !== ID_VALUE)
-                  fault($sformatf("ID reads 0x%08h after presetn", post_value));
-              end else if (post_status != SLVERR || last_wait_cycles != 0) begin
-                fault($sformatf("trial %0d: access %0d after presetn answered %0d after %0d wait cycles",
-                                trial, tries, post_status, last_wait_cycles));
-              end
-              tries = tries + 1;
-            end
-            apb.wait_limit = 100;
-            if (!okay_seen)
-              fault($sformatf("trial %0d: no APB access accepted within 8 accesses of presetn release", trial));
-            if (trial % 2 == 0) begin
-              apb_read_expect(APB_CFG_ADDR, 32'h0, 32'hFFFF_FFFF, OKAY);
-              apb_read_expect(APB_STATUS, 32'h0, 32'h2, OKAY);
-            end
-            if (trial % 2 == 1) begin
-              cfg_addr_value = {16'h0, post_channel[3:0], post_word};
-              tries = 0;
-              post_status = SLVERR;
-              while (post_status != OKAY && tries < 200) begin
-                apb_access(1'b1, APB_CFG_DATA, posted, post_value, post_status);
-                tries = tries + 1;
-              end
-              if (post_status != OKAY)
-                fault("no CFG_DATA write accepted after presetn");
-              else
-                model.coef_shadow[post_channel][post_word - COEF_BASE] = posted[15:0];
-            end
+        // Accesses from the first cycle after the reset: pslverr at once until the
+        // bank leaves reset at the fifth pclk edge, then normal answers
+        apb.wait_limit = 3;
+        tries = 0;
+        okay_seen = 1'b0;
+        while (!okay_seen && tries < 8) begin
+          if (trial % 2 == 0)
+            apb_access(1'b0, APB_ID, 32'h0, post_value, post_status);
+          else
+            apb_access(1'b1, APB_CFG_ADDR, {16'h0, post_channel[3:0], post_word}, post_value, post_status);
+          if (post_status == OKAY) begin
+            okay_seen = 1'b1;
+            if (trial % 2 == 0 && post_value !== ID_VALUE)
+              fault($sformatf("ID reads 0x%08h after presetn", post_value));
+          end else if (post_status != SLVERR || last_wait_cycles != 0) begin
+            fault($sformatf("trial %0d: access %0d after presetn answered %0d after %0d wait cycles",
+                            trial, tries, post_status, last_wait_cycles));
           end
-        join
+          tries = tries + 1;
+        end
+        apb.wait_limit = 100;
+        if (!okay_seen)
+          fault($sformatf("trial %0d: no APB access accepted within 8 accesses of presetn release", trial));
+        if (trial % 2 == 0) begin
+          apb_read_expect(APB_CFG_ADDR, 32'h0, 32'hFFFF_FFFF, OKAY);
+          apb_read_expect(APB_STATUS, 32'h0, 32'h2, OKAY);
+        end
+        if (trial % 2 == 1) begin
+          cfg_addr_value = {16'h0, post_channel[3:0], post_word};
+          tries = 0;
+          post_status = SLVERR;
+          while (post_status != OKAY && tries < 200) begin
+            apb_access(1'b1, APB_CFG_DATA, posted, post_value, post_status);
+            tries = tries + 1;
+          end
+          if (post_status != OKAY)
+            fault("no CFG_DATA write accepted after presetn");
+          else
+            model.coef_shadow[post_channel][post_word - COEF_BASE] = posted[15:0];
+        end
+        wait_agents;
+        status = side_status;
         wait_core_ready;
 
         // The in-flight write landed at most once, and never late
@@ -1952,6 +2066,7 @@ module rfdac_top_tb;
 
   // Register map, error answers, auto-increment, broadcast and resets across bridge transfers
   task test_bridge;
+    integer round;
     reg [31:0] value;
     reg [31:0] old_value;
     reg [31:0] written;
@@ -2040,6 +2155,15 @@ module rfdac_top_tb;
       core_read_expect(TOP, DELAY, 32'hF0E1_D2C3, 32'hFFFF_FFFF);
       core_read_expect(TOP, MAP_ACTIVE, MAP_IDENTITY, 32'h00FF_FFFF);
       core_read_expect(TOP, DELAY_ACTIVE, 32'h0, 32'hFFFF_FFFF);
+
+      // A top COMMAND without APPLY, and a partition's APPLY on the same word
+      // address, leave the top's active set alone
+      core_write(TOP, COMMAND, 32'h0);
+      core_read_expect(TOP, MAP_ACTIVE, MAP_IDENTITY, 32'h00FF_FFFF);
+      core_write(4'd3, COMMAND, 32'h1);
+      model.apply_coef(0, 3);
+      core_read_expect(TOP, MAP_ACTIVE, MAP_IDENTITY, 32'h00FF_FFFF);
+      core_read_expect(TOP, DELAY_ACTIVE, 32'h0, 32'hFFFF_FFFF);
       core_write(TOP, COMMAND, 32'h1);
       model.apply_top(0);
       core_read_expect(TOP, MAP_ACTIVE, 32'h0005_39B7, 32'h00FF_FFFF);
@@ -2085,6 +2209,25 @@ module rfdac_top_tb;
         core_read_expect(n, TABLE_B + 12'd33, 32'h1357_9BDF, 32'hFFFF_FFFF);
       end
 
+      // One word in each quarter of the shadow bank of every channel, written
+      // before any is read back, then the same after a SWAP. Table word 0, which
+      // the idle data path reads, is left alone, so the SWAP's edge cannot show.
+      note("table words in every quarter of both banks");
+      for (round = 0; round < 2; round = round + 1) begin
+        for (n = 0; n < lanes; n = n + 1)
+          for (k = 0; k < quarters; k = k + 1)
+            core_write(n, (model.bank[n] ? TABLE_A : TABLE_B) + 256 * k + 17 + 8 * n,
+                       table_value(5 + round, 256 * k + 8 * n));
+        for (n = 0; n < lanes; n = n + 1) begin
+          for (k = 0; k < quarters; k = k + 1)
+            core_read_expect(n, (model.bank[n] ? TABLE_A : TABLE_B) + 256 * k + 17 + 8 * n,
+                             table_value(5 + round, 256 * k + 8 * n), 32'hFFFF_FFFF);
+          core_expect_error(1'b0, n, (model.bank[n] ? TABLE_B : TABLE_A) + 256 * (n % 4) + 17 + 8 * n, 32'h0);
+        end
+        core_write(BROADCAST, COMMAND, 32'h2);
+        model_apply_all(1'b0, 1'b1);
+      end
+
       // Length of an undisturbed table write
       set_cfg_addr(1'b0, 4'd0, TABLE_B + 12'd600);
       began = $realtime;
@@ -2107,35 +2250,16 @@ module rfdac_top_tb;
           marker = {count[15:0], 16'h3C3C};
           core_write(channel, word, old_value);
           set_cfg_addr(1'b0, channel, word);
-          fork
-            begin
-              apb_access(1'b1, APB_CFG_DATA, written, value, status);
-            end
-            begin
-              #(offset);
-              case (combo)
-                0: core_reset_pulse(CORE_RESET_CYCLES);
-                1: apb_reset_pulse(APB_RESET_CYCLES);
-                2: tap_reset_pulse(TAP_RESET_CYCLES);
-                3: fork
-                     core_reset_pulse(CORE_RESET_CYCLES);
-                     apb_reset_pulse(APB_RESET_CYCLES);
-                   join
-                4: fork
-                     apb_reset_pulse(APB_RESET_CYCLES);
-                     begin
-                       #(17.0);
-                       core_reset_pulse(CORE_RESET_CYCLES);
-                     end
-                   join
-                default: fork
-                     core_reset_pulse(CORE_RESET_CYCLES);
-                     apb_reset_pulse(APB_RESET_CYCLES);
-                     tap_reset_pulse(TAP_RESET_CYCLES);
-                   join
-              endcase
-            end
-          join
+          if (combo == 0 || combo == 3 || combo == 5)
+            start_core_reset(offset, CORE_RESET_CYCLES);
+          if (combo == 4)
+            start_core_reset(offset + 17.0, CORE_RESET_CYCLES);
+          if (combo == 1 || combo >= 3)
+            start_apb_reset(offset);
+          if (combo == 2 || combo == 5)
+            start_tap_reset(offset);
+          apb_access(1'b1, APB_CFG_DATA, written, value, status);
+          wait_agents;
           first_core_access(1'b1, (channel + 1) % 8, TABLE_B + 12'd512 + count % 256, marker, value, first_status);
           if (first_status != OKAY)
             fault("first write after the resets answered pslverr");
@@ -2167,13 +2291,19 @@ module rfdac_top_tb;
   // Map, delay, coefficient and bank changes in mid-traffic
   task test_mapdelay;
     reg [31:0] overload_word;
+    integer coefficient_set;
     integer n;
     begin
       power_up;
+
+      // Rows 12 to 31 hold only columns 0 to 3, so that magnitudes from 12 up on I
+      // reach known words in table quarters 1 to 3
       load_rows(BROADCAST, 1'b1, TABLE_ROWS, TABLE_COLUMNS, 1);
+      load_block(BROADCAST, 1'b1, TABLE_ROWS, 32, 4, 1);
       core_write(BROADCAST, COMMAND, 32'h2);
       model_apply_all(1'b0, 1'b1);
       load_rows(BROADCAST, 1'b0, TABLE_ROWS, TABLE_COLUMNS, 2);
+      load_block(BROADCAST, 1'b0, TABLE_ROWS, 32, 4, 2);
       for (n = 0; n < lanes; n = n + 1)
         write_coefficients(n, 1);
       core_write(BROADCAST, COMMAND, 32'h1);
@@ -2236,6 +2366,19 @@ module rfdac_top_tb;
       search_partition_command(1'b0, 1'b1);
       core_cycles(300);
 
+      // Full-scale samples on every input drive I through all four table quarters,
+      // in bank A and then in bank B
+      note("full-scale samples, then SWAP alone by broadcast");
+      for (n = 0; n < lanes; n = n + 1)
+        amplitude_shift[n] = 0;
+      core_cycles(800);
+      record_begin;
+      core_write(BROADCAST, COMMAND, 32'h2);
+      core_cycles(80);
+      record_end;
+      search_partition_command(1'b1, 1'b0);
+      core_cycles(800);
+
       // Sticky overload flags against the model, then cleared
       stop_traffic;
       core_cycles(60);
@@ -2258,11 +2401,31 @@ module rfdac_top_tb;
       end
       core_read_expect(TOP, OVERLOAD, 32'h0, 32'hFFFF_FFFF);
       core_cycles(60);
+
+      // Apply each digit-rich set while the data path holds only zeros, so that the
+      // edge of the APPLY cannot show, then run traffic at an eighth and a sixteenth
+      // of full scale to stay clear of saturation
+      note("coefficient sets that take every multiplier digit");
+      for (n = 0; n < lanes; n = n + 1)
+        amplitude_shift[n] = 3 + (n % 2);
+      for (coefficient_set = 4; coefficient_set < 8; coefficient_set = coefficient_set + 1) begin
+        write_coefficients(BROADCAST, coefficient_set);
+        core_write(BROADCAST, COMMAND, 32'h1);
+        model_apply_all(1'b1, 1'b0);
+        start_random_traffic;
+        core_cycles(3000);
+        stop_traffic;
+      end
+      for (n = 0; n < lanes; n = n + 1)
+        core_read_expect(n, CH_STATUS, {29'h0, model.overload_q[n], model.overload_i[n], model.bank[n]}, 32'hF);
+      core_cycles(60);
     end
   endtask
 
   // March C- through the TAP, repeated runs, rejected starts, starts and resets around runs
   task test_mbist;
+    integer first_boundary;
+    integer second_boundary;
     reg [66:0] result;
     reg [31:0] value;
     reg [2:0] mirror_bits;
@@ -2343,13 +2506,10 @@ module rfdac_top_tb;
 
       note("start during core reset is absorbed");
       tap_ir(IR_MBIST_CTRL);
-      fork
-        core_reset_pulse(2000);
-        begin
-          #(500.0);
-          mbist_start;
-        end
-      join
+      start_core_reset(0.0, 2000);
+      #(500.0);
+      mbist_start;
+      wait_agents;
       wait_core_ready;
       write_pattern(6);
       check_no_run(4000.0, 1'b0);
@@ -2382,6 +2542,15 @@ module rfdac_top_tb;
       mbist_poll(done, rejected, pending);
       if (done !== 1'b0 || pending !== 1'b1)
         fault($sformatf("after a reset in mid-run the TAP shows done %b pending %b", done, pending));
+
+      // Two stops five or six words apart. An inverted address bit k hides only
+      // where the boundary is a multiple of 2 ** (k + 1), so one odd boundary is
+      // needed to see every address bit.
+      note("core reset in the second march element");
+      march_boundary(MARCH_STOP_CYCLES, first_boundary);
+      march_boundary(MARCH_STOP_CYCLES + 11, second_boundary);
+      if (first_boundary % 2 == 0 && second_boundary % 2 == 0)
+        fault("both march stops fell on even words, so address bit 0 went unchecked");
       mbist_start;
       mbist_wait_result(80, result, cycles);
       expect_result(result, 1'b1, 1'b0, 64'h0);
@@ -2422,13 +2591,10 @@ module rfdac_top_tb;
         set_cfg_addr(1'b0, channel, TABLE_B + 12'd512);
         @(negedge tck);
         pclk_extra = 0.91;
-        fork
-          mbist_start;
-          begin
-            #(115.0 + 10.0 * (trial / 11));
-            apb_access(1'b1, APB_CFG_DATA, written, value, status);
-          end
-        join
+        start_side_access(115.0 + 10.0 * (trial / 11), 1'b1, APB_CFG_DATA, written);
+        mbist_start;
+        wait_agents;
+        status = side_status;
 
         // Running or rejected is known at once. A write that slipped into the march
         // would show as a fail bit once the second element has read word 0.
@@ -2468,15 +2634,81 @@ module rfdac_top_tb;
     end
   endtask
 
-  // One stuck bit must show as that macro's fail bit alone
+  // Stop a march in its second element, up(r0,w1), by a core reset. Every
+  // channel must then hold ones below one common address and zeros from it on,
+  // which shows the order of the addresses. Channel n is read in quarter n % 4
+  // of bank B, which the march writes like every other macro.
+  task automatic march_boundary(input integer stop_cycles, output integer boundary);
+    reg [31:0] value;
+    integer low;
+    integer high;
+    integer middle;
+    integer n;
+    integer k;
+    integer base;
+    begin
+      mbist_start;
+      while (edge_number - start_edge < stop_cycles)
+        @(negedge core_clk);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_core_ready;
+      core_read_expect(TOP, MBIST_STATUS, 32'h0, 32'h7);
+
+      // Search channel 0 for the first word still 0
+      low = 0;
+      high = 256;
+      while (low < high) begin
+        middle = (low + high) / 2;
+        core_read(4'd0, TABLE_B + middle, value);
+        if (value === 32'hFFFF_FFFF)
+          low = middle + 1;
+        else if (value === 32'h0)
+          high = middle;
+        else begin
+          fault($sformatf("march stopped by reset left word %0d at 0x%08h", middle, value));
+          high = middle;
+        end
+      end
+      boundary = low;
+      note($sformatf("march stopped %0d core cycles after the start, at word %0d of its second element",
+                     stop_cycles, boundary));
+      if (boundary < 8 || boundary > 248) begin
+        fault($sformatf("reset did not stop the march inside its second element (word %0d)", boundary));
+        boundary = 128;
+      end
+
+      // Check both ends and eight words around the boundary on every channel
+      for (n = 0; n < lanes; n = n + 1) begin
+        base = TABLE_B + 256 * (n % quarters);
+        core_read_expect(n, base, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+        core_read_expect(n, base + 255, 32'h0, 32'hFFFF_FFFF);
+        for (k = boundary - 4; k < boundary + 4; k = k + 1)
+          core_read_next_expect(n, base + k, k < boundary ? 32'hFFFF_FFFF : 32'h0, 32'hFFFF_FFFF);
+      end
+    end
+  endtask
+
+  function automatic integer contains(input string text, input string part);
+    integer position;
+    begin
+      contains = 0;
+      for (position = 0; position + part.len() <= text.len(); position = position + 1)
+        if (text.substr(position, position + part.len() - 1) == part)
+          contains = 1;
+    end
+  endfunction
+
+  // Stuck bits must show as the fail bits of the faulty macros alone. The macro
+  // model takes every instance whose path contains +stuck_ram as faulty, so the
+  // bench matches the same text against the path of each of the 64 macros.
   task test_mbist_fault;
-    reg [8*64-1:0] path;
+    string stuck_ram;
+    string path;
     reg [66:0] result;
     reg [63:0] mask;
     reg [63:0] fail;
     reg [2:0] bits;
     integer bit_number;
-    integer position;
     integer channel;
     integer macro;
     integer cycles;
@@ -2488,27 +2720,21 @@ module rfdac_top_tb;
       mirror_tables = 1'b0;
       check_model = 1'b1;
 
-      // Expected fail bit from the plusargs: u_ch<n>.u_lut.u_ram_<a|b><k>
+      // Expected fail bits, index 8 x channel + macro (a0 to a3, then b0 to b3)
       mask = 64'h0;
-      channel = -1;
-      macro = -1;
-      if ($value$plusargs("stuck_ram=%s", path) && $value$plusargs("stuck_bit=%d", bit_number)) begin
-        for (position = 0; position < 56; position = position + 1) begin
-          if (path[8 * position +: 8] >= "0" && path[8 * position +: 8] <= "3" &&
-              (path[8 * position + 8 +: 8] == "a" || path[8 * position + 8 +: 8] == "b") &&
-              path[8 * position + 16 +: 8] == "_")
-            macro = (path[8 * position + 8 +: 8] == "b" ? 4 : 0) + path[8 * position +: 8] - "0";
-          if (path[8 * position +: 8] >= "0" && path[8 * position +: 8] <= "7" &&
-              path[8 * position + 8 +: 8] == "h" && path[8 * position + 16 +: 8] == "c")
-            channel = path[8 * position +: 8] - "0";
-        end
+      if ($value$plusargs("stuck_ram=%s", stuck_ram) && $value$plusargs("stuck_bit=%d", bit_number)) begin
+        for (channel = 0; channel < lanes; channel = channel + 1)
+          for (macro = 0; macro < 8; macro = macro + 1) begin
+            path = $sformatf("rfdac_top_tb.dut.u_ch%0d.u_lut.u_ram_%s%0d.u_macro", channel,
+                             macro < 4 ? "a" : "b", macro % 4);
+            if (stuck_ram.len() > 0 && bit_number >= 0 && bit_number < 32 && contains(path, stuck_ram) != 0)
+              mask[8 * channel + macro] = 1'b1;
+          end
       end
-      if (channel < 0 || macro < 0) begin
-        fault("+stuck_ram=u_ch<n>.u_lut.u_ram_<a|b><k> and +stuck_bit=<n> are needed");
-      end else begin
-        mask[8 * channel + macro] = 1'b1;
-        note($sformatf("expecting fail bit %0d (channel %0d, macro %0d)", 8 * channel + macro, channel, macro));
-      end
+      if (mask == 64'h0)
+        fault("+stuck_ram=<part of a macro path> and +stuck_bit=<0 to 31> are needed");
+      else
+        note($sformatf("expecting fail bits %h", mask));
 
       mbist_start;
       mbist_wait_result(80, result, cycles);
@@ -2519,23 +2745,22 @@ module rfdac_top_tb;
 
       // Core reset from 40 ns before the run ends to 230 ns after, across the result
       // transfer to tck and the four tck cycles before the TAP shows it. Done must
-      // always come with exactly the faulty macro's bit; while pending is 1 the fail
+      // always come with exactly the faulty macros' bits; while pending is 1 the fail
       // bits are not valid and go unchecked.
       note("core reset across the result transfer");
       taken = 0;
       for (trial = 0; trial < 10; trial = trial + 1) begin
         mbist_start;
         #((RUN_CYCLES + 4) * core_period - 40.0 + 30.0 * trial);
-        fork
-          core_reset_pulse(CORE_RESET_CYCLES);
-          for (k = 0; k < 3; k = k + 1) begin
-            mbist_capture(result);
-            if (result[0] === 1'b1 && (result[66:3] !== mask || result[1] !== 1'b0 || result[2] !== 1'b0))
-              fault($sformatf("trial %0d: done with fail %h", trial, result[66:3]));
-            if (result[0] === 1'b0 && result[2] !== 1'b1)
-              fault($sformatf("trial %0d: neither done nor pending", trial));
-          end
-        join
+        start_core_reset(0.0, CORE_RESET_CYCLES);
+        for (k = 0; k < 3; k = k + 1) begin
+          mbist_capture(result);
+          if (result[0] === 1'b1 && (result[66:3] !== mask || result[1] !== 1'b0 || result[2] !== 1'b0))
+            fault($sformatf("trial %0d: done with fail %h", trial, result[66:3]));
+          if (result[0] === 1'b0 && result[2] !== 1'b1)
+            fault($sformatf("trial %0d: neither done nor pending", trial));
+        end
+        wait_agents;
         wait_core_ready;
         mbist_capture(result);
         if (result[0] === 1'b1)
@@ -2559,6 +2784,7 @@ module rfdac_top_tb;
   task test_tap;
     reg [66:0] result;
     reg [127:0] captured;
+    reg [3:0] ir_captured;
     integer cycles;
     integer k;
     begin
@@ -2573,11 +2799,36 @@ module rfdac_top_tb;
       tap_ir(IR_IDCODE);
       expect_idcode;
 
-      // MBIST_CTRL captures 0, and Update-DR with the bit clear starts nothing
+      // Pause-DR and Pause-IR in mid-shift lose no bit
+      note("scans through the pause states");
+      tap.shift_dr_paused(32, 13, 128'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE)
+        fault($sformatf("IDCODE read with a pause gives 0x%08h", captured[31:0]));
+      tap.shift_ir_paused(IR_BYPASS, 2, ir_captured);
+      if (ir_captured !== 4'b0001)
+        fault($sformatf("IR capture with a pause gave %b, expected 0001", ir_captured));
+      ir_loaded = IR_BYPASS;
+      tap_dr(16, {112'h0, 16'h3A5C}, captured);
+      if (captured[0] !== 1'b0 || captured[15:1] !== 15'h3A5C)
+        fault($sformatf("BYPASS loaded through Pause-IR shifted out %h", captured[15:0]));
+
+      // An IR scan with no shift loads the capture value, which is IDCODE
+      tap.pass_ir(1'b1);
+      ir_loaded = IR_IDCODE;
+      expect_idcode;
+      tap_ir(IR_BYPASS);
+      tap.pass_ir(1'b0);
+      ir_loaded = IR_IDCODE;
+      expect_idcode;
+
+      // MBIST_CTRL captures 0, and Update-DR with the bit clear starts nothing,
+      // whether the bit was shifted in or only captured
       tap_ir(IR_MBIST_CTRL);
       tap_dr(1, 128'h0, captured);
       if (captured[0] !== 1'b0)
         fault("MBIST_CTRL did not capture 0");
+      tap.pass_dr(1'b0);
+      tap.pass_dr(1'b1);
       check_no_run(3000.0, 1'b0);
 
       // Test-Logic-Reset by TMS resets the IR but keeps the result copy
