@@ -40,12 +40,17 @@ module rfdac_booth_mult (
   reg  [33:0] tree_sum_q;
   reg  [28:0] tree_carry_q;
   wire [33:0] tree_carry;
-  wire [17:0] low_sum;
-  reg  [16:0] low_q;
+  wire [14:0] low_sum;
+  wire [10:0] middle_sum;
+  reg  [13:0] low_q;
   reg         low_carry_q;
-  reg  [16:0] high_sum_q;
-  reg  [16:0] high_carry_q;
-  wire [16:0] high_sum;
+  reg  [9:0]  middle_q;
+  reg         middle_carry_q;
+  reg  [9:0]  high_sum_q;
+  reg  [9:0]  high_carry_q;
+  wire [10:0] middle_final;
+  wire        high_carry_in;
+  wire [9:0]  high_final;
   reg  [33:0] product_q;
 
   genvar i;
@@ -112,31 +117,42 @@ module rfdac_booth_mult (
 
   assign tree_carry = {tree_carry_q[28:1], 1'b0, tree_carry_q[0], 4'b0};
 
-  // stage 2: add the low half
-  assign low_sum = {1'b0, tree_sum_q[16:0]} + {1'b0, tree_carry[16:0]};
+  // stage 2: add the low and middle parts
+  // The pair is added in three parts of 14, 10 and 10 bits, so that no carry
+  // runs through more than ten bits in a stage.
+  assign low_sum    = {1'b0, tree_sum_q[13:0]} + {1'b0, tree_carry[13:0]};
+  assign middle_sum = {1'b0, tree_sum_q[23:14]} + {1'b0, tree_carry[23:14]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      low_q        <= 17'b0;
-      low_carry_q  <= 1'b0;
-      high_sum_q   <= 17'b0;
-      high_carry_q <= 17'b0;
+      low_q          <= 14'b0;
+      low_carry_q    <= 1'b0;
+      middle_q       <= 10'b0;
+      middle_carry_q <= 1'b0;
+      high_sum_q     <= 10'b0;
+      high_carry_q   <= 10'b0;
     end else begin
-      low_q        <= low_sum[16:0];
-      low_carry_q  <= low_sum[17];
-      high_sum_q   <= tree_sum_q[33:17];
-      high_carry_q <= tree_carry[33:17];
+      low_q          <= low_sum[13:0];
+      low_carry_q    <= low_sum[14];
+      middle_q       <= middle_sum[9:0];
+      middle_carry_q <= middle_sum[10];
+      high_sum_q     <= tree_sum_q[33:24];
+      high_carry_q   <= tree_carry[33:24];
     end
   end
 
-  // stage 3: add the high half
-  assign high_sum = high_sum_q + high_carry_q + {16'b0, low_carry_q};
+  // stage 3: pass the carries up and add the high part
+  // The middle part can carry out of its own sum or out of the low carry, never
+  // both, so the two carries are joined by an OR.
+  assign middle_final  = {1'b0, middle_q} + {10'b0, low_carry_q};
+  assign high_carry_in = middle_carry_q | middle_final[10];
+  assign high_final    = high_sum_q + high_carry_q + {9'b0, high_carry_in};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       product_q <= 34'b0;
     end else begin
-      product_q <= {high_sum, low_q};
+      product_q <= {high_final, middle_final[9:0], low_q};
     end
   end
 

@@ -7,15 +7,19 @@ module rfdac_cfir #(
   input  wire               rst_n,
   input  wire signed [17:0] z_i,
   input  wire signed [17:0] z_q,
+  input  wire signed [17:0] z_i_copy,
+  input  wire signed [17:0] z_q_copy,
   input  wire [TAPS*64-1:0] coef,
   output wire signed [15:0] u_i,
   output wire signed [15:0] u_q,
   output wire [1:0]         saturated
 );
 
-  // delay line
-  wire [17:0] delayed_i [0:TAPS-1];
-  wire [17:0] delayed_q [0:TAPS-1];
+  // delay lines, one for the products of each output rail
+  wire [17:0] delayed_i      [0:TAPS-1];
+  wire [17:0] delayed_q      [0:TAPS-1];
+  wire [17:0] delayed_i_copy [0:TAPS-1];
+  wire [17:0] delayed_q_copy [0:TAPS-1];
 
   // products, I sum first
   wire [2*TAPS*34-1:0] products_i;
@@ -29,26 +33,38 @@ module rfdac_cfir #(
   genvar rail;
 
   // delay the interpolator output by one cycle a tap
-  assign delayed_i[0] = z_i;
-  assign delayed_q[0] = z_q;
+  // The I output's products read one copy and the Q output's the other, so
+  // that each register bit drives the partial products of two multipliers only.
+  assign delayed_i[0]      = z_i;
+  assign delayed_q[0]      = z_q;
+  assign delayed_i_copy[0] = z_i_copy;
+  assign delayed_q_copy[0] = z_q_copy;
 
   generate
     for (k = 1; k < TAPS; k = k + 1) begin : g_delay
       reg [17:0] line_i_q;
       reg [17:0] line_q_q;
+      reg [17:0] line_i_copy_q;
+      reg [17:0] line_q_copy_q;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          line_i_q <= 18'd0;
-          line_q_q <= 18'd0;
+          line_i_q      <= 18'd0;
+          line_q_q      <= 18'd0;
+          line_i_copy_q <= 18'd0;
+          line_q_copy_q <= 18'd0;
         end else begin
-          line_i_q <= delayed_i[k-1];
-          line_q_q <= delayed_q[k-1];
+          line_i_q      <= delayed_i[k-1];
+          line_q_q      <= delayed_q[k-1];
+          line_i_copy_q <= delayed_i_copy[k-1];
+          line_q_copy_q <= delayed_q_copy[k-1];
         end
       end
 
-      assign delayed_i[k] = line_i_q;
-      assign delayed_q[k] = line_q_q;
+      assign delayed_i[k]      = line_i_q;
+      assign delayed_q[k]      = line_q_q;
+      assign delayed_i_copy[k] = line_i_copy_q;
+      assign delayed_q_copy[k] = line_q_copy_q;
     end
   endgenerate
 
@@ -75,7 +91,7 @@ module rfdac_cfir #(
       rfdac_booth_mult u_mult_iq (
         .clk          (clk),
         .rst_n        (rst_n),
-        .multiplicand (delayed_i[k]),
+        .multiplicand (delayed_i_copy[k]),
         .multiplier   (coef[64*k+32 +: 16]),
         .product      (products_q[68*k +: 34])
       );
@@ -83,7 +99,7 @@ module rfdac_cfir #(
       rfdac_booth_mult u_mult_qq (
         .clk          (clk),
         .rst_n        (rst_n),
-        .multiplicand (delayed_q[k]),
+        .multiplicand (delayed_q_copy[k]),
         .multiplier   (coef[64*k+48 +: 16]),
         .product      (products_q[68*k+34 +: 34])
       );

@@ -53,6 +53,8 @@ module rfdac_channel #(
   wire signed [15:0] in_q;
   wire signed [17:0] z_i;
   wire signed [17:0] z_q;
+  wire signed [17:0] z_i_copy;
+  wire signed [17:0] z_q_copy;
   wire [TAPS*64-1:0] coef;
   wire signed [15:0] u_i;
   wire signed [15:0] u_q;
@@ -108,7 +110,9 @@ module rfdac_channel #(
     .sample_i (in_i),
     .sample_q (in_q),
     .z_i      (z_i),
-    .z_q      (z_q)
+    .z_q      (z_q),
+    .z_i_copy (z_i_copy),
+    .z_q_copy (z_q_copy)
   );
 
   // complex FIR and scale, edges 8 to 13
@@ -117,6 +121,8 @@ module rfdac_channel #(
     .rst_n     (rst_n),
     .z_i       (z_i),
     .z_q       (z_q),
+    .z_i_copy  (z_i_copy),
+    .z_q_copy  (z_q_copy),
     .coef      (coef),
     .u_i       (u_i),
     .u_q       (u_q),

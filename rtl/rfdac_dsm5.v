@@ -18,110 +18,141 @@ module rfdac_dsm5 (
   assign scaled[0] = u_i;
   assign scaled[1] = u_q;
 
+  // Every error is held as f = e + 512 (0 to 1023), so the rows of the error
+  // terms carry no sign bits. The offsets of the five terms and of the rounding
+  // then cancel: the partial sum is u - 10 f[n-2] + 10 f[n-3] - 5 f[n-4] + f[n-5],
+  // and w = v + 512 = partial + 5 f[n-1], whose low ten bits are the new f and
+  // whose bits from 10 up are the rounded level.
+
   generate
     for (rail = 0; rail < 2; rail = rail + 1) begin : g_rail
       // error history, newest first
       reg  [9:0]  error_q;
+      reg  [9:0]  error_copy_q;
       reg  [9:0]  error_d1_q;
-      reg  [9:0]  error_d2_q;
-      reg  [9:0]  error_d3_q;
-      wire [16:0] error_0;
-      wire [16:0] error_1;
-      wire [16:0] error_2;
-      wire [16:0] error_3;
 
-      // partial sum rows
+      // older error terms
+      wire [13:0] row_e2_x4;
+      wire [13:0] row_e2_x1;
+      wire [13:0] row_e3_x1;
+      wire [13:0] tail_sum;
+      wire [13:0] tail_carry;
+      reg  [13:0] tail_q;
+      wire [14:0] row_e1_x8;
+      wire [14:0] row_e1_x2;
+      wire [14:0] row_tail;
+      wire [14:0] older_sum;
+      wire [14:0] older_carry;
+      reg  [14:0] older_q;
+
+      // partial sum
       wire [16:0] row_u;
       wire [16:0] row_e0_x8;
       wire [16:0] row_e0_x2;
-      wire [16:0] row_e1_x8;
-      wire [16:0] row_e1_x2;
-      wire [16:0] row_e2_x4;
-      wire [16:0] row_e2_x1;
-      wire [16:0] row_e3_x1;
-      wire [16:0] sum_l1a;
-      wire [16:0] carry_l1a;
-      wire [16:0] sum_l1b;
-      wire [16:0] carry_l1b;
-      wire [16:0] sum_l2a;
-      wire [16:0] carry_l2a;
-      wire [16:0] sum_l2b;
-      wire [16:0] carry_l2b;
-      wire [16:0] sum_l3;
-      wire [16:0] carry_l3;
-      wire [16:0] sum_l4;
-      wire [16:0] carry_l4;
-      reg  [16:0] partial_q;
+      wire [16:0] row_older;
+      wire [16:0] sum_l1;
+      wire [16:0] carry_l1;
+      wire [16:0] sum_l2;
+      wire [16:0] carry_l2;
+      wire [10:0] partial_low;
+      reg  [9:0]  partial_low_q;
+      reg         partial_carry_q;
+      reg  [6:0]  partial_high_q;
 
       // loop
       wire [16:0] loop_sum;
       wire [16:0] loop_carry;
-      wire [16:0] v;
-      wire signed [7:0] level;
+      wire [16:0] w;
+      wire signed [6:0] level;
       wire        too_high;
       wire        too_low;
       reg  [5:0]  quantized_q;
       reg         clipped_q;
 
-      assign error_0 = {{7{error_q[9]}}, error_q};
-      assign error_1 = {{7{error_d1_q[9]}}, error_d1_q};
-      assign error_2 = {{7{error_d2_q[9]}}, error_d2_q};
-      assign error_3 = {{7{error_d3_q[9]}}, error_d3_q};
+      // sum the older terms ahead, one fresh error at a time
+      // The copy holds f[n-4] two cycles and f[n-3] one cycle before the partial
+      // sum of sample n, so the tail is -5 f[n-4] + f[n-5] - 2 and the older sum
+      // 10 f[n-3] + tail + 4. The 4 pays for the two inversions of each of the
+      // tail and the partial sum, and sits in the free low bits of 8 f[n-3]. The
+      // reset values are those of an all-zero error history (f = 512).
+      assign row_e2_x4 = ~{2'b0, error_copy_q, 2'b0};
+      assign row_e2_x1 = ~{4'b0, error_copy_q};
+      assign row_e3_x1 = {4'b0, error_d1_q};
 
-      // form u - 10 e[n-2] + 10 e[n-3] - 5 e[n-4] + e[n-5], edge 14
-      // The newest stored error is e[n-2] here. Each negated row is an inversion
-      // whose +1 is collected into the constant 4 in the free low bits of 8 e[n-3].
-      assign row_u     = {scaled[rail][15], scaled[rail]};
-      assign row_e0_x8 = ~(error_0 << 3);
-      assign row_e0_x2 = ~(error_0 << 1);
-      assign row_e1_x8 = (error_1 << 3) | 17'd4;
-      assign row_e1_x2 = error_1 << 1;
-      assign row_e2_x4 = ~(error_2 << 2);
-      assign row_e2_x1 = ~error_2;
-      assign row_e3_x1 = error_3;
+      rfdac_csa #(.WIDTH(14)) u_csa_tail (.a(row_e2_x4), .b(row_e2_x1), .c(row_e3_x1), .sum(tail_sum), .carry(tail_carry));
 
-      rfdac_csa #(.WIDTH(17)) u_csa_l1a (.a(row_u),     .b(row_e0_x8), .c(row_e0_x2), .sum(sum_l1a), .carry(carry_l1a));
-      rfdac_csa #(.WIDTH(17)) u_csa_l1b (.a(row_e1_x8), .b(row_e1_x2), .c(row_e2_x4), .sum(sum_l1b), .carry(carry_l1b));
-      rfdac_csa #(.WIDTH(17)) u_csa_l2a (.a(sum_l1a),   .b(carry_l1a), .c(sum_l1b),   .sum(sum_l2a), .carry(carry_l2a));
-      rfdac_csa #(.WIDTH(17)) u_csa_l2b (.a(carry_l1b), .b(row_e2_x1), .c(row_e3_x1), .sum(sum_l2b), .carry(carry_l2b));
-      rfdac_csa #(.WIDTH(17)) u_csa_l3  (.a(sum_l2a),   .b(carry_l2a), .c(sum_l2b),   .sum(sum_l3),  .carry(carry_l3));
-      rfdac_csa #(.WIDTH(17)) u_csa_l4  (.a(sum_l3),    .b(carry_l3),  .c(carry_l2b), .sum(sum_l4),  .carry(carry_l4));
+      assign row_e1_x8 = {2'b0, error_copy_q, 3'b100};
+      assign row_e1_x2 = {4'b0, error_copy_q, 1'b0};
+      assign row_tail  = {tail_q[13], tail_q};
+
+      rfdac_csa #(.WIDTH(15)) u_csa_older (.a(row_e1_x8), .b(row_e1_x2), .c(row_tail), .sum(older_sum), .carry(older_carry));
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          partial_q <= 17'd0;
+          tail_q  <= 14'd14334;
+          older_q <= 15'd3074;
         end else begin
-          partial_q <= sum_l4 + carry_l4;
+          tail_q  <= tail_sum + tail_carry;
+          older_q <= older_sum + older_carry;
         end
       end
 
-      // close the loop with 5 e[n-1], edge 15
-      rfdac_csa #(.WIDTH(17)) u_csa_loop (.a(partial_q), .b(error_0 << 2), .c(error_0), .sum(loop_sum), .carry(loop_carry));
+      // form the partial sum, edge 14
+      // The newest stored error is f[n-2] here. The sum is stored as its low ten
+      // bits with their carry and its high seven bits without that carry, which
+      // the loop takes in a free bit of its last row.
+      assign row_u     = {scaled[rail][15], scaled[rail]};
+      assign row_e0_x8 = ~{4'b0, error_copy_q, 3'b0};
+      assign row_e0_x2 = ~{6'b0, error_copy_q, 1'b0};
+      assign row_older = {{2{older_q[14]}}, older_q};
 
-      assign v = loop_sum + loop_carry;
+      rfdac_csa #(.WIDTH(17)) u_csa_l1 (.a(row_u),  .b(row_e0_x8), .c(row_e0_x2), .sum(sum_l1), .carry(carry_l1));
+      rfdac_csa #(.WIDTH(17)) u_csa_l2 (.a(sum_l1), .b(carry_l1),  .c(row_older), .sum(sum_l2), .carry(carry_l2));
 
-      // quantize with rounding
-      // The residue is v's low ten bits read as signed, so the loop runs through a
-      // ten-bit adder only. The level rounds half up.
-      assign level    = {v[16], v[16:10]} + {7'd0, v[9]};
-      assign too_high = (level > 8'sd31);
-      assign too_low  = (level < -8'sd31);
+      assign partial_low = {1'b0, sum_l2[9:0]} + {1'b0, carry_l2[9:0]};
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          error_q     <= 10'd0;
-          error_d1_q  <= 10'd0;
-          error_d2_q  <= 10'd0;
-          error_d3_q  <= 10'd0;
-          quantized_q <= 6'd0;
-          clipped_q   <= 1'b0;
+          partial_low_q   <= 10'd0;
+          partial_carry_q <= 1'b0;
+          partial_high_q  <= 7'h7e;
         end else begin
-          error_q     <= v[9:0];
-          error_d1_q  <= error_q;
-          error_d2_q  <= error_d1_q;
-          error_d3_q  <= error_d2_q;
-          quantized_q <= too_high ? 6'd31 : too_low ? 6'b100001 : level[5:0];
-          clipped_q   <= too_high | too_low;
+          partial_low_q   <= partial_low[9:0];
+          partial_carry_q <= partial_low[10];
+          partial_high_q  <= sum_l2[16:10] + carry_l2[16:10];
+        end
+      end
+
+      // close the loop with 5 f[n-1], edge 15
+      // The loop register feeds the loop alone; the older terms read a copy.
+      rfdac_csa #(.WIDTH(17)) u_csa_loop (
+        .a     ({partial_high_q, partial_low_q}),
+        .b     ({5'd0, error_q, 2'd0}),
+        .c     ({6'd0, partial_carry_q, error_q}),
+        .sum   (loop_sum),
+        .carry (loop_carry)
+      );
+
+      assign w = loop_sum + loop_carry;
+
+      // clip the level
+      assign level    = w[16:10];
+      assign too_high = (level > 7'sd31);
+      assign too_low  = (level < -7'sd31);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          error_q      <= 10'd512;
+          error_copy_q <= 10'd512;
+          error_d1_q   <= 10'd512;
+          quantized_q  <= 6'd0;
+          clipped_q    <= 1'b0;
+        end else begin
+          error_q      <= w[9:0];
+          error_copy_q <= w[9:0];
+          error_d1_q   <= error_copy_q;
+          quantized_q  <= too_high ? 6'd31 : too_low ? 6'b100001 : level[5:0];
+          clipped_q    <= too_high | too_low;
         end
       end
 
