@@ -34,3 +34,10 @@ layout_hooked = LAYOUT_HOOKS=tools/layout_hooks.tcl $(call layout,$(1),$(2))
 # Version lines for the run records
 tool_versions = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) -version; \
 	$(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Layout of the top level after placement
+# Each run takes six threads and the top's own hooks.
+TOP_LAYOUT_THREADS := 6
+# $(call layout_top,SCRIPT,LOG)
+layout_top = LAYOUT_HOOKS=tools/top_layout_hooks.tcl \
+	$(LAYOUT_TOOL) -threads $(TOP_LAYOUT_THREADS) -no_init -exit -log $(2) $(1)
