@@ -324,3 +324,64 @@ check-fourstate: $(CHANNEL_NETLIST) $(TOP_SYNTH)/rfdac_top.v
 	$(SIM_CHECK_ENV) python3 tests/fourstate/run_fourstate.py \
 		--channel-netlist $(CHANNEL_NETLIST) --top-netlist $(TOP_SYNTH)/rfdac_top.v \
 		--out $(FOURSTATE_OUT)
+
+# Top level after placement
+# The placed top is read over the routed partition's abstract and timed by
+# its views, one a corner. The clock trees, timing repair, routing with fill
+# and the GDS merge follow; the merge takes the partitions' own GDS. Each
+# layout stage holds the slow and fast corners in one session.
+TOP_CTS            := $(BUILD)/rfdac_top/cts
+TOP_ROUTE          := $(BUILD)/rfdac_top/route
+TOP_PLACED_DEF     ?= $(TOP_PLACE)/rfdac_top.def
+TOP_CHANNEL_VIEWS  ?= $(CHANNEL_ROUTED_VIEWS)
+TOP_CHANNEL_GDS    ?= $(CHANNEL_ROUTE)/rfdac_channel.gds
+TOP_CHANNEL_FILES  := $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef $(TOP_CHANNEL_VIEWS)/rfdac_channel_ss.lib \
+	$(TOP_CHANNEL_VIEWS)/rfdac_channel_ff.lib
+TOP_SDCS           := constraints/rfdac_top_func.sdc constraints/rfdac_top_shift.sdc constraints/rfdac_top_capture.sdc
+TOP_STAGE_SCRIPTS  := flow/top/load.tcl flow/top/route_settings.tcl flow/top/settings.tcl flow/top/geometry.tcl \
+	flow/top/clock_report.tcl flow/route/report.tcl tools/tools.mk tools/top_layout_hooks.tcl tools/layout_hooks.tcl
+TOP_STAGE_SETTINGS := $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(TOP_CHANNEL_VIEWS)
+
+.PHONY: cts-top route-top gds-top
+
+# $(call top_stage,SCRIPT,INPUT,OUT) with INPUT as FLOW_DEF=FILE or FLOW_DB=FILE
+top_stage = mkdir -p $(3) && \
+	FLOW_OUT=$(3) $(2) FLOW_SDC=constraints/rfdac_top_func.sdc \
+	FLOW_SHIFT_SDC=constraints/rfdac_top_shift.sdc FLOW_CAPTURE_SDC=constraints/rfdac_top_capture.sdc \
+	SLOW_LIBS='$(KIT_LIBS)' FAST_LIBS='$(FAST_LIBS)' KIT_LEFS='$(KIT_LEFS)' \
+	PARTITION_LEF=$(TOP_CHANNEL_VIEWS)/rfdac_channel.lef \
+	PARTITION_SLOW_LIB=$(TOP_CHANNEL_VIEWS)/rfdac_channel_ss.lib \
+	PARTITION_FAST_LIB=$(TOP_CHANNEL_VIEWS)/rfdac_channel_ff.lib \
+	FLOW_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout_top,$(1),$(3)/$(notdir $(basename $(1))).log)
+
+cts-top: $(TOP_CTS)/rfdac_top.odb
+
+TOP_CTS_INPUTS := $(TOP_PLACED_DEF) $(TOP_CHANNEL_FILES) $(TOP_SDCS) flow/top/cts.tcl flow/top/clock_tree.tcl \
+	$(TOP_STAGE_SCRIPTS)
+
+$(STAMPS)/cts-top: $(TOP_PLACED_DEF) $(TOP_CHANNEL_FILES) FORCE
+	@$(call stamp,$(TOP_CTS_INPUTS),$(TOP_CTS) $(TOP_STAGE_SETTINGS))
+
+$(TOP_CTS)/rfdac_top.odb: $(STAMPS)/cts-top
+	$(call top_stage,flow/top/cts.tcl,FLOW_DEF=$(TOP_PLACED_DEF),$(TOP_CTS))
+
+route-top: $(TOP_ROUTE)/rfdac_top.def
+
+TOP_ROUTE_INPUTS := $(TOP_CTS)/rfdac_top.odb $(TOP_CHANNEL_FILES) $(TOP_SDCS) flow/top/route.tcl $(TOP_STAGE_SCRIPTS)
+
+$(STAMPS)/route-top: $(TOP_CTS)/rfdac_top.odb FORCE
+	@$(call stamp,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE) $(TOP_STAGE_SETTINGS))
+
+$(TOP_ROUTE)/rfdac_top.def: $(STAMPS)/route-top
+	$(call top_stage,flow/top/route.tcl,FLOW_DB=$(TOP_CTS)/rfdac_top.odb,$(TOP_ROUTE))
+
+gds-top: $(TOP_ROUTE)/rfdac_top.gds
+
+$(TOP_ROUTE)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_GDS) $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef \
+	flow/top/merge_gds.py
+	klayout -zz -r flow/top/merge_gds.py -rd design_def=$< -rd out_gds=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files='$(KIT_LEFS) $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef' \
+		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(TOP_CHANNEL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+		2>&1 | tee $(TOP_ROUTE)/merge_gds.log

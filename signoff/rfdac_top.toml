@@ -57,9 +57,9 @@ input_pct = [0.0, 40.0]
 # Channel partition, hardened
 [[macro]]
 name = "rfdac_channel"
-lef = "$build/rfdac_channel/views/rfdac_channel.lef"
+lef = "$build/rfdac_channel/views_routed/rfdac_channel.lef"
 gds = "$build/rfdac_channel/route/rfdac_channel.gds"
-lib = { slow = "$build/rfdac_channel/views/rfdac_channel_ss.lib", typical = "$build/rfdac_channel/views/rfdac_channel_tt.lib", fast = "$build/rfdac_channel/views/rfdac_channel_ff.lib" }
+lib = { slow = "$build/rfdac_channel/views_routed/rfdac_channel_ss.lib", typical = "$build/rfdac_channel/views_routed/rfdac_channel_tt.lib", fast = "$build/rfdac_channel/views_routed/rfdac_channel_ff.lib" }
 
 # Calibration table macro inside the partitions
 [[macro]]
