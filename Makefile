@@ -385,3 +385,25 @@ $(TOP_ROUTE)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_GDS) $(TOP_
 		-rd lef_files='$(KIT_LEFS) $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef' \
 		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(TOP_CHANNEL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		2>&1 | tee $(TOP_ROUTE)/merge_gds.log
+
+# Continuous integration
+# The test command. The flow runs first, because the top's sign-off
+# configuration reads the bump list that the placed top writes. The routed
+# levels are held to no router violation and no negative slack that
+# signoff/pending doesn't list.
+.PHONY: ci ci-model ci-route ci-function
+
+ci: ci-model ci-flow ci-route ci-function check-scan check-fourstate
+
+ci-model:
+	python3 model/test_model.py
+
+ci-route: route-channel gds-channel channel-views-routed route-top
+	python3 scripts/check_route.py --level rfdac_channel --log $(CHANNEL_ROUTE)/route.log
+	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTE)/route.log
+
+ci-function:
+	signoff run -j $(SIGNOFF_CORES) signoff/rfdac_channel.toml --only lock,design,bench,mutants \
+		--out $(BUILD)/signoff/rfdac_channel.function
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --only lock,design,bench,mutants \
+		--out $(BUILD)/signoff/rfdac_top.function

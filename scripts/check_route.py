@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# Routed layout check
+
+import argparse
+import re
+import sys
+
+VIOLATIONS = re.compile(r"^route: (\d+) violations left by the router")
+ANTENNAS = re.compile(r"^route: (\d+) antenna violations after detailed routing")
+SCENE = re.compile(r"^report: routed at (\S+) \((\S+) mode\): setup WNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps")
+WROTE = re.compile(r"^route: wrote (\S+\.def)")
+
+
+def read_pending(path):
+    rows = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    key, _, reason = line.partition(" ")
+                    rows[key] = reason.strip()
+    except FileNotFoundError:
+        pass
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    pending = read_pending(args.pending)
+    results = []
+
+    # collect the stage's own report lines
+    violations = None
+    antennas = None
+    wrote = False
+    scenes = []
+    with open(args.log) as handle:
+        for line in handle:
+            match = VIOLATIONS.match(line)
+            if match:
+                violations = int(match.group(1))
+            match = ANTENNAS.match(line)
+            if match:
+                antennas = int(match.group(1))
+            match = SCENE.match(line)
+            if match:
+                scenes.append((match.group(1), float(match.group(3)), float(match.group(4))))
+            if WROTE.match(line):
+                wrote = True
+
+    # judge each item; a missing line is a miss
+    results.append(("routed", wrote, "the routed DEF was written" if wrote else "no routed DEF in the log"))
+    results.append(("drc", violations == 0, f"{violations} router violations"))
+    results.append(("antenna", antennas == 0, f"{antennas} antenna violations"))
+    if not scenes:
+        results.append(("slack", False, "no routed timing lines in the log"))
+    for scene, setup, hold in scenes:
+        results.append((f"setup_{scene}", setup >= 0.0, f"setup WNS {setup:.1f} ps"))
+        results.append((f"hold_{scene}", hold >= 0.0, f"hold WNS {hold:.1f} ps"))
+
+    # print every item, honouring the pending list
+    passed = 0
+    failed = 0
+    for item, ok, text in results:
+        key = f"check_route/{args.level}/{item}"
+        if ok:
+            if key in pending:
+                print(f"FAIL {key}: {text}, but signoff/pending still lists it")
+                failed += 1
+            else:
+                print(f"PASS {key}: {text}")
+                passed += 1
+        elif key in pending:
+            print(f"OPEN {key}: {text} ({pending[key]})")
+            passed += 1
+        else:
+            print(f"FAIL {key}: {text}")
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
