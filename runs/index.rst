@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at SS (0.63 V, 100 C) in ``func`` mode unless the record says otherwise. WNS
+and TNS at placement use ideal clocks and no timing repair, so they are
+estimates until the clock tree and routing exist. Overflow and DRC count are
+given only once a run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`r001_channel_synthesis`
+     - rfdac_channel
+     - 37d99d0
+     - synthesis, TAPS 1 to 4
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 32,783 cells at TAPS 4
+   * - :doc:`r002_channel_place_taps3`
+     - rfdac_channel
+     - 37d99d0
+     - detailed placement, TAPS 3
+     - -42.6
+     - -208.6
+     - +1.8
+     - none
+     - none
+     - 74.196 x 148.5 um core, 59.2% utilization
+   * - :doc:`r003_channel_place_taps4`
+     - rfdac_channel
+     - 34c2ffc
+     - detailed placement, TAPS 4
+     - -46.3
+     - -704
+     - not read
+     - none
+     - none
+     - 79.4 x 159.0 um core
+   * - :doc:`r004_flow_from_empty`
+     - both
+     - 0bc28ad
+     - detailed placement, both levels
+     - +16.9 (partition), +7.5 (top)
+     - 0, 0
+     - +24.6 (top)
+     - none
+     - none
+     - 33,238 and 15,027 cells
+   * - :doc:`r005_routed`
+     - both
+     - bbc1ed9
+     - detailed routing, GDS
+     - +33.6 (partition), -135.1 (top, constraint conflict)
+     - 0 (partition)
+     - +43.2 SS, +17.4 FF (partition)
+     - 0 (partition), 29 edges over the reserve (top)
+     - 0, 0
+     - partition 82.242 x 162.54 um
+   * - :doc:`r007_channel_signoff`
+     - rfdac_channel
+     - 5c94c93
+     - whole sign-off run
+     - +38.5
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - die 13,368 um2
