@@ -407,3 +407,32 @@ ci-function:
 		--out $(BUILD)/signoff/rfdac_channel.function
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --only lock,design,bench,mutants \
 		--out $(BUILD)/signoff/rfdac_top.function
+
+# Equivalence of each level's last netlist
+# The routed netlist of each level is proved equal to its RTL, with scan held
+# off. The top holds the partition as a black box, compared at its pins. Its
+# synthesis stages name the partition without defining it, so the top's proof
+# runs without them as hints. Set EQUIV_CHANNEL_NETLIST or EQUIV_TOP_NETLIST
+# to prove another netlist, such as a frozen run.
+include tools/eqcheck.mk
+
+.PHONY: equivalence equivalence-channel equivalence-top
+
+EQUIV_OUT             ?= $(BUILD)/equivalence
+EQUIV_CHANNEL_NETLIST ?= $(CHANNEL_ROUTE)/rfdac_channel.v
+EQUIV_TOP_NETLIST     ?= $(TOP_ROUTE)/rfdac_top.v
+
+# The routed netlists are written with the routed databases.
+$(CHANNEL_ROUTE)/rfdac_channel.v: $(CHANNEL_ROUTE)/rfdac_channel.def ;
+$(TOP_ROUTE)/rfdac_top.v: $(TOP_ROUTE)/rfdac_top.def ;
+
+equivalence: equivalence-channel equivalence-top
+
+equivalence-channel: $(EQUIV_CHANNEL_NETLIST) $(CHANNEL_SYNTH)/rfdac_channel.v
+	$(call prove_equal,rfdac_channel,$(CHANNEL_FILES),$(EQUIV_CHANNEL_NETLIST),$(CHANNEL_SYNTH)/stages,core_clk,,$(KIT_LIBS) $(MACRO_LIBS),$(EQUIV_OUT)/rfdac_channel)
+
+equivalence-top: $(EQUIV_TOP_NETLIST)
+	$(call prove_equal,rfdac_top,$(TOP_FILES),$(EQUIV_TOP_NETLIST),,core_clk pclk tck,rfdac_channel,$(KIT_LIBS),$(EQUIV_OUT)/rfdac_top)
+
+# The proofs close CI, after the flow has routed both levels.
+ci: equivalence
