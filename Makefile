@@ -285,7 +285,7 @@ check-floorplan-top: $(TOP_PLACE)/rfdac_top.def $(CHANNEL_PLACE)/rfdac_channel.d
 signoff-early: signoff-early-channel signoff-early-top
 
 signoff-early-channel: $(CHANNEL_PLACE)/rfdac_channel.def
-	signoff run -j $(SIGNOFF_CORES) signoff/rfdac_channel.toml --early $< \
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --early $< \
 		--out $(BUILD)/signoff/rfdac_channel.early
 
 signoff-early-top: $(TOP_PLACE)/rfdac_top.def channel-views
@@ -403,7 +403,7 @@ ci-route: route-channel gds-channel channel-views-routed route-top
 	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTE)/route.log
 
 ci-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/rfdac_channel.toml --only lock,design,bench,mutants \
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --only lock,design,bench,mutants \
 		--out $(BUILD)/signoff/rfdac_channel.function
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --only lock,design,bench,mutants \
 		--out $(BUILD)/signoff/rfdac_top.function
@@ -426,6 +426,19 @@ EQUIV_TOP_NETLIST     ?= $(TOP_ROUTE)/rfdac_top.v
 $(CHANNEL_ROUTE)/rfdac_channel.v: $(CHANNEL_ROUTE)/rfdac_channel.def ;
 $(TOP_ROUTE)/rfdac_top.v: $(TOP_ROUTE)/rfdac_top.def ;
 
+# March C- through the TAP on the routed netlists
+# Both runs start March C- through the TAP and read done and the 64 fail bits
+# back, first with every macro sound, then with one bit of one macro held at
+# 0, which must fail alone.
+.PHONY: check-mbist
+
+MBIST_OUT ?= $(BUILD)/mbist
+
+check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v
+	$(SIM_CHECK_ENV) python3 tests/mbist/run_mbist.py \
+		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
+		--out $(MBIST_OUT)
+
 equivalence: equivalence-channel equivalence-top
 
 equivalence-channel: $(EQUIV_CHANNEL_NETLIST) $(CHANNEL_SYNTH)/rfdac_channel.v
@@ -434,5 +447,6 @@ equivalence-channel: $(EQUIV_CHANNEL_NETLIST) $(CHANNEL_SYNTH)/rfdac_channel.v
 equivalence-top: $(EQUIV_TOP_NETLIST)
 	$(call prove_equal,rfdac_top,$(TOP_FILES),$(EQUIV_TOP_NETLIST),,core_clk pclk tck,rfdac_channel,$(KIT_LIBS),$(EQUIV_OUT)/rfdac_top)
 
-# The proofs close CI, after the flow has routed both levels.
-ci: equivalence
+# The proofs and the MBIST netlist runs close CI, after the flow has routed
+# both levels.
+ci: equivalence check-mbist

@@ -9,6 +9,8 @@ VIOLATIONS = re.compile(r"^route: (\d+) violations left by the router")
 ANTENNAS = re.compile(r"^route: (\d+) antenna violations after detailed routing")
 SCENE = re.compile(r"^report: routed at (\S+) \((\S+) mode\): setup WNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps")
 WROTE = re.compile(r"^route: wrote (\S+\.def)")
+THRESHOLDS = re.compile(r"^report: routed logic by threshold: (.*)$")
+SLVT_LIMIT = 28.0
 
 
 def read_pending(path):
@@ -40,6 +42,7 @@ def main():
     antennas = None
     wrote = False
     scenes = []
+    slvt = None
     with open(args.log) as handle:
         for line in handle:
             match = VIOLATIONS.match(line)
@@ -53,11 +56,20 @@ def main():
                 scenes.append((match.group(1), float(match.group(3)), float(match.group(4))))
             if WROTE.match(line):
                 wrote = True
+            match = THRESHOLDS.match(line)
+            if match:
+                shares = dict(re.findall(r"(\w+) ([\d.]+)%", match.group(1)))
+                slvt = float(shares["SLVT"]) if "SLVT" in shares else None
 
     # judge each item; a missing line is a miss
     results.append(("routed", wrote, "the routed DEF was written" if wrote else "no routed DEF in the log"))
     results.append(("drc", violations == 0, f"{violations} router violations"))
     results.append(("antenna", antennas == 0, f"{antennas} antenna violations"))
+    if slvt is None:
+        results.append(("slvt_share", False, "no routed threshold line in the log"))
+    else:
+        results.append(("slvt_share", slvt <= SLVT_LIMIT,
+                        f"SLVT {slvt:.1f}% of logic cells, limit {SLVT_LIMIT:.0f}%"))
     if not scenes:
         results.append(("slack", False, "no routed timing lines in the log"))
     for scene, setup, hold in scenes:

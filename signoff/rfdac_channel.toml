@@ -2,10 +2,14 @@
 include = "signoff/rfdac_channel.limits.toml"
 design = "designs/rfdac_channel.json"
 
+# Build folder, which make passes as -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/rfdac_channel/synth/rfdac_channel.v"
-def = "build/rfdac_channel/route/rfdac_channel.def"
-gds = "build/rfdac_channel/route/rfdac_channel.gds"
+synth = "$build/rfdac_channel/synth/rfdac_channel.v"
+def = "$build/rfdac_channel/route/rfdac_channel.def"
+gds = "$build/rfdac_channel/route/rfdac_channel.gds"
 
 # Modes
 [[mode]]
