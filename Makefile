@@ -439,6 +439,40 @@ check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v
 		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
 		--out $(MBIST_OUT)
 
+# Static IR drop at the heavier load
+# Both levels are analyzed at 1.25 times the full functional load and at
+# 1.25 times the MBIST load, the top with each partition drawn at its supply
+# pins, and the drops of the two levels are added. The powers are the
+# sign-off runs' typical-corner figures, so the supply is the typical 0.7 V.
+.PHONY: check-ir
+
+IR_OUT         ?= $(BUILD)/ir_drop
+IR_CHANNEL_RUN ?= $(BUILD)/signoff/rfdac_channel
+IR_TOP_RUN     ?= $(BUILD)/signoff/rfdac_top
+IR_CHANNEL_DB  ?= $(CHANNEL_ROUTE)/rfdac_channel.odb
+IR_TOP_DB      ?= $(TOP_ROUTE)/rfdac_top.odb
+IR_SCALE       ?= 1.25
+IR_VOLTS       := 0.7
+IR_LIMIT_PCT   := 3.0
+IR_MACRO_MW    := 1.2
+
+# $(call ir_level,LEVEL,DATABASE,POWER,SOURCES,PARTITION_LOADS,BIST_CELLS)
+ir_level = IR_LEVEL=$(1) IR_DB=$(2) IR_POWER=$(3) IR_SOURCES=$(4) IR_PARTITION_LOADS=$(5) \
+	IR_BIST_CELLS='$(6)' IR_OUT=$(IR_OUT)/$(1) IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) \
+	IR_MACRO_MW=$(IR_MACRO_MW) IR_PARTITION=rfdac_channel PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,scripts/ir_drop.tcl,$(IR_OUT)/$(1).log)
+
+check-ir: LAYOUT_THREADS := 4
+check-ir:
+	rm -rf $(IR_OUT)
+	mkdir -p $(IR_OUT)
+	python3 scripts/ir_drop.py prepare --channel-run $(IR_CHANNEL_RUN) --channel-def $(CHANNEL_ROUTE)/rfdac_channel.def \
+		--top-run $(IR_TOP_RUN) --top-def $(TOP_ROUTE)/rfdac_top.def \
+		--sources $(TOP_PLACE)/power_sources.toml --out $(IR_OUT)
+	$(call ir_level,rfdac_channel,$(IR_CHANNEL_DB),$(IR_CHANNEL_RUN)/power/instances.tsv,,,u_lut.u_collar.* u_lut.u_ram_*.u_icg.*)
+	$(call ir_level,rfdac_top,$(IR_TOP_DB),$(IR_TOP_RUN)/power/instances.tsv,$(IR_OUT)/sources,$(IR_OUT)/rfdac_channel/loads.tsv,u_mbist.* u_bist_stage*)
+	python3 scripts/ir_drop.py report --out $(IR_OUT) --volts $(IR_VOLTS) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT)
+
 equivalence: equivalence-channel equivalence-top
 
 equivalence-channel: $(EQUIV_CHANNEL_NETLIST) $(CHANNEL_SYNTH)/rfdac_channel.v
