@@ -439,6 +439,26 @@ check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v
 		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
 		--out $(MBIST_OUT)
 
+# Flat timing across the hierarchy
+# The routed top is timed with the routed partition in each of its copies,
+# each copy by the partition's own parasitics, in every mode at SS and FF.
+# Each mode and corner has a session of its own, so that no clock latency
+# mixes two corners.
+.PHONY: check-flat-timing
+
+FLAT_TIMING_OUT ?= $(BUILD)/flat_timing
+
+check-flat-timing: private LAYOUT_THREADS = 4
+check-flat-timing: $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTE)/rfdac_channel.def
+	python3 scripts/flat_timing.py \
+		--top-netlist $(TOP_ROUTE)/rfdac_top.v --top-spef $(TOP_ROUTE)/rfdac_top.spef \
+		--top-log $(TOP_ROUTE)/route.log \
+		--partition-netlist $(CHANNEL_ROUTE)/rfdac_channel.v --partition-spef $(CHANNEL_ROUTE)/rfdac_channel.spef \
+		--partition-log $(CHANNEL_ROUTE)/route.log \
+		--corner ss '$(KIT_LIBS) $(MACRO_LIBS)' --corner ff '$(FAST_LIBS) $(MACRO_LIBS)' \
+		--session '$(call layout,scripts/flat_timing.tcl,{log})' \
+		--out $(FLAT_TIMING_OUT)
+
 # Static IR drop at the heavier load
 # Both levels are analyzed at 1.25 times the full functional load and at
 # 1.25 times the MBIST load, the top with each partition drawn at its supply
