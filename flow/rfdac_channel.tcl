@@ -39,10 +39,17 @@ set north_pins {cfg_valid cfg_write cfg_addr cfg_wdata cfg_rvalid cfg_rdata cfg_
 set reversed_pins {code_trim_i code_i_unary}
 
 # Power grid
+# M5 straps stand at half the M6 pitch, so that a rail runs at most 1.35 um
+# to a strap. At 5.4 um the rails that end at a macro halo ran up to 3.6 um
+# from one, and the clock leaf buffers there had the largest static drop.
 set rail_layers {M1 M2}
 set strap_layers {M5 M6}
 set supply_pin_layer M6
-set strap_pitch 5.4
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.7
+set m6_pitch 5.4
+set rail_feed_inset 0.3
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

@@ -9,10 +9,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 
 # Timing repair
 # Setup keeps a margin for the routes that replace the estimates. Hold keeps
-# one for extraction, which took 3 to 6 ps at FF from the repaired global
-# routes, and for the partition's place in the top's flat timing.
+# one for extraction, which took up to 11 ps at FF from the repaired global
+# routes on the north edge's input ports, and for the partition's place in
+# the top's flat timing.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 30
 # Slew and load keep a tenth in hand for the extracted wires, which read
 # slower than the estimates at SS.
 set slew_margin 10
