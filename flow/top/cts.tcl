@@ -239,18 +239,14 @@ report_stage tree $block $out
 report_top_clocks tree $out
 report_port_window tree $out
 
-# Repair setup in the functional mode
-# The test modes' own setup is left out here: their crossings into tck
-# (and into pclk in capture) carry the functional bound of one core period
-# from inputs that the tester drives 4 ns into a 10 ns cycle, which no
-# layout meets.
+# Repair setup and hold in every mode
+# The test modes count for setup too: there the resets reach the registers
+# through the synchronizers' bypass and are bounded to one core period.
 set started [clock seconds]
 repair_limits
-repair_timing -setup -setup_margin $setup_margin
-
-# Repair hold in every mode
 read_constraints
 estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -44,6 +44,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source flow/top/geometry.tcl
 
+# Set the supply connections again
+# A DEF keeps no connection rules, so without them the tree, repair and
+# filler cells that later stages add would have their supply pins on no net.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 # Set the wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance

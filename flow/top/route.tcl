@@ -44,16 +44,16 @@ report_stage global_route $block $out
 report_top_clocks global_route $out
 
 # Repair timing on the global routes
-# Setup is repaired in the functional mode alone, as after the tree, and
-# hold in every mode. The cells that the repair adds or moves are routed
-# again incrementally.
+# Setup and hold are repaired in every mode, as after the tree. The cells
+# that the repair adds or moves are routed again incrementally.
 set started [clock seconds]
 global_route -start_incremental
 repair_limits
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_setup.rpt
-read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin

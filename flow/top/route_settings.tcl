@@ -59,10 +59,11 @@ set test_controls {test_mode scan_en}
 
 # Timing repair
 # Setup keeps a margin for the routes that replace the estimates, and hold
-# one for extraction. The partitions keep their own margin for their place
-# in flat timing.
-set setup_margin 10
-set hold_margin 10
+# one for extraction; sign-off's slack on the routed top lay up to 20 ps
+# from the flow's own in either direction. The partitions keep their own
+# margin for their place in flat timing.
+set setup_margin 20
+set hold_margin 15
 set slew_margin 10
 set cap_margin 10
 

@@ -36,15 +36,33 @@ proc band_order {members descending} {
 }
 
 # Order each chain
-# The flops are cut into vertical strips of equal count, one chain each.
-# Within a strip the flops of each clock form one run, in the order of
-# scan_clocks, so that a chain changes clock at most once per clock.
-set by_x [lsort -integer -index 1 $flops]
+# The flops of the first clock in scan_clocks (pclk) all go to the chains in
+# scan_lead_chains, split west to east, because the constraints time exactly
+# those chains' scan inputs on that clock. The other flops are cut into
+# vertical strips that fill every chain to an equal length. Within a chain
+# the flops of each clock form one run, in the order of scan_clocks, so that
+# a chain changes clock at most once per clock.
+set lead_clock [lindex $scan_clocks 0]
+set lead_flops [lsort -integer -index 1 [lsearch -all -inline -exact -index 3 $flops $lead_clock]]
+set other_flops [lsort -integer -index 1 [lsearch -all -inline -not -exact -index 3 $flops $lead_clock]]
+set lead_count [llength $lead_flops]
+set lead_chain_count [llength $scan_lead_chains]
+set taken 0
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $flop_count / $scan_chains}]
-    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-    set strip [lrange $by_x $first $last]
+    set length [expr {($chain + 1) * $flop_count / $scan_chains - $chain * $flop_count / $scan_chains}]
+    set strip {}
+    set lead_index [lsearch -exact $scan_lead_chains $chain]
+    if {$lead_index >= 0} {
+        set strip [lrange $lead_flops [expr {$lead_index * $lead_count / $lead_chain_count}] \
+            [expr {($lead_index + 1) * $lead_count / $lead_chain_count - 1}]]
+    }
+    set fill [expr {$length - [llength $strip]}]
+    if {$fill < 0} {
+        error "scan_stitch: chain $chain takes [llength $strip] $lead_clock flops, more than its length $length"
+    }
+    lappend strip {*}[lrange $other_flops $taken [expr {$taken + $fill - 1}]]
+    incr taken $fill
     set order {}
     set descending 1
     foreach clock $scan_clocks {
@@ -54,6 +72,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set descending [expr {!$descending}]
     }
     lappend chains $order
+}
+if {$taken != [llength $other_flops]} {
+    error "scan_stitch: $taken of [llength $other_flops] flops placed in chains"
 }
 
 # Find or make the net of a port
