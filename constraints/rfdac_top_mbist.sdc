@@ -43,12 +43,24 @@ set_input_delay {*}$core_outside -min 0 [get_ports {smp_valid[*] smp_data[*]}]
 set_output_delay {*}$core_outside -max 320 [get_ports code_*]
 set_output_delay {*}$core_outside -min 0 [get_ports code_*]
 
+# Split the scan inputs by clock
+# Each scan input is timed on the clock of the first flop of its chain. The
+# stitch puts the APB registers at the head of the top's two westmost chains,
+# so scan_in[32] and scan_in[33] feed pclk flops and every other one core_clk.
+set apb_scan_inputs {scan_in[32] scan_in[33]}
+set core_scan_inputs {}
+for {set bit 0} {$bit < 36} {incr bit} {
+    if {"scan_in\[$bit\]" ni $apb_scan_inputs} {
+        lappend core_scan_inputs "scan_in\[$bit\]"
+    }
+}
+
 # core_clk: scan ports, idle in this mode
-# The chains end in lockup latches, which change half a cycle after the edge,
-# so scan_out gets a short external delay while it is idle.
-set_input_delay {*}$core_outside -max 360 [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out[*]]
+# Nothing samples scan_out outside shift. Its chains end in lockup latches,
+# which change half a cycle after the edge, so it gets a short external delay.
+set_input_delay {*}$core_outside -max 360 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 50 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # pclk: APB
@@ -56,6 +68,10 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {apb_paddr[*] apb_psel apb_
 set_input_delay {*}$apb_outside -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# pclk: scan inputs of the chains that start in the APB registers, idle in this mode
+set_input_delay {*}$apb_outside -max 360 [get_ports $apb_scan_inputs]
+set_input_delay {*}$apb_outside -min 0 [get_ports $apb_scan_inputs]
 
 # tck: TAP
 set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]
@@ -69,8 +85,10 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports {core_rst_n presetn trst_n}]
 # The partitions' timing view shows the first stage of their reset synchronizer
 # as a setup check at core_rst_n, which is timed only from a clocked arrival.
-# The zero delay on core_clk gives it one; the bound above still governs.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# The zero delay on core_clk gives it one. It counts from the clock's edge at
+# its pin, not from the mean arrival at the registers, so that no clock latency
+# enters the bound above, which still governs.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # The first synchronizer stage takes the release at any time, so no hold check applies.
 set_false_path -hold -from [get_ports {core_rst_n presetn trst_n}]
 

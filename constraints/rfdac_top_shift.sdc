@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 27 [get_clocks {core_clk pclk tck}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk pclk tck}]
 
 # Mode
-# Scan shift: chains shift at the tester clock, resets under tester control.
+# Scan shift: chains shift at the tester clock, resets held off.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -40,9 +40,21 @@ set_input_delay {*}$core_outside -min 0 [get_ports {smp_valid[*] smp_data[*]}]
 set_output_delay {*}$core_outside -max 320 [get_ports code_*]
 set_output_delay {*}$core_outside -min 0 [get_ports code_*]
 
+# Split the scan inputs by clock
+# Each scan input is timed on the clock of the first flop of its chain. The
+# stitch puts the APB registers at the head of the top's two westmost chains,
+# so scan_in[32] and scan_in[33] feed pclk flops and every other one core_clk.
+set apb_scan_inputs {scan_in[32] scan_in[33]}
+set core_scan_inputs {}
+for {set bit 0} {$bit < 36} {incr bit} {
+    if {"scan_in\[$bit\]" ni $apb_scan_inputs} {
+        lappend core_scan_inputs "scan_in\[$bit\]"
+    }
+}
+
 # core_clk: scan ports
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
@@ -52,6 +64,10 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_paddr[*] apb_psel apb_pen
 set_output_delay {*}$apb_outside -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
+# pclk: scan inputs of the chains that start in the APB registers
+set_input_delay {*}$apb_outside -max 4000 [get_ports $apb_scan_inputs]
+set_input_delay {*}$apb_outside -min 0 [get_ports $apb_scan_inputs]
+
 # tck: TAP
 set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tap_tms tap_tdi}]
@@ -59,15 +75,11 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 
 # Resets
-# The tester drives core_rst_n and presetn straight to the registers through the bypass.
-set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
-set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
-# trst_n resets the TAP directly and asynchronously in every mode, so its path
-# is bounded to one core period instead of timed.
+# The tester holds core_rst_n and presetn off while the chains shift, since a
+# reset would clear them. The TAP is in no chain and takes trst_n at any
+# time, so every path from it is bounded to one core period.
+set_case_analysis 1 [get_ports {core_rst_n presetn}]
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports trst_n]
-# The TAP takes the release at any time, so no hold check applies.
 set_false_path -hold -from [get_ports trst_n]
 
 # Crossings between pclk and core_clk

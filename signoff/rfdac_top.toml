@@ -31,9 +31,11 @@ name = "capture"
 sdc = ["constraints/rfdac_top_capture.sdc"]
 
 # Port budgets beyond the specification's
-# The scan ports are idle in the functional modes; the chains end in lockup
-# latches, so scan_out has a short external delay there. In test mode the
-# tester drives the resets as timed inputs.
+# The scan ports are idle in the functional modes. Nothing samples scan_out
+# there, and its chains end in lockup latches, so it has a short external
+# delay. The resets have no
+# budget in any mode: they are asynchronous at their pins, and every path
+# from them is bounded to one core period instead.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
@@ -42,17 +44,7 @@ input_ns = [0.0, 0.36]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "core_rst_n"
-modes = ["shift", "capture"]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "presetn"
-modes = ["shift", "capture"]
-input_pct = [0.0, 40.0]
+output_ns = [0.0, 0.05]
 
 # Channel partition, hardened
 [[macro]]
@@ -60,6 +52,7 @@ name = "rfdac_channel"
 lef = "$build/rfdac_channel/views_routed/rfdac_channel.lef"
 gds = "$build/rfdac_channel/route/rfdac_channel.gds"
 lib = { slow = "$build/rfdac_channel/views_routed/rfdac_channel_ss.lib", typical = "$build/rfdac_channel/views_routed/rfdac_channel_tt.lib", fast = "$build/rfdac_channel/views_routed/rfdac_channel_ff.lib" }
+report = "$build/signoff/rfdac_channel/report.json"
 
 # Calibration table macro inside the partitions
 [[macro]]
@@ -68,21 +61,71 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 # Resets
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "presetn"]
-modes = ["func", "mbist"]
-reason = "each raw reset enters through the reset synchronizers of its domains"
-
-[[crossing]]
 scheme = "other"
-from = ["core_rst_n", "presetn"]
-modes = ["shift", "capture"]
-reason = "in test mode the synchronizers are bypassed and the tester drives the resets as timed inputs"
+from = ["core_rst_n"]
+to = ["u_ch*.core_rst_n"]
+modes = ["func", "mbist"]
+reason = "core_rst_n goes to every partition unsynchronized and each partition synchronizes it in its own three-stage u_rst_sync (specification, section Resets); the partition is a hardened block here, so that synchronizer is not seen at this level and is checked with the reset scheme by the partition's own sign-off"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP reset clears the TAP asynchronously, as IEEE 1149.1 allows, and reaches core_clk only through a synchronizer"
+to = ["u_tap.*"]
+reason = "the TAP takes trst_n directly, as IEEE 1149.1 allows (specification, section Resets). While it is low, the receiving side of the result crossing, which takes it as a synchronous clear, feeds only TAP flops held in reset and the acknowledge synchronizer. With tap_tms at 1 while trst_n rises (interface, section Resets at the ports), every TAP flop loads its reset value again at the releasing edge, so the release needs no synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each raw reset enters every other domain that it clears through its own rfdac_reset_sync (specification, section Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_trst_core_sync.*", "u_mbist.*"]
+modes = ["shift", "capture"]
+reason = "in test mode u_trst_core_sync is bypassed, so trst_n reaches the MBIST start logic in core_clk directly and the tester controls it (specification, section Resets); the tester changes it only away from core_clk edges"
+
+# Configuration bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.req_toggle_q", "u_cfg_bridge.ack_toggle_q"]
+stages = 2
+reason = "request toggle into core_clk (u_req_sync) and acknowledge toggle into pclk (u_ack_sync), each through a two-stage rfdac_sync (specification, section Configuration path)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.core_up_q"]
+stages = 2
+reason = "the core half's reset state, sent back to the APB half as a level through the two-stage u_core_up_sync, so that core_ready rises only after both halves have left reset (specification, section Configuration path)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_write_q", "u_cfg_bridge.held_target_q", "u_cfg_bridge.held_addr_q", "u_cfg_bridge.held_wdata_q"]
+reason = "held request, loaded with the request toggle and unchanged until the APB access ends or a reset clears both halves; the master takes it only in the cycle in which the output of u_req_sync differs from the seen copy (specification, section Configuration path)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_master.ans_rdata", "u_cfg_master.ans_error"]
+reason = "held answer, loaded with the acknowledge toggle and unchanged until the next request; the APB bank takes it only when the output of u_ack_sync equals the request toggle, and a reset that clears it while it is taken ends the access with pslverr (specification, section Configuration path)"
+
+# MBIST start and result
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_req_q"]
+stages = 3
+reason = "MBIST start toggle into core_clk through the three-stage u_start_sync, one stage more than the reset synchronizer's plain flops (specification, section MBIST)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.result_req_q", "u_tap.result_ack_q"]
+stages = 2
+reason = "result request toggle into tck (u_result_req_sync) and its acknowledge into core_clk (u_result_ack_sync), each through a two-stage rfdac_sync (specification, section MBIST)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.msg_tag_q", "u_mbist.msg_done_q", "u_mbist.msg_rejected_q", "u_bist_stage*.fail_q"]
+reason = "held result: the message registers load with the request toggle, and the fail bits in the stage registers settle before done is set and change again only at a core reset, which the TAP's four-cycle confirm window catches, or at the next accepted start, which needs a new start from the TAP; the TAP takes them only in the cycle after the output of u_result_req_sync changes (specification, section MBIST)"
 
 # Scan
 [[inserted]]
