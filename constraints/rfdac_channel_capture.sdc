@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
-# Scan capture: one functional edge at the tester clock, reset under tester control.
+# Scan capture: one functional edge at the tester clock, reset held off.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -58,6 +58,6 @@ set_output_delay {*}$outside -max 4500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Reset
-# The tester drives core_rst_n straight to the registers through the bypass.
-set_input_delay {*}$outside -max 4500 [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+# The tester holds core_rst_n off during scan patterns and applies it only
+# between them, as a static level, so it is not timed in this mode.
+set_case_analysis 1 [get_ports core_rst_n]

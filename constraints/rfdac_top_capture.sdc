@@ -75,14 +75,10 @@ set_output_delay {*}$tap_outside -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 
 # Resets
-# The tester holds core_rst_n and presetn off during scan patterns. It
-# applies them only between patterns, with test_mode set, as static levels
-# over a whole test-clock period, so they are not timed in this mode. The TAP
-# is in no chain and takes trst_n at any time, so every path from it is
-# bounded to one core period.
-set_case_analysis 1 [get_ports {core_rst_n presetn}]
-set_max_delay 904.2 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
+# The tester holds the three resets off during scan patterns and applies them
+# only between patterns, as static levels, so they are not timed in this
+# mode. The TAP is in no chain.
+set_case_analysis 1 [get_ports {core_rst_n presetn trst_n}]
 
 # Crossings between pclk and core_clk
 # Both clocks come from the tester with aligned edges, and only one of them

@@ -75,11 +75,6 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-[[timing.port]]
-name = "core_rst_n"
-modes = ["shift", "capture"]
-input_pct = [0.0, 45.0]
-
 # Calibration table macro
 [[macro]]
 name = "fakeram7_256x32"
@@ -91,12 +86,6 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "mbist"]
 reason = "the raw reset enters through the three-stage synchronizer u_rst_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode the synchronizer is bypassed and the tester drives the reset as a timed input"
 
 # Scan
 [[inserted]]

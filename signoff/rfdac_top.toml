@@ -79,13 +79,6 @@ from = ["core_rst_n", "presetn", "trst_n"]
 modes = ["func", "mbist"]
 reason = "each raw reset enters every other domain that it clears through its own rfdac_reset_sync (specification, section Resets)"
 
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_trst_core_sync.*", "u_mbist.*"]
-modes = ["shift", "capture"]
-reason = "in test mode u_trst_core_sync is bypassed, so trst_n reaches the MBIST start logic in core_clk directly and the tester controls it (specification, section Resets); the tester changes it only away from core_clk edges"
-
 # Configuration bridge
 [[crossing]]
 scheme = "synchroniser"

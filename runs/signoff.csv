@@ -1,0 +1,19 @@
+name,figure,value
+rfdac_channel,bench_code_pairs_per_cycle,1
+rfdac_channel,bench_cycles,4470
+rfdac_channel,bench_latency_cycles,16
+rfdac_channel,bench_workload_end_ns,3994.8
+rfdac_channel,bench_workload_start_ns,1282.8
+rfdac_channel,cell_area_um2,4987.8
+rfdac_channel,core_area_um2,12843.6
+rfdac_channel,die_area_um2,13367.6
+rfdac_channel,excepted_endpoints,16
+rfdac_channel,exceptions,15
+rfdac_channel,hold_slack_ns,0.018116
+rfdac_channel,max_delays_ns,0.9042
+rfdac_channel,period_ns,0.9042
+rfdac_channel,power_mw,21.6152
+rfdac_channel,setup_slack_ns,0.033335
+rfdac_channel,synth_cells,33230
+rfdac_channel,timed_endpoints,36762
+rfdac_channel,wire_length_um,144064
