@@ -504,3 +504,28 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 # The proofs and the MBIST netlist runs close CI, after the flow has routed
 # both levels.
 ci: equivalence check-mbist
+
+# Sign-off
+# Rebuilds both levels to GDS from the committed files, runs the whole
+# sign-off at the partition and then at the top, whose levels check reads the
+# partition's run, and then the project's own checks. It runs outside CI.
+# Every step runs even after a failure, and the target fails if any did.
+.PHONY: signoff signoff-channel signoff-top
+
+SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-scan check-fourstate \
+	check-mbist check-flat-timing equivalence check-ir
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-channel: gds-channel channel-views-routed
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --out $(BUILD)/signoff/rfdac_channel
+
+signoff-top: gds-top
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --out $(BUILD)/signoff/rfdac_top
