@@ -386,6 +386,19 @@ $(TOP_ROUTE)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_GDS) $(TOP_
 		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(TOP_CHANNEL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 		2>&1 | tee $(TOP_ROUTE)/merge_gds.log
 
+# Pictures of the routed levels
+.PHONY: pictures-routed
+
+pictures-routed: $(CHANNEL_ROUTE)/rfdac_channel.png $(TOP_ROUTE)/rfdac_top.png
+
+$(CHANNEL_ROUTE)/rfdac_channel.png: $(CHANNEL_ROUTE)/rfdac_channel.def scripts/layout_picture.tcl
+	KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+$(TOP_ROUTE)/rfdac_top.png: $(TOP_ROUTE)/rfdac_top.def scripts/layout_picture.tcl
+	KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS=$(TOP_CHANNEL_VIEWS)/rfdac_channel.lef PICTURE_DEF=$< PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
 # Continuous integration
 # The test command. The flow runs first, because the top's sign-off
 # configuration reads the bump list that the placed top writes. The routed
@@ -438,6 +451,17 @@ check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v
 	$(SIM_CHECK_ENV) python3 tests/mbist/run_mbist.py \
 		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
 		--out $(MBIST_OUT)
+
+# Placement legality of the routed top
+# Sign-off's placement check stops on the top, whose rows stop under the
+# partitions, so this check stands in for it there: every row cell on a row,
+# on the site grid and in the row's orientation, no overlap, and nothing
+# under a partition.
+.PHONY: check-placement-top
+
+check-placement-top: $(TOP_ROUTE)/rfdac_top.def
+	CHECK_LEFS='$(KIT_LEFS) $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef' CHECK_DEF=$< \
+		$(call layout,scripts/check_placement.tcl,$(BUILD)/rfdac_top/check_placement.log)
 
 # Flat timing across the hierarchy
 # The routed top is timed with the routed partition in each of its copies,
@@ -503,7 +527,7 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 
 # The proofs and the MBIST netlist runs close CI, after the flow has routed
 # both levels.
-ci: equivalence check-mbist
+ci: equivalence check-mbist check-placement-top
 
 # Sign-off
 # Rebuilds both levels to GDS from the committed files, runs the whole
@@ -512,7 +536,7 @@ ci: equivalence check-mbist
 # Every step runs even after a failure, and the target fails if any did.
 .PHONY: signoff signoff-channel signoff-top
 
-SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-scan check-fourstate \
+SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-placement-top check-scan check-fourstate \
 	check-mbist check-flat-timing equivalence check-ir
 
 signoff:
