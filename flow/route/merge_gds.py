@@ -70,6 +70,10 @@ for index in merged.layer_indexes():
 print(f"merge_gds: {copied} pin shapes drawn in metal")
 
 # Write the stream
-merged.write(out_gds)
+# The stream carries no time stamp, so that the same layout gives the same
+# file and a rebuild keeps the sign-off that was run on it.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_gds, options)
 print(f"merge_gds: wrote {out_gds} with {errors} errors")
 sys.exit(1 if errors else 0)
