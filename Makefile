@@ -30,6 +30,8 @@ SIGNOFF_CORES   := 8
 # Cells kept out of synthesis
 # Weak cells crowd the pins (the kit's own list); DFFHQx4 has no scan twin;
 # scan flops, latches and other flop sizes are placed by the scan steps only.
+# The alignment buffers' latches are instantiated in their wrapper, which
+# synthesis keeps with a warning, so the list stays the same for both levels.
 # The full adder and majority cells are slow at SS with their weak outputs, and
 # carry chains built of them missed the placed clock by 60 ps.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* \

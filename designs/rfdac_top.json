@@ -20,6 +20,7 @@
     "rtl/rfdac_sync.v",
     "rtl/rfdac_sample_in.v",
     "rtl/rfdac_channel_map.v",
+    "rtl/rfdac_latch.v",
     "rtl/rfdac_align_delay.v",
     "rtl/rfdac_apb_regs.v",
     "rtl/rfdac_cfg_bridge.v",

@@ -530,11 +530,24 @@ if {$level eq "rfdac_top"} {
 
     # Check that every other register is scanned or left out on purpose
     set plain 0
+    set array_latches 0
     foreach inst $cells {
         set master [$inst getMaster]
         if {![$master isSequential] || [dict exists $scanned [$inst getName]]} continue
         if {[$master getName] eq $scan_lockup} continue
         set name [$inst getName]
+        set array_latch 0
+        if {[$master getName] eq $scan_array_latch} {
+            foreach pattern $scan_latch_arrays {
+                if {[string match $pattern [string map {\\ {}} $name]]} {
+                    set array_latch 1
+                }
+            }
+        }
+        if {$array_latch} {
+            incr array_latches
+            continue
+        }
         set clock [clock_port $inst]
         set first_stage 0
         foreach pattern $scan_first_stages {
@@ -549,7 +562,7 @@ if {$level eq "rfdac_top"} {
         }
         miss unscanned "register $name on '$clock' is in no chain"
     }
-    puts "check_floorplan: $plain registers left out of the chains on purpose"
+    puts "check_floorplan: $plain registers and $array_latches latches of the alignment arrays left out of the chains on purpose"
 
     # Check the partitions' chains
     # Partition n takes scan_in[4n + k] and drives scan_out[4n + k].

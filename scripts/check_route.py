@@ -8,6 +8,7 @@ import sys
 VIOLATIONS = re.compile(r"^route: (\d+) violations left by the router")
 ANTENNAS = re.compile(r"^route: (\d+) antenna violations after detailed routing")
 SCENE = re.compile(r"^report: routed at (\S+) \((\S+) mode\): setup WNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps")
+FLOP_SETUP = re.compile(r"^report: routed at (\S+) \((\S+) mode\): setup WNS at flip-flops and ports (-?[\d.]+) ps")
 WROTE = re.compile(r"^route: wrote (\S+\.def)")
 THRESHOLDS = re.compile(r"^report: routed logic by threshold: (.*)$")
 SLVT_LIMIT = 28.0
@@ -42,6 +43,7 @@ def main():
     antennas = None
     wrote = False
     scenes = []
+    flop_setup = {}
     slvt = None
     with open(args.log) as handle:
         for line in handle:
@@ -54,6 +56,9 @@ def main():
             match = SCENE.match(line)
             if match:
                 scenes.append((match.group(1), float(match.group(3)), float(match.group(4))))
+            match = FLOP_SETUP.match(line)
+            if match:
+                flop_setup[match.group(1)] = float(match.group(3))
             if WROTE.match(line):
                 wrote = True
             match = THRESHOLDS.match(line)
@@ -73,6 +78,12 @@ def main():
     if not scenes:
         results.append(("slack", False, "no routed timing lines in the log"))
     for scene, setup, hold in scenes:
+        if scene in flop_setup:
+            # latches that borrow read 0, so the flip-flops' own figure joins them
+            worst = min(setup, flop_setup[scene])
+            results.append((f"setup_{scene}", setup >= 0.0 and worst >= 0.0,
+                            f"setup WNS {setup:.1f} ps, at flip-flops and ports {flop_setup[scene]:.1f} ps"))
+            continue
         results.append((f"setup_{scene}", setup >= 0.0, f"setup WNS {setup:.1f} ps"))
         results.append((f"hold_{scene}", hold >= 0.0, f"hold WNS {hold:.1f} ps"))
 

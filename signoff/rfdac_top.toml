@@ -132,6 +132,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch at each scan chain end and clock crossing"
 
+[[allow]]
+what = "latch"
+names = ["u_align*.u_latch"]
+reason = "the alignment buffers hold their sample history in latch arrays outside the scan chains, one entry written per valid sample through its own clock gate"
+
 # Power from the workload's window of sustained traffic
 [power]
 workload = "test=workload"

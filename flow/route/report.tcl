@@ -113,6 +113,19 @@ proc report_stage {stage block out} {
             $stage [$scene name] [sta::scene_mode_name $scene] [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e12}] [get_property $macro_path slack]]
     }
+
+    # Report setup at the flip-flops and ports apart
+    # A latch that borrows shows a slack of exactly 0, so where a level has
+    # latches beside its lockups, the worst flip-flop or port is given too.
+    set flop_ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+    if {[llength [all_registers -level_sensitive]] > 64} {
+        foreach scene [sta::scenes] {
+            set path [lindex [find_timing_paths -to $flop_ends -path_delay max -scenes [$scene name] \
+                -group_path_count 1 -sort_by_slack] 0]
+            puts [format "report: %s at %s (%s mode): setup WNS at flip-flops and ports %.1f ps" \
+                $stage [$scene name] [sta::scene_mode_name $scene] [get_property $path slack]]
+        }
+    }
     foreach corner {ss ff} {
         report_checks -path_delay max -corner $corner -group_path_count 20 -endpoint_path_count 1 \
             -format end > $out/${stage}_setup_ends_$corner.txt

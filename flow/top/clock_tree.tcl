@@ -150,8 +150,10 @@ puts "clock tree: [llength $tree_insts] buffers drive [llength $partition_pins] 
 
 # Make the register taps
 # Each column's boundary registers hang at its partition's leaf, all other
-# core_clk registers at the row's centre, where every clock gate gets a tap
-# of its own so that its registers can be matched apart from the free ones.
+# core_clk registers at the row's centre, where the clock gates of each unit
+# share a tap of their own so that their registers can be matched apart from
+# the free ones. The sixteen entry gates of an alignment buffer thus take one
+# tap, and the trunk carries one tap per unit rather than one per gate.
 # A tap is a buffer whose input shares the node's input net; delay cells go
 # in front of it later.
 proc make_tap {name input x y} {
@@ -216,6 +218,7 @@ foreach inst [partition_insts] index [lsearch -all [partition_insts] *] {
 
 # Hang the sinks on their taps
 set gates 0
+set gate_taps [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
@@ -223,9 +226,13 @@ foreach iterm $sinks {
     if {[dict exists $column_of $name]} {
         set tap [dict get $column_of $name]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        set tap clock_registers_gate$gates
-        make_tap $tap $trunk_net $centre_x $centre_y
-        incr gates
+        regexp {^[^./]+} $name unit
+        if {![dict exists $gate_taps $unit]} {
+            dict set gate_taps $unit clock_registers_gate$gates
+            make_tap clock_registers_gate$gates $trunk_net $centre_x $centre_y
+            incr gates
+        }
+        set tap [dict get $gate_taps $unit]
     } else {
         set tap clock_registers_centre
     }

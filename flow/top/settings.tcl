@@ -87,6 +87,11 @@ set scan_clocks {pclk core_clk}
 set scan_lead_chains {0 1}
 set scan_unscanned_clocks {tck}
 set scan_first_stages {{*.stage_q\[0\]*}}
+# The alignment buffers are latch arrays outside the chains. Their clock
+# gates are held open by scan_en in shift, so each entry follows the written
+# sample register, which is in a chain.
+set scan_latch_arrays {{u_align*.u_entry.*}}
+set scan_array_latch DHLx1_ASAP7_75t_R
 set partition_scan_chains 4
 
 # Routing
