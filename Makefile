@@ -418,9 +418,9 @@ ci-route: route-channel gds-channel channel-views-routed route-top
 	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTE)/route.log
 
 ci-function:
-	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --only lock,design,bench,mutants \
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/rfdac_channel.function
-	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --only lock,design,bench,mutants \
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/rfdac_top.function
 
 # Equivalence of each level's last netlist
