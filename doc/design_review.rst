@@ -4,14 +4,15 @@ Marcy-RFDAC design review
 
 The architecture plan was reviewed before design work by working concrete
 cases through it. Each row below is a fault that was shown with a failing
-case, with its severity, the fix now in the design, and the test or check
-that covers it. Rows R1 to R11 and the open row O1 come from the review of
-the first plan. Rows S1 to S5 come from the review of the changes that
-followed it. The channel bench runs named below exist and pass on the RTL.
-The top bench runs and the sign-off checks are planned, because the top bench
-is still being written and no level is routed yet. R11 is not met. Figures
-marked ci-flow come from the latest run of the flow from an empty build folder
-through placement, as in *Marcy-RFDAC specification*.
+case, with its severity, the fix in the design, and the test or check that
+covers it. Rows R1 to R11 and the row O1, a suspicion that was raised but not
+shown, come from the review of the first plan. Rows S1 to S5 come from the
+review of the changes that followed it. The channel bench and the top bench
+exist, and every run named below passes on the RTL. Both levels are routed,
+and the partition is signed off (r008). The top's whole sign-off run is r009.
+R11 is met by the latch arrays of the alignment stage. Figures marked ci-flow
+or ci-route come from the flow from an empty build folder, and make targets
+name the project's own checks, as in *Marcy-RFDAC specification*.
 
 A serious fault loses or corrupts data, lets a failing part pass, or makes a
 production test unusable. A moderate fault breaks a figure, a budget or the
@@ -37,8 +38,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Both halves are reset by either reset, each synchronized into its own
        clock. The APB half answers ``pslverr`` until it has seen both halves
        leave reset.
-     - top bench ``test=reset_core`` and ``test=reset_apb``, sign-off
-       crossings (planned)
+     - top bench ``test=reset_core`` and ``test=reset_apb`` (pass), sign-off
+       crossings at the top (r009)
    * - R2
      - A TAP start written during core reset runs March C- after the
        release, and every later core reset runs it again while samples
@@ -47,7 +48,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - The start is a toggled event. The core side follows the toggle
        without starting while in reset, and ``rejected`` reports a start that
        was not accepted.
-     - top bench ``test=mbist`` and ``test=reset_core`` (planned)
+     - top bench ``test=mbist``, a start during core reset and core resets
+       after a run and in mid-run (passes)
    * - R3
      - Registers behind clock gates never saw the reset. After reset the
        alignment buffer replays up to 15 old samples, and unknown power-up
@@ -58,8 +60,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Every stateful register has a reset value, every clock gate opens
        during reset, and coefficients reset to pass-through. The 128-cycle
        minimum is derived from the clocks that the reset must clear.
-     - channel bench ``test=reset`` (passes). Four-state simulation, top
-       bench ``test=reset_core`` (planned).
+     - channel bench ``test=reset`` and top bench ``test=reset_core``
+       (pass), four-state simulation ``make check-fourstate`` (passes)
    * - R4
      - Map and delays sat in ``pclk`` and drove core logic without a
        crossing. A delay step from 7 to 8 can read as 15 or 0 for a cycle,
@@ -69,7 +71,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - Map and delays are core registers written through the bridge, with a
        shadow set that APPLY switches for all channels at one edge.
        ``presetn`` leaves them unchanged.
-     - top bench ``test=mapdelay``, sign-off crossings (planned)
+     - top bench ``test=mapdelay`` (passes), sign-off crossings at the top
+       (r009)
    * - R5
      - A core reset clears done and the fail bits at once while the ``tck``
        copy of done stays 1 for up to 40 ns, so a Capture-DR can read done
@@ -77,8 +80,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - moderate
      - Done and the fail bits reach ``tck`` as a held copy by request and
        acknowledge, and the TAP's copy changes only on a complete transfer.
-     - top bench ``test=mbist_fault`` with core reset pulses around
-       Capture-DR (planned)
+     - top bench ``test=mbist_fault`` with core resets across the result
+       transfer in 10 trials (passes)
    * - R6
      - The stated latency of 23 cycles did not follow from the plan's own
        stages and counting rule, which give 20, so a bench written from the
@@ -87,8 +90,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - The separate feed stage is gone and the count is worked edge by
        edge, 19 cycles at the top and 16 in the partition.
      - channel bench ``test=workload``, ``latency_cycles`` 16 (passes). Top
-       bench ``test=workload``, ``latency_cycles`` and
-       ``latency_spread_cycles`` (planned).
+       bench ``test=workload``, ``latency_cycles`` 19 and
+       ``latency_spread_cycles`` 0 (passes).
    * - R7
      - APPLY and SWAP went to one partition per transfer, so channel 7
        changed about 310 core cycles (about 100 samples) after channel 0 and
@@ -96,16 +99,19 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - moderate
      - The master broadcasts them to all eight partitions through registers
        of equal depth, so they act on the same edge everywhere.
-     - top bench ``test=mapdelay`` (planned)
+     - top bench ``test=mapdelay``, every channel switching on the same
+       edge (passes)
    * - R8
      - One ``bist_data`` bit could not carry two data backgrounds, and 10 x
        256 operations counted a single pass.
      - moderate
      - March C- runs with a solid background of one data bit, 2,560
        operations per macro.
-     - channel bench ``test=bist`` and ``test=bist_stuck`` on the RTL
-       (pass). Top bench ``test=mbist`` and ``test=mbist_fault`` on RTL and
-       final netlists (planned).
+     - channel bench ``test=bist`` and ``test=bist_stuck`` and top bench
+       ``test=mbist`` and ``test=mbist_fault`` on the RTL (pass).
+       ``make check-mbist`` on the routed netlists passes: all 64 fail bits
+       0 with sound macros, and fail bit 41 alone with bit 3 of ``u_ch5``'s
+       ``u_ram_a1`` stuck.
    * - R9
      - The macro clocks ran freely. The kit's Liberty charges 1.345 pJ per
        clock edge whatever the chip enable, so each macro draws about 3.0 mW
@@ -116,8 +122,10 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        takes the macros' Liberty power, the MBIST case uses 1.2 mW per macro,
        the drop is split 0.4% in a partition and 2.0% at the top, and the
        bumps are pad-sized sources.
-     - sign-off power and ir at both levels, IR script for the heavier load
-       (planned)
+     - sign-off power and ir at the partition pass, 0.188% on VDD and
+       0.183% on VSS against 0.4% (r008), and at the top in r009.
+       ``make check-ir`` at 1.25 times the heavier load, with its totals in
+       the README.
    * - R10
      - The partition area left out the scan swap and the 8 to 24% growth
        from clock tree, repair and hold buffers, so utilization would land at
@@ -126,29 +134,33 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
      - The flow sizes the core from the synthesized area after the scan
        swap, with 16% growth, at 63% (80.082 x 160.380 um in ci-flow).
      - floorplan check at placement passes, 58.7% as placed and 64.5% with
-       growth (ci-flow). After routing (planned).
+       growth (ci-flow). Sign-off reads 61.4% after routing (r008).
    * - R11
      - The top's fixed stages hold about 4,900 scan flops, so its four
        chains could come out longer than a partition's.
      - moderate
-     - Not met. The top has 5,202 scan flops in chains of 1,300 and 1,301
-       against the partition's 1,085 (ci-flow), and its alignment buffers
-       alone hold 3,840. Open and listed as pending in sign-off. Under study:
-       alignment storage as a latch array outside the chains, or another
-       change of the architecture. Nothing is decided.
-     - floorplan check of the stitched chains (fails), scan shift
-       simulation (planned)
+     - Met. The alignment history is held in latch arrays outside the
+       chains, 16 entries of 32 latches per channel, each entry written
+       through its own clock gate from a registered copy that is in a chain.
+       The top has 1,651 scan flops in chains of 412, 413, 413 and 413
+       against the partition's 1,085 (ci-flow). Single-capture patterns
+       cannot test the arrays' read select or most latch and gate faults,
+       and in shift all 4,096 latches follow the write copy, which adds
+       shift power.
+     - floorplan check of the stitched chains ``make check-floorplan``
+       (passes), scan shift simulation ``make check-scan`` through all 36
+       chains (passes)
    * - O1
-     - Open and not shown. A table write that passes its check just as the
-       TAP starts MBIST might be lost without ``pslverr``.
-     - open
+     - Raised and not shown. A table write that passes its check just as
+       the TAP starts MBIST might be lost without ``pslverr``.
+     - not shown
      - The check is made in the partition when the access arrives. MBIST
        starts only when the master is idle and no request reaches it in the
        same cycle, and ``bist_mode`` reaches the partition no later than an
        access issued after the start. A write in the start's cycle therefore
        rejects the start, and a later write ends with ``pslverr``.
-     - top bench ``test=bridge``, a table write and an MBIST start in the
-       same cycle in both orders (planned)
+     - top bench ``test=mbist``, a table write racing an MBIST start in 44
+       trials that reach all three outcomes (passes)
    * - S1
      - ``trst_n`` alone returns ``start_req`` to 0. If it was 1, the core
        side sees a change and runs March C- during traffic, overwriting both
@@ -158,7 +170,8 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        the toggle while it is asserted and for three cycles after. The toggle
        synchronizer has three stages, so the reset arrives no later than the
        change.
-     - top bench ``test=reset_tap``, idle and during a run (planned)
+     - top bench ``test=reset_tap``, idle, after runs and during a run
+       (passes)
    * - S2
      - With one selector pointer for both signs, each positive half-wave of
        a sine starts where the last negative half-wave stopped. The mismatch
@@ -178,19 +191,21 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        synchronizer, so assertion and release are both synchronous and
        timed.
      - channel bench ``test=reset``, reset in each cycle around a table
-       access (passes). Top bench ``test=reset_core`` and
-       ``test=reset_apb`` in each cycle of a transfer, sign-off slack and
-       crossings (planned).
+       access, and top bench ``test=reset_core`` and ``test=reset_apb``
+       across transfers (pass). Sign-off slack and crossings at the
+       partition (r008) and the top (r009).
    * - S4
      - The top's chains pass between ``core_clk`` and ``pclk`` flops, and
        those clocks were declared asynchronous in shift, so the chain
        crossings went untimed and a hold failure at a lockup latch would
        only show on the tester.
      - serious
-     - In shift the two clocks are edge-aligned and timed as one synchronous
-       group. In capture only one of them pulses per pattern.
-     - sign-off slack in the shift and capture modes, scan shift simulation
-       through every chain (planned)
+     - In shift and capture the two clocks come from the tester with aligned
+       edges and are timed as one synchronous group. In capture only one of
+       them pulses per pattern.
+     - sign-off slack in shift and capture passes at the partition (r008)
+       and the top (r009), scan shift simulation ``make check-scan`` through
+       every chain (passes)
    * - S5
      - After a passing run, a second start left done 1 and the old fail bits
        in the TAP until the new result arrived. A Capture-DR in that window
@@ -200,4 +215,4 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        ``pending``, and the TAP takes only a result tagged with its latest
        start.
      - top bench ``test=mbist``, a repeated run captured right after its
-       start, and ``test=mbist_fault`` (planned)
+       start, and ``test=mbist_fault`` (pass)

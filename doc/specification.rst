@@ -20,9 +20,10 @@ and the MBIST controller. Every port and register is listed in the document
 
 Figures marked "plan" or "estimate" come from the area estimate and the kit's
 data. A measured figure names the run that made it: a record in the table of
-runs (r001 and on), a run of a testbench, or "ci-flow", the latest run of the
-flow from an empty build folder through placement (``make ci-flow``), which
-has no record of its own yet.
+runs (r001 and on), a run of a testbench, one of the project's own checks by
+its make target, "ci-flow", the latest run of the flow from an empty build
+folder through placement (``make ci-flow``), or "ci-route", the routing stage
+of the same flow (``make ci-route``).
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -41,7 +42,7 @@ has no record of its own yet.
      - one code pair per cycle per channel, 96 bits
      - requirement
    * - Cells
-     - 33,238 per partition and 15,027 in the top's own logic, 280,931 in
+     - 33,238 per partition and 13,175 in the top's own logic, 279,079 in
        all
      - ci-flow synthesis
    * - Memories
@@ -49,16 +50,18 @@ has no record of its own yet.
      - requirement
    * - Latency
      - 19 cycles at the top, 16 in the partition, limit 24
-     - derived below. 16 measured by the channel bench (``test=workload``)
+     - derived below. 16 measured by the channel bench and 19, with a
+       spread of 0, by the top bench (``test=workload``)
    * - FIR taps
      - ``TAPS`` = 4 (range 1 to 4)
      - r001
 
 The plan estimated 33,500 cells for a partition and 30,000 for the top.
 ``TAPS`` = 4 brings the partition nearest its estimate (32,783 cells in r001,
-33,238 in ci-flow). The top's own logic synthesizes to 15,027 cells
-(ci-flow), about half of its estimate. Its function is complete at that size,
-and nothing was added to reach the estimate.
+33,238 in ci-flow). The top's own logic synthesizes to 13,175 cells
+(ci-flow), less than half of its estimate, and 4,096 of them are the latches
+of the alignment arrays. Its function is complete at that size, and nothing
+was added to reach the estimate.
 
 Design rules
 ============
@@ -69,11 +72,12 @@ reset, because ASAP7 has no scan flop with an asynchronous reset. The only
 exceptions are the asynchronous-clear stages inside the reset synchronizer and
 the TAP controller's flops, which ``trst_n`` clears directly as IEEE 1149.1
 expects and which are not scanned.
-The RTL holds no latch outside the clock gate wrapper, and the flow adds the
-scan lockup latches. The internal reset of every module is ``rst_n``, active
-low and synchronous.
+The RTL holds latches only inside the clock gate wrapper and the latch
+wrapper, which the alignment arrays use, and the flow adds the scan lockup
+latches. The internal reset of every module is ``rst_n``, active low and
+synchronous.
 
-SRAMs, clock gates and synchronizers stand behind wrappers.
+SRAMs, clock gates, latches and synchronizers stand behind wrappers.
 
 .. list-table:: Wrappers
    :header-rows: 1
@@ -85,6 +89,10 @@ SRAMs, clock gates and synchronizers stand behind wrappers.
      - Instance ``u_icg`` of ``ICGx1_ASAP7_75t_R``. Ports ``clk``,
        ``enable``, ``test_enable`` and ``gclk``. The test enable is driven by
        ``scan_en`` everywhere.
+   * - ``rfdac_latch``
+     - ``WIDTH`` instances ``g_bit[i].u_latch`` of ``DHLx1_ASAP7_75t_R``,
+       open while ``gate`` is high. Ports ``gate``, ``d[WIDTH-1:0]`` and
+       ``q[WIDTH-1:0]``.
    * - ``rfdac_sync``
      - ``STAGES`` plain flops (default 2) with a synchronous reset to 0, for
        single-bit toggles only. Ports ``clk``, ``rst_n``, ``d`` and ``q``.
@@ -171,11 +179,15 @@ Clocks and modes
    * - capture
      - 1
      - 0
-     - Only one of ``core_clk`` and ``pclk`` pulses in a pattern, so the two
-       are logically exclusive. ``tck`` is asynchronous.
+     - ``core_clk`` and ``pclk`` come from the tester with aligned edges,
+       and only one of them pulses in a pattern. A path between them is
+       launched by the last shift edge and captured one period later, so it
+       is timed as synchronous too. ``tck`` is asynchronous.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock in every mode,
-and OCV is 5% early and late. The TAP runs in every mode. The partition has the
+and OCV is 5% early and late. ``tck`` is timed in every mode, so the TAP can
+run in each of them. In shift and capture the three resets are held off by
+case analysis, as the section Test describes. The partition has the
 same mode names with ``core_clk`` alone, and its mbist mode holds the
 registered ``bist_mode`` at 1. The macro has only a typical timing view, so
 the paths into and out of it are timed with a 10% derate on the macro, and
@@ -471,11 +483,20 @@ Sample input, map and alignment
 Edge 0 registers ``smp_valid[7:0]`` and ``smp_data[255:0]``, with channel n on
 bits [32n+31:32n] as {I, Q}. At edge 1 output channel n takes the valid and
 data of input channel ``map[n]``. Edge 2 is the alignment stage of each output
-channel, with a delay d of 0 to 15 samples. Its 15-entry shift register moves
-one place whenever the mapped valid is 1, and ``entry[0]`` holds the sample of
-the previous valid. The stage outputs the incoming sample when d is 0 and
-``entry[d-1]`` otherwise, with the mapped valid. The entries reset to 0 and sit
-behind a clock gate enabled by the valid, whose enable includes the reset.
+channel (``u_align0`` to ``u_align7``), with a delay d of 0 to 15 samples. The
+stage outputs the incoming sample when d is 0 and the sample of the d-th
+previous valid otherwise, always with the mapped valid.
+
+The history of each channel is a latch array of 16 entries of 32 latches.
+On every valid a register (``write_data_q``) takes a copy of the sample and a
+4-bit write pointer steps on. Each entry has its own clock gate, enabled by
+the valid while the write pointer selects that entry, so its latches are open
+in the high phase after the edge that ends the valid cycle. They take the
+registered copy, not the mapped sample, because the mapped sample may
+already change in that phase. The read select is the write pointer minus d.
+Because d is at most 15, the entry that the next valid writes is never read,
+and no register samples a latch on the edge that opens it. Every gate and the
+copy's own gate open during reset, so the copy and all entries clear to 0.
 
 The map resets to identity (``map[n] = n``) and the delays to 0. Both are core
 registers in ``rfdac_top_regs`` with a shadow and an active set. The APPLY
@@ -639,8 +660,10 @@ the reset too.
 synchronizes it itself. The TAP takes ``trst_n`` directly.
 
 In test mode (``test_mode`` = 1) every reset synchronizer is bypassed and the
-tester controls reset. The 128-cycle minimum below then does not apply, and a
-reset of one cycle clears every register.
+tester controls reset. It applies the resets only between scan patterns, as
+static levels, and holds them off during shift and capture. The 128-cycle
+minimum below then does not apply, and a reset of one cycle clears every
+register.
 
 Assertion reaches a synchronizer's output after two edges of its clock (three
 when it meets the first plain flop's edge), and the next edge loads every
@@ -700,8 +723,9 @@ reset together before either leaves it.
    * - ``core_rst_n``
      - ``core_clk`` 4 cycles (3.6 ns), ``pclk`` 4 periods (40 ns), ``tck`` 4
        periods (80 ns = 88.5 core cycles). Every ``core_clk`` register,
-       including the 15-entry alignment buffers and the modulator history,
-       clears on a single edge, so pipeline depth does not set the length.
+       the modulator history included, clears on a single edge, and the
+       alignment latches in the high phase after it, so pipeline depth
+       does not set the length.
      - 128 core cycles (115.7 ns). This covers two ``tck`` and two ``pclk``
        periods with their synchronizers' plain flops (60 ns), and the full
        80 ns with 35.7 ns to spare.
@@ -720,13 +744,13 @@ clocks, and make an access in the first cycle after each reset ends.
 Test
 ====
 
-Every flop is a scan flop except the TAP's (the ``tck`` domain, 157 flops at
-the top), the asynchronous-clear stages of the reset synchronizers, and the
-first stage of each toggle synchronizer (``rfdac_sync``), so that no chain
-passes through a node that can go metastable. The project's scripts swap and
-stitch the scan flops after floorplan and global placement, ordered by
-placement. ``scan_en`` has its own buffer tree and drives every clock gate's
-test enable.
+Every flop is a scan flop except the flops of the ``tck`` domain, the
+asynchronous-clear stages of the reset synchronizers, and the first stage of
+each toggle synchronizer (``rfdac_sync``), so that no chain passes through a
+node that can go metastable. The latches of the alignment arrays are in no
+chain either. The project's scripts swap and stitch the scan flops after
+floorplan and global placement, ordered by placement. ``scan_en`` has its own
+buffer tree and drives every clock gate's test enable.
 
 .. list-table:: Scan chains (ci-flow)
    :header-rows: 1
@@ -744,26 +768,57 @@ test enable.
      - 4 (``scan_in[35:32]``)
      - None longer than a partition's chain. A lockup latch wherever a chain
        passes between ``core_clk`` and ``pclk`` flops and at each end.
-     - 5,202 scan flops, chains of 1,300, 1,301, 1,300 and 1,301 with one or
-       two lockup latches each. Not met.
+     - 1,651 scan flops, chains of 412, 413, 413 and 413, six lockup
+       latches
 
-The top's chains are 216 flops (20%) longer than a partition's. The alignment
-buffers alone hold 3,840 scan flops (8 x 15 x 32 bits), so no ordering of the
-top's own logic can meet the rule. The miss is open and listed as pending in
-the sign-off configuration. *Marcy-RFDAC design review*, row R11, gives the
-case and the fixes under study.
+The top's chains at ``scan_in[32]`` and ``scan_in[33]`` start with all of
+the top's ``pclk`` flops and change to ``core_clk`` once, through a lockup
+latch. The chains at ``scan_in[34]`` and ``scan_in[35]`` hold ``core_clk``
+flops only. Every chain ends in a lockup latch. The constraints time
+``scan_in[32]`` and ``scan_in[33]`` on ``pclk`` and every other scan input on
+``core_clk``, and the stitch puts every ``pclk`` flop at the head of those two
+chains so that this holds. The floorplan check (``make check-floorplan``)
+holds both levels to the rules above. It also counts what stays out of the
+top's chains on purpose: 178 flops (the ``tck`` domain and the synchronizer
+stages named above), 136 clock gates and the 4,096 alignment latches.
+
+The alignment arrays keep the top's chains short. Each entry is written
+through its own clock gate from ``write_data_q``, which is a scan flop, and is
+read through the read select into the alignment output register, which is a
+scan flop too. In shift ``scan_en`` opens every entry gate, so all entries
+follow the write copy.
 
 The 32 partition chains and the 4 top chains have their own ports, with
 ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` serving ``u_chn``. ``scan_out``
 is tied to 0 in the RTL and driven once the flow stitches the chains. In shift,
 ``core_clk`` and ``pclk`` are edge-aligned and every chain crossing between
 them is timed as synchronous, with the lockup latch adding half a cycle of hold
-margin. In capture only one of them pulses per pattern. ``tck`` is in no chain.
-Loading one pattern takes as many shift cycles as the longest chain and its
-lockup latches, about 1,303, 13.0 us at 100 MHz (ci-flow).
+margin. In capture only one of them pulses per pattern. Loading one pattern
+takes as many shift cycles as the longest chain and its lockup latch, the
+partition's 1,085 flops and one latch, about 1,086 cycles or 10.9 us at
+100 MHz (ci-flow).
 
-MBIST runs March C- through the TAP as described above, and is simulated on
-the final netlists of both levels.
+The tester holds ``core_rst_n``, ``presetn`` and ``trst_n`` off (high) during
+scan patterns, in shift and in capture, and applies them only between
+patterns, as static levels with ``test_mode`` set. The shift and capture
+constraints hold them at 1 by case analysis. In test mode the reset
+synchronizers are bypassed, so a reset applied between patterns reaches its
+registers directly. ``tck`` stands still during scan patterns, and the TAP is
+in no chain.
+
+The scheme has these known weaknesses:
+
+- Single-capture scan patterns cannot test the read select of the alignment
+  arrays, nor most faults of the entry latches and their clock gates. These
+  need patterns with more than one capture, or functional test.
+- In shift all 4,096 alignment latches follow the write copy, which adds to
+  the shift power.
+- The reset paths through the synchronizers' bypass are timed in no mode.
+  The bypass is off in func and mbist, and the resets are held constant in
+  shift and capture.
+
+MBIST runs March C- through the TAP as described above. ``make check-mbist``
+simulates it on the routed netlists, as the section Verification describes.
 
 Floorplan
 =========
@@ -884,8 +939,9 @@ grouped with APB in the west, then channels 0 to 3, the TAP and test pins, and
 channels 4 to 7, so that the map and delays sit under their pins.
 ``core_clk`` is on M6 on the first track above the notch floor, 0.1 um west of
 the notch, because the router's checker treats the notch as an obstruction and
-marks a pin that touches its edge. The 768 code pins lie on M5 on the die's
-south edge, directly below each partition's code pins.
+marks a pin that touches its edge. Its centre lies 0.302 um from the notch's
+inner corner (``make check-floorplan``). The 768 code pins lie on M5 on the
+die's south edge, directly below each partition's code pins.
 
 Inside a partition the data flows from north to south, with the input register
 and interpolator in the north, the FIR in the middle, and the modulator,
@@ -906,31 +962,69 @@ Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
 Clock tree
 ==========
 
-The clock tree is not built yet, and this section is the plan, given for the
-current outline. ``core_clk`` enters at the notch's inner corner, at (450.190,
-180.780) um. A trunk runs about 90 um west along the feed strip to the row's
-centre at x = 360.153 um. A balanced tree of three levels then reaches the
-eight partition clock pins at the middle of their north edges (x = 44.145 +
-90.288n um), branching at the centres of the two halves and then of the four
-quarters of the row, so that every path from the row's centre is 316 um long
-and the partitions are clocked within a planned 15 ps of each other. The top's
-own registers hang from the same levels, matched to the partitions'
-insertion delay, because the boundary paths and the 30 ps port-register window
-depend on it.
+``core_clk`` enters at the notch's inner corner, at (450.190, 180.780) um. A
+root buffer stands just inside the core beside the pin, and a trunk of 97.6
+um runs down into the feed strip, 4 um above the partitions' north edges, and
+west along it to the row's centre at x = 360.132 um. A balanced tree of three
+levels then reaches the eight partition clock pins at the middle of their
+north edges (x = 44.145 + 90.288n um), branching at the centres of the two
+halves and then of the four quarters of the row. Its branches are 180.6, 90.3
+and 45.1 um long, so every path from the row's centre is 316 um long. The
+figures are those of ci-route.
 
-Inside a partition the tree starts at the north pin. Each macro's clock
-passes through its own clock gate, which is a leaf of the register tree, so
-the tree builder does not give the macros a tree of their own. ``pclk`` and
-``tck`` have small trees in the arm. Clock gates with a test enable serve each
-macro (enabled with ``ce``), the alignment entries (enabled on valid), each
-shadow coefficient of a partition (enabled by its write) and the active
-coefficient set (enabled by APPLY). Every gate is also enabled during reset.
+The top's own ``core_clk`` registers hang from taps on the same tree, and
+delay cells in front of each tap match its registers to the partitions'
+insertion delay, because the boundary paths and the 30 ps port-register window
+depend on it. The boundary registers of each partition (48 of them) hang from
+a tap at that partition's leaf and are matched to its own registers. Every
+other register hangs at the row's centre, on the tap of the free registers or
+on a tap for the clock gates of its unit. The clock gates of one unit share
+one tap, so the 17 gates of an alignment unit (its write copy and 16 entries)
+take one tap, and the trunk carries one tap per unit rather than one per
+gate. ``pclk`` gets one tap at its pin and is matched to ``core_clk`` as well,
+because the two run as one clock in shift. ``tck`` is timed against no other
+clock and has a plain tree.
+
+.. list-table:: Clock arrival after routing at SS (ci-route)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - partition clock pins
+     - 248.1 to 254.5 ps, within 6.4 ps
+   * - registers inside the partitions, mean
+     - 436.3 ps
+   * - the top's ``core_clk`` registers, mean
+     - 445.7 ps (+9.4 ps)
+   * - the top's 264 ``core_clk`` port registers
+     - within 4.4 ps of their mean
+   * - the top's ``pclk`` registers, mean
+     - 439.1 ps
+
+Inside a partition the tree starts at the north pin and reaches its 4,343
+registers at 196.7 to 206.4 ps at SS (ci-route). Each macro's clock passes
+through its own clock gate, which is a leaf of the register tree, so the tree
+builder does not give the macros a tree of their own. Clock gates with a test
+enable serve each macro (enabled with ``ce``), the alignment write copy
+(enabled on valid), each alignment entry (enabled on valid at its write
+pointer), each shadow coefficient of a partition (enabled by its write) and
+the active coefficient set (enabled by APPLY). Every gate is also enabled
+during reset.
 
 Power grid and IR drop
 ======================
 
-The supplies are VDD and VSS. Partitions use M1 and M2 rails with M5 and M6
-straps at a 5.4 um pitch and have their supply pins on M6.
+The supplies are VDD and VSS. A partition uses M1 and M2 rails, pairs of M5
+straps 0.12 um wide at a 2.7 um pitch, and pairs of M6 straps 0.288 um wide at
+a 5.4 um pitch, which carry its supply pins. The M5 pitch is half the M6 pitch
+so that a rail runs at most 1.35 um to a strap. At a 5.4 um M5 pitch, as in
+r007, the rails that end at a macro halo lay up to 3.6 um from a strap, and
+the clock leaf buffers there had the worst drop. A rail that ends at a macro
+halo or at the core edge is fed from one side only, so wherever the nearest M5
+strap of either net stands more than half an M5 pitch from such an end, an
+extra M5 pair goes 0.3 um inside it. The current floorplan has four such
+pairs, at x = 1.38, 31.19, 50.86 and 80.67 um (ci-flow).
 
 The top has no M5 or M6 straps, which leaves M3 to M6 to the feed and code
 wires. Its M1 and M2 rails reach M7 straps (0.544 um wide at a 5.4 um pitch)
@@ -939,13 +1033,15 @@ partitions' M6 supply pins. M8 and M9 form a mesh of 1.6 um straps at a 10 um
 pitch under the bumps. The bumps stand on a 50 um array over the outline,
 VDD and VSS in a checkerboard, with 16 um pads and none in the notch (35 VDD
 and 34 VSS bumps, ci-flow). Sign-off takes the bumps as pad-sized source
-points. The drop has not been measured yet at either level.
+points.
 
 The limit is 3% per rail at 1.25 times the heavier load. Static drop scales
 with current, so at the load's own power the limit is 3% / 1.25 = 2.4%,
-shared between the levels because their drops add.
+shared between the levels because their drops add. The powers come from the
+typical corner, so sign-off and the project's IR check give the drop as a
+share of the typical 0.7 V.
 
-.. list-table:: IR drop budget per rail at 1.0 x load (0.63 V)
+.. list-table:: IR drop budget per rail at 1.0 x load (0.7 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -954,22 +1050,61 @@ shared between the levels because their drops add.
      - Drop
    * - partition (rails to M6 pins)
      - 0.4%
-     - 2.5 mV
+     - 2.8 mV
    * - top (bumps to partition M6)
      - 2.0%
-     - 12.6 mV
+     - 14.0 mV
    * - total
      - 2.4%
-     - 15.1 mV
+     - 16.8 mV
+
+.. list-table:: Partition drop in sign-off on the workload (r008)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rail
+     - Drop
+     - Limit
+   * - VDD
+     - 0.188% (1.32 mV)
+     - 0.4%
+   * - VSS
+     - 0.183% (1.28 mV)
+     - 0.4%
+
+The partition draws 21.6 mW on the workload (r008), and the worst drop lies at
+a clock leaf buffer near its south edge.
 
 The two loads are the full functional load on all channels, and MBIST at
-core speed on all 64 macros at the specification's 1.2 mW per macro (76.8 mW,
-estimate) with the MBIST logic's own activity. In functional use a partition
-enables one macro per cycle (9.6 mW for all eight partitions), so the MBIST
-case adds about 67 mW of macro power, while the functional case has the full
-data path activity. Sign-off takes the macros' power from their Liberty for
-the workload, and the project's IR script checks whichever load gives more
-drop on each rail.
+core speed on all 64 macros at 1.2 mW per macro (76.8 mW, an estimate) with
+the MBIST logic's own activity. In functional use a partition enables one
+macro per cycle (9.6 mW for all eight partitions), so the MBIST case adds
+about 67 mW of macro power, while the functional case has the full data path
+activity. Sign-off takes the macros' power from their Liberty for the
+workload.
+
+The project's IR check (``make check-ir``) analyzes both loads on the routed
+layouts of both levels.
+
+- It takes the power of every instance from the sign-off power report of its
+  level, on the workload at the typical corner, and refuses a report that was
+  made from another layout.
+- The full-load case uses those powers. The MBIST case gives each of the 64
+  macros its leakage plus 1.2 mW. It raises each register and logic cell of
+  the BIST logic (the collars, the macros' clock gates, the controller, the
+  stage registers and the logic in front of them), which the workload leaves
+  idle, to at least the mean power of a register or a logic cell of its
+  level, and the BIST clock gates to the power of the busiest of them.
+- Both cases are scaled by 1.25.
+- The partition is fed over its M6 supply pins. The top is fed at the bumps,
+  with each partition drawn as a load at its M6 pins. The partition's own drop
+  is added to the top's drop at the worst partition, and the total of a rail
+  is that sum or the worst drop at the top's own cells, whichever is larger.
+- The check passes when every rail is within 3% of 0.7 V in both cases.
+
+The top's drop in sign-off and the totals of the IR check on the final layout
+come from the power runs of r009, and are given in the README's table of
+results.
 
 Timing budgets
 ==============
@@ -994,24 +1129,55 @@ Timing budgets
      - 40% of 20 ns, 8 ns
      - 12 ns, and 2 ns for ``tap_tdo``, which is launched on the falling
        edge
-   * - scan
+   * - scan, in shift and capture
      - 40% of 10 ns, 4 ns
      - 6 ns
+   * - ``scan_in`` in func and mbist
+     - 360 ps input delay, on the clock of its chain's first flop
+     - the rest of that clock's period
+   * - ``scan_out`` in func and mbist
+     - 50 ps output delay
+     - 854 ps
+   * - ``core_rst_n``, ``presetn``, ``trst_n``
+     - none
+     - every path bounded to one core period (904.2 ps) from the pin in func
+       and mbist, held at 1 in shift and capture
 
 Budgets are measured from the mean clock arrival at the port registers, which
-must lie within 30 ps of it. Every partition input and output is registered
-within 10 um of its pin, so every boundary path is register to register at
-both levels. The partition's sign-off configuration sets an external delay
-of up to 400 ps on its sample, configuration, MBIST, status and code ports.
-That figure is a plan until the top's wires to the partition pins are routed
-and timed.
+must lie within 30 ps of it. Nothing samples ``scan_out`` outside shift, and
+its chains end in lockup latches, which change half a cycle after the edge,
+so it gets a short external delay in the functional modes. Every partition
+input and output is registered within 10 um of its pin, so every boundary
+path is register to register at both levels.
 
-Setup after placement is planned within 5% of the 904.2 ps period at SS (45
+.. list-table:: Port budgets of the partition
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Ports
+     - External delay
+   * - ``smp_*``, ``cfg_*``, ``bist_*``, ``sts_*``, ``code_*``
+     - 400 ps
+   * - ``scan_in`` in func and mbist
+     - 400 ps
+   * - ``scan_out`` in func and mbist
+     - 150 ps
+   * - scan, in shift and capture
+     - 45% of 10 ns, 4.5 ns
+   * - ``core_rst_n``
+     - none, bounded to one core period from the pin in func and mbist, held
+       at 1 in shift and capture
+
+Flat timing across the hierarchy checks these budgets against the top's
+routed wires, as the section Verification describes.
+
+Setup after placement is budgeted within 5% of the 904.2 ps period at SS (45
 ps), with scan flops, clock gates, OCV and uncertainty. The two one-cycle
 loops (the modulator error and the selector pointer) and the macro paths are
 placed and sized first and may use SLVT cells. SLVT is capped at 28% of the
-cells at each level, about 9,300 cells in a partition and 4,200 in the top
-(ci-flow cell counts).
+cells at each level, about 9,300 cells in a partition and 3,700 in the top
+(ci-flow cell counts). After routing, SLVT cells are 1.9% of the partition's
+logic cells and 13.8% of the top's (ci-route).
 
 .. list-table:: Partition timing after placement (ideal clocks, SS, func)
    :header-rows: 1
@@ -1032,9 +1198,34 @@ cells at each level, about 9,300 cells in a partition and 4,200 in the top
      - just outside the 45 ps allowed, worst in ``u_interp``, ``u_dsm``
        and ``u_cfir``
 
-The interpolator's taps have since been registered beside the history at edge
-4 to take the phase select off the adders. No placed timing of that RTL is
-recorded yet.
+The interpolator's taps are registered beside the history at edge 4, which
+takes the phase select off the adders. The routed levels meet timing as
+below.
+
+.. list-table:: Timing after routing
+   :header-rows: 1
+   :widths: 26 16 22 36
+
+   * - Level and run
+     - Setup at SS
+     - Hold at FF
+     - Notes
+   * - partition, sign-off (r008)
+     - +33.3 ps
+     - +18.1 ps
+     - worst over all modes and corners in sign-off's slack check
+   * - top, flow (ci-route)
+     - +39.9 ps
+     - +6.4 ps
+     - setup at the flip-flops and ports in func. Latches that borrow read
+       0 slack, so the flow reports the flip-flops apart.
+   * - both, flat (``make check-flat-timing``)
+     - passes
+     - +5.7 ps inside the top, +26.5 ps inside the partitions
+     - every mode at SS and FF. Setup across the boundary at SS is +37.5
+       ps out of the partitions and +52.9 ps into them. The 768 code output
+       registers lie within 6.0 ps of their mean arrival (436.5 ps at SS),
+       against the 30 ps window.
 
 Verification
 ============
@@ -1102,8 +1293,8 @@ of the partition written in the bench from this specification, so that runs
 with random traffic, accesses and resets are checked too. It checks
 ``cfg_rdata`` and ``cfg_error`` in answer cycles and during reset only, and
 holds the overload flags to within four cycles of the edge that sets or
-clears them. The channel runs below exist and pass. The top bench is being
-written, and its runs are planned.
+clears them. The top bench checks the code outputs against a cycle-level
+model of the top in the same way. All runs below pass.
 
 .. list-table:: Channel bench runs
    :header-rows: 1
@@ -1163,7 +1354,7 @@ written, and its runs are planned.
    * - mutants caught
      - 30 of 30, and 20 of 20 in the control set
 
-.. list-table:: Top bench runs (planned)
+.. list-table:: Top bench runs
    :header-rows: 1
    :widths: 22 78
 
@@ -1171,41 +1362,110 @@ written, and its runs are planned.
      - Covers
    * - ``test=workload``
      - case ``workload`` on all channels, throughput, the figures
-       ``latency_cycles`` (19) and ``latency_spread_cycles`` (0), and the
-       activity for power
+       ``latency_cycles`` and ``latency_spread_cycles``, and the activity for
+       power
    * - ``test=reset_core``
-     - ``core_rst_n`` alone at 128 cycles and together with the others, in
-       mid-traffic, in each cycle of a bridge transfer and of a result
-       transfer, an MBIST start during reset, an access in the first cycle
-       after
+     - ``core_rst_n`` alone in mid-traffic, a long reset over a coefficient
+       write with APB used during it, resets of 128 cycles in 24 phases of a
+       table write, the values that the reset clears and the tables that it
+       keeps, no replay of a completed SWAP, an access in the first cycle
+       after the core side is ready
    * - ``test=reset_apb``
      - ``presetn`` alone at 4 ``pclk`` cycles in each cycle of a bridge
-       transfer, no replay and no torn write, an access in the first cycle
-       after
+       transfer with traffic running, no replay and no torn write, an access
+       in the first cycle after
    * - ``test=reset_tap``
-     - ``trst_n`` alone at 4 ``tck`` cycles, idle and during a run, never
-       starting MBIST, a start in the first cycle after
+     - ``trst_n`` alone at 4 ``tck`` cycles, idle, after one and after three
+       runs and during a run, never starting MBIST, a start in the first
+       cycle after
    * - ``test=bridge``
-     - the APB map, ``pslverr`` cases, auto-increment, broadcast, the top's
-       core registers, a table write in the cycle that MBIST starts in both
-       orders
+     - the APB map, error answers of the core side, the top's shadow and
+       active registers, auto-increment, broadcast writes, table words in
+       every quarter of both banks, resets across bridge transfers
    * - ``test=mapdelay``
-     - map and delay changes with APPLY in mid-traffic,
-       broadcast coefficient APPLY and SWAP in mid-traffic, every channel
-       switching on the same edge
+     - map and delay changes with APPLY in mid-traffic, a map change across
+       valid phases, delays from 15 to 0 and from 0 to 15, broadcast
+       coefficient APPLY and SWAP in mid-traffic with every channel switching
+       on the same edge, coefficient sets that take every multiplier digit
    * - ``test=mbist``
      - March C- through the TAP on all 64 macros, a repeated run captured
        right after its start (pending 1, done 0), a start while running, a
-       start during core reset, the run time
+       start during core reset, core resets after a run and in mid-run, a
+       core reset in the second march element that shows the address order,
+       a table write racing a start in 44 trials that reach all three
+       outcomes, the run time
    * - ``test=mbist_fault``
-     - with ``+stuck_ram`` and ``+stuck_bit`` added, one stuck bit reported
-       as that macro's fail bit only, and core reset pulses around
-       Capture-DR of MBIST_STATUS
+     - run twice, with bit 3 of ``u_ch5.u_lut.u_ram_a1`` stuck and with bit
+       30 of every macro stuck. The faulty macros' fail bits alone are set,
+       through the TAP and in the top's MBIST registers, also across core
+       resets around the result transfer in 10 trials.
    * - ``test=tap``
-     - IR capture, IDCODE, BYPASS for every unused code, Test-Logic-Reset
+     - IR capture, IDCODE, BYPASS for every unused code, Test-Logic-Reset,
+       scans through the pause states
 
-Outside the benches, sign-off checks crossings, timing in every mode, power
-and IR drop. The project's own scripts cover the scan shift simulation through
-every chain, a four-state simulation in which no control output is unknown
-after reset, the IR drop at the heavier load, utilization and the other
-floorplan and scan targets.
+.. list-table:: Top bench results (sign-off checks on this RTL)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - runs
+     - 10 of 10 end with BENCH PASS
+   * - ``code_pairs_per_cycle``
+     - 1.0
+   * - ``latency_cycles``, ``latency_spread_cycles``
+     - 19, 0
+   * - line coverage
+     - 99.4%
+   * - branch coverage
+     - 99.2%
+
+Coverage is measured from RTL freeze on, which the README declares, and no
+line or branch is excluded at either level.
+
+Sign-off checks the benches on the RTL and the netlists, coverage, mutants,
+equivalence, crossings, timing in every mode and corner, power, IR drop and
+the layout of each level. The partition ends in SIGNOFF PASS (r008). The
+top's whole run is r009, and its record gives the result. The project's own
+checks cover the rest. ``make signoff`` rebuilds both levels from a clean
+checkout and runs sign-off and every check below.
+
+.. list-table:: The project's own checks
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Make target
+     - What it shows
+   * - ``check-scan``
+     - Patterns shift through every chain of both placed netlists, the
+       partitions' 32 chains inside the top and the top's own 4, without a
+       mismatch.
+   * - ``check-fourstate``
+     - Started from an unknown state, the RTL and the synthesized netlists of
+       both levels have no control output unknown after reset.
+   * - ``check-mbist``
+     - March C- runs through the TAP on the routed top with its eight routed
+       partitions in the simulator. With every macro sound, all 64 fail bits
+       are 0 and done is set after 2,568 core cycles. With bit 3 of
+       ``u_ch5``'s ``u_ram_a1`` stuck, fail bit 41 alone is set.
+   * - ``check-flat-timing``
+     - The routed top, timed with the routed partition in each of its copies
+       by the partition's own parasitics, meets setup and hold in every mode
+       at SS and FF, and its code output registers lie within the 30 ps
+       window.
+   * - ``check-ir``
+     - Each rail stays within 3% at 1.25 times the heavier load, by the
+       method of the section Power grid and IR drop. Its totals are given
+       in the README.
+   * - ``check-floorplan``
+     - The placed levels meet the floorplan and scan targets (utilization,
+       keep-outs, pin sides, macro orientation, chains, routing layers).
+   * - ``check-placement-top``
+     - Every row cell of the routed top stands on a row, on the site grid,
+       without overlap, and none under a partition. It stands in for
+       sign-off's placement check on the top, which stops on the top's rows
+       and is listed as pending with that reason.
+   * - ``equivalence``
+     - The routed netlists of both levels are proved equal to their RTL with
+       scan held off, the top with the partition as a box compared at its
+       pins.

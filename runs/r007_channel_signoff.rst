@@ -19,8 +19,9 @@ passed, ``ir`` and ``record`` failed, and ``frozen``, ``rebuilt``,
 
 Setup slack is +38.5 ps and hold +15.9 ps over all modes and corners;
 power on the workload is 21.0 mW. The drop peaks at clock leaf buffers in
-the channel between the macro pairs, where the M5/M6 straps are interrupted
-by the macros, so the fix is a denser strap pitch or straps across that
-channel. The record check needs a whole run with ``--record``. Both are
-listed in signoff/pending. DRC and LVS pass with the macros' layout empty,
+the channel between the macro pairs. The straps there are not in fact
+interrupted by the macros: the rails end at the macro halos up to 3.6 um from
+the nearest M5 strap and are fed from one side only, as r008 found. The
+record check needs a whole run with ``--record``. Both were listed in
+signoff/pending. DRC and LVS pass with the macros' layout empty,
 since the kit has no layout for them.
