@@ -80,3 +80,23 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - die 13,368 um2
+   * - :doc:`r008_channel_signed_off`
+     - rfdac_channel
+     - 470c1e9
+     - whole sign-off run, SIGNOFF PASS
+     - +33.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - die 13,368 um2
+   * - :doc:`r009_top_signoff`
+     - rfdac_top
+     - 2985278
+     - whole sign-off run, SIGNOFF OPEN (placement, tool)
+     - 0 at the latches, +39.9 at flip-flops (flow)
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - die 162,770 um2

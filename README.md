@@ -10,35 +10,50 @@ cells, and looks up two 16-bit trim words in a double-buffered table of four
 channel map, alignment delays of 0 to 15 samples, an APB3 register bank, an
 IEEE 1149.1 TAP and a March C- MBIST controller for all 64 macros.
 
-![Top level as placed](runs/rfdac_top_place.png)
+![Top level as routed](runs/rfdac_top_route.png)
 
-The design is **not signed off**. Both levels are synthesized at full size,
-placed, clocked and routed with no router violation. The partition's first
-whole sign-off run passes every check but static IR drop and the run record;
-the top's slack check still fails on contradictory crossing constraints, and
-the top's scan chains are longer than the partition's.
+The design is **not signed off**. The partition's whole sign-off run gives
+SIGNOFF PASS (r008). The top's gives SIGNOFF OPEN (r009): every check passes
+but the legality step of the placement check, which stops with an error of
+its own on the top's rows, so the project's `make check-placement-top` stands
+in for it and the miss stays listed in `signoff/pending` with a `tool:`
+reason. The project's own checks (flat timing, IR drop at 1.25 times the
+heavier load, MBIST on the routed netlists, scan shift, four-state,
+equivalence) pass on the same layout.
+
+**RTL freeze** is at commit cbff323. From then on an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 ## Targets and measured results
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, partition | 904.2 ps | setup +38.5 ps, hold +15.9 ps, all modes and corners | 5c94c93, r007 |
-| core clock at SS, top | 904.2 ps | core_clk +18.2 ps routed; -135 ps on crossing bounds (constraint conflict, open) | bbc1ed9, r005 |
-| code pairs per cycle | at least 1.0 | 1.0 at both levels | c17e853, benches |
-| latency | at most 24 cycles, equal on all channels | 19 cycles, spread 0 | c17e853, top bench |
-| partition cells | about 33,500 (TAPS 1 to 4) | 33,238 at TAPS 4 | 0bc28ad, r001 and r004 |
-| top cells | about 30,000 | 15,027; nothing was added to reach a size | 0bc28ad, r004 |
-| partition utilization | 63% | 59% routed ((cell + macro area) / core) | 5c94c93, r007 |
-| channels between partitions | at most 10 um | 8.0 to 8.4 um | 0bc28ad, r004 |
-| SLVT share | at most 28% of cells | 2.0% partition, 12.5% top | bbc1ed9, r005 |
-| scan chains | 4 per partition within 2%, 4 at the top none longer | partition 4 x 1,085; top 1,300 to 1,301 (not met, finding R11) | 0bc28ad, r004 |
-| static IR drop | 0.4% in a partition, 2.0% at the top | partition 0.49% VDD, 0.42% VSS (not met); top not run | 5c94c93, r007 |
-| March C- through the TAP | passes on the final netlists | passes on the RTL; netlist run not made | c17e853, top bench |
-| sign-off | SIGNOFF PASS at both levels | partition: 28 checks pass, ir and record fail; top: not run whole | 5c94c93, r007 |
+| core clock at SS, partition | 904.2 ps | setup +33.3 ps, hold +18.1 ps, all modes and corners | 470c1e9, r008 |
+| core clock at SS, top | 904.2 ps | sign-off slack passes in every mode and corner; +39.9 ps at flip-flops and ports (flow), hold +3.9 ps | 2985278, r009 |
+| flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; within 6.0 ps of their mean | cbff323, r009 |
+| code pairs per cycle | at least 1.0 | 1.0 at both levels | 2985278, r008 and r009 |
+| latency | at most 24 cycles, equal on all channels | 19 cycles, spread 0 | 2985278, r009 |
+| partition cells | about 33,500 (TAPS 1 to 4) | 33,230 at TAPS 4 | 470c1e9, r008 |
+| top cells | about 30,000 | 13,175, of them 4,096 alignment latches; nothing was added to reach a size | cbff323, r009 |
+| partition utilization | 63% | 58.7% as placed, 64.5% with growth (floorplan check) | cbff323, ci-flow |
+| channels between partitions | at most 10 um | 8.046 um widest | cbff323, ci-flow |
+| SLVT share | at most 28% of cells | 1.9% partition, 13.8% top, of logic cells | cbff323, ci-route |
+| scan chains | 4 per partition within 2%, 4 at the top none longer | partition 4 x 1,085; top 412 to 413 | cbff323, ci-flow |
+| static IR drop, sign-off | 0.4% in a partition, 2.0% at the top | partition 0.188% VDD, 0.183% VSS; top 1.439% VDD, 1.075% VSS | r008, r009 |
+| static IR drop at 1.25 x heavier load | 3% per rail | 1.516% VDD, 1.106% VSS (MBIST on all macros) | 2985278, r009 |
+| March C- through the TAP | passes on the final netlists | all 64 pass; a stuck bit fails its macro alone | 2985278, r009 |
+| coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | r008, r009 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 | r008, r009 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (placement, tool fault) | r008, r009 |
 
-Open items stand in `signoff/pending` with their figures. The top's whole
-sign-off run, flat timing across the levels, the IR check at 1.25 times the
-heavier load, and the MBIST simulation on the netlists have not been run.
+Open items stand in `signoff/pending` with their figures. Besides the
+placement check, the locked limits give cell counts twice the requirements'
+planned sizes, which cannot be mended here. Known weaknesses: single-capture
+scan patterns cannot test the alignment arrays' read select or most
+per-entry faults; the reset paths through the synchronizers' bypass are not
+timed in any mode, since the tester holds the resets off during scan
+patterns; the top's hold margin is 3.9 ps and its core_clk port registers
+lie 41.7 ps from their mean against 45.2 ps.
 
 ## Using the repository
 
@@ -48,11 +63,13 @@ named in `tools/README.rst`, the ASAP7 platform of the installed flow
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, both levels from synthesis through routing with the floorplan checks, `signoff run --early` on each placed level and the route check, `signoff run --only lock,design,bench,mutants` at both levels, the scan shift and four-state checks |
-| `make place-top` | synthesis and placement of both levels |
+| `make ci` | the test command: model self-checks, both levels from synthesis through routing and GDS with the floorplan and route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift, four-state, equivalence, MBIST on the routed netlists and the top's placement check |
+| `make signoff` | both levels to GDS, the whole sign-off run at the partition and then the top, and every check of the project's own; it runs outside CI |
 | `make route-channel route-top gds-channel gds-top` | clock trees, routing and GDS |
-| `make pictures` | layout pictures of the placed levels |
-| `make check-scan check-fourstate` | the project's own scan shift and reset simulations |
+| `make check-flat-timing` | flat timing of the routed top with its eight partitions |
+| `make check-ir` | static IR drop at 1.25 times each load, after both whole sign-off runs |
+| `make check-mbist check-scan check-fourstate equivalence` | the project's own simulations and proofs |
+| `make pictures pictures-routed` | layout pictures of the placed and routed levels |
 
 Build outputs go to `build/`. The tools and which one runs each step are
 described in `tools/README.rst`.
