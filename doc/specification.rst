@@ -1419,6 +1419,14 @@ model of the top in the same way. All runs below pass.
      - 99.4%
    * - branch coverage
      - 99.2%
+   * - mutants caught
+     - 29 of 30, and 20 of 20 in the control set. Mutant 21, which sets the
+       bridge's ``outstanding_q`` whenever no command is taken, survives: it
+       acts only when an answer reaches the core half after a reset of that
+       half of at most two core cycles, and the reset synchronizers hold it
+       for at least three (section Resets), so only the test mode's bypass
+       could show it. No test was written for it, and no proof has checked
+       this reasoning.
 
 Coverage is measured from RTL freeze on, which the README declares, and no
 line or branch is excluded at either level.
@@ -1426,7 +1434,8 @@ line or branch is excluded at either level.
 Sign-off checks the benches on the RTL and the netlists, coverage, mutants,
 equivalence, crossings, timing in every mode and corner, power, IR drop and
 the layout of each level. The partition ends in SIGNOFF PASS (r008). The
-top's whole run is r009, and its record gives the result. The project's own
+top's whole run is r009, and its record gives the result; r010 repeated
+both from an empty build folder with the same verdicts and figures. The project's own
 checks cover the rest. ``make signoff`` rebuilds both levels from a clean
 checkout and runs sign-off and every check below.
 

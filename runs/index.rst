@@ -100,3 +100,13 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - die 162,770 um2
+   * - :doc:`r010_make_signoff`
+     - both
+     - fcc6de6
+     - make signoff from an empty build; partition PASS, top OPEN (placement, tool)
+     - +33.3 (partition); 0 at the latches, +39.9 at flip-flops (top, flow)
+     - 0, 0
+     - +18.1 (partition), +3.9 (top)
+     - 0
+     - 0
+     - as r008 and r009

@@ -17,7 +17,9 @@ SIGNOFF PASS (r008). The top's gives SIGNOFF OPEN (r009): every check passes
 but the legality step of the placement check, which stops with an error of
 its own on the top's rows, so the project's `make check-placement-top` stands
 in for it and the miss stays listed in `signoff/pending` with a `tool:`
-reason. The project's own checks (flat timing, IR drop at 1.25 times the
+reason. `make signoff` from an empty build folder with signoff 1.6d (r010, on
+commit fcc6de6) gave the same verdicts and figures at both levels, and the
+same fault of the placement check. The project's own checks (flat timing, IR drop at 1.25 times the
 heavier load, MBIST on the routed netlists, scan shift, four-state,
 equivalence) pass on the same layout.
 
@@ -43,8 +45,8 @@ from a report, a review or a failing test, given in its commit message.
 | static IR drop at 1.25 x heavier load | 3% per rail | 1.516% VDD, 1.106% VSS (MBIST on all macros) | 2985278, r009 |
 | March C- through the TAP | passes on the final netlists | all 64 pass; a stuck bit fails its macro alone | 2985278, r009 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | r008, r009 |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 | r008, r009 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (placement, tool fault) | r008, r009 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives) | r008, r009, r010 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (placement, tool fault) | r008, r009, r010 |
 
 Open items stand in `signoff/pending` with their figures. Besides the
 placement check, the locked limits give cell counts twice the requirements'
@@ -53,7 +55,12 @@ scan patterns cannot test the alignment arrays' read select or most
 per-entry faults; the reset paths through the synchronizers' bypass are not
 timed in any mode, since the tester holds the resets off during scan
 patterns; the top's hold margin is 3.9 ps and its core_clk port registers
-lie 41.7 ps from their mean against 45.2 ps.
+lie 41.7 ps from their mean against 45.2 ps; top mutant 21 (the bridge's
+`outstanding_q` set when no command is taken) survives, and no test was
+written for it: by the reasoning in the record of run r010 (section The
+surviving mutant), which no proof has checked, it acts
+only after a reset of the core half shorter than the three cycles that its
+synchronizer holds, so only in test mode.
 
 ## Using the repository
 
