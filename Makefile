@@ -529,7 +529,19 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 
 # The proofs and the MBIST netlist runs close CI, after the flow has routed
 # both levels.
-ci: equivalence check-mbist check-placement-top
+ci: equivalence check-mbist check-placement-top check-bridge-mutant
+
+# Proof that top mutant 21 is equivalent in the interface's use
+# Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
+# set when no command is taken) alive. The proof runs the configuration path
+# of the RTL in the interface's clocks and reset lengths, with a witness that
+# the path works there and a control without the reset lengths, which must
+# fail (tests/formal).
+.PHONY: check-bridge-mutant
+
+check-bridge-mutant:
+	rm -rf $(BUILD)/formal/bridge_mutant
+	python3 tests/formal/run_bridge_mutant.py --prover $(FORMAL_TOOL) --out $(BUILD)/formal/bridge_mutant
 
 # Sign-off
 # Rebuilds both levels to GDS from the committed files, runs the whole
@@ -539,7 +551,7 @@ ci: equivalence check-mbist check-placement-top
 .PHONY: signoff signoff-channel signoff-top
 
 SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-placement-top check-scan check-fourstate \
-	check-mbist check-flat-timing equivalence check-ir
+	check-mbist check-flat-timing equivalence check-ir check-bridge-mutant
 
 signoff:
 	@failed=""; \

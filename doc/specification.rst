@@ -1421,12 +1421,12 @@ model of the top in the same way. All runs below pass.
      - 99.2%
    * - mutants caught
      - 29 of 30, and 20 of 20 in the control set. Mutant 21, which sets the
-       bridge's ``outstanding_q`` whenever no command is taken, survives: it
-       acts only when an answer reaches the core half after a reset of that
-       half of at most two core cycles, and the reset synchronizers hold it
-       for at least three (section Resets), so only the test mode's bypass
-       could show it. No test was written for it, and no proof has checked
-       this reasoning.
+       bridge's ``outstanding_q`` whenever no command is taken, survives.
+       ``make check-bridge-mutant`` proves, in the clocks and reset lengths
+       of the interface (sections Top ports and Resets at the ports), that
+       no answer comes without a command outstanding, that no command meets
+       an answer and that no command is taken in the first cycle after the
+       core half leaves reset, which makes the mutant act as the design.
 
 Coverage is measured from RTL freeze on, which the README declares, and no
 line or branch is excluded at either level.
@@ -1478,3 +1478,9 @@ checkout and runs sign-off and every check below.
      - The routed netlists of both levels are proved equal to their RTL with
        scan held off, the top with the partition as a box compared at its
        pins.
+   * - ``check-bridge-mutant``
+     - Two copies of the top's configuration path, the design's and top
+       mutant 21's, in the interface's clocks and reset lengths: a proof of
+       the three invariants under which the mutant acts as the design, a
+       witness that the path serves an access there, and a control without
+       the reset lengths, which must fail.

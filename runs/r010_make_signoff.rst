@@ -79,16 +79,37 @@ The project's own checks
 The surviving mutant
 --------------------
 
-Mutant 21 sets ``outstanding_q`` in the bridge's core half whenever no
-command is taken, in place of when one is. ``ack_toggle_q`` still toggles
-only on an answer while ``outstanding_q`` is set, and the master answers only
-a command: a partition four core cycles after it, the top's registers one.
-The mutant therefore acts only when an answer comes after a reset of the
-core half that cleared ``outstanding_q`` after the command and released it
-at least one cycle before the answer, that is a reset of at most two core
-cycles. Each reset reaches the core half through a synchronizer that holds it
-for at least three cycles, so in the functional modes the mutant behaves as
-the design. Only in test mode, where the resets bypass the synchronizers,
-could a shorter pulse tell them apart, and no bench drives APB transfers in
-test mode. No test was added, and this reasoning was not checked by a proof;
-the survivor is listed in the README.
+Mutant 21 sets ``outstanding_q`` in the bridge's core half in every cycle
+with no command, in place of the cycle of a command, and keeps the
+acknowledge's own condition. It changes what the bridge does only if an
+answer comes with no command outstanding, if a command meets an answer in
+one cycle, or if a command is taken in the first cycle after the core half
+leaves reset. ``make check-bridge-mutant`` (tests/formal) proves by PDR,
+with two copies of the top's configuration path (reset synchronizers, APB
+bank, bridge and master) in the interface's clocks and reset lengths, that
+none of the three happens, and the argument in the miter's header takes the
+mutant from there to the design's acknowledge on every cycle. A witness job
+shows a CFG_DATA access served after a second ``presetn`` in the same
+environment, and a control job without the reset lengths fails, with a
+trace in which a reset of the core half shorter than the interface allows
+leaves an answer with no command outstanding. The direct proof that both
+copies' outputs agree (CHECK 1 of the miter) ran for over an hour without a
+verdict and is not part of the check. By the proof and that argument the
+mutant is equivalent in the interface's use, and a bench could kill it only
+by breaking the interface.
+
+::
+
+   formal: PASS invariants: PASS as expected, 23 s
+   formal: PASS witness: FAIL as expected, trace of 603 steps, 54 s
+   formal: PASS control: FAIL as expected, trace of 245 steps, 5 s
+   formal: PASS
+
+The same probe, run before the miter bounded pclk from below, found a
+weakness of the design: with ``core_rst_n`` low for 128 ``core_clk`` edges
+but only three ``pclk`` edges, a CFG_DATA access that starts in the first
+``pclk`` cycles of the reset, while the APB half still reads the core side
+as ready, reaches the core side twice after the release. The interface says
+such an access is never executed after the release. At the specified clocks
+128 ``core_clk`` cycles span 11 or 12 ``pclk`` cycles, where the proof
+holds; the slowest ``pclk`` at which it still holds was not determined.

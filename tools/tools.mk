@@ -4,6 +4,7 @@ SYNTH_TOOL  := gatesyn
 LAYOUT_TOOL := laypnr
 SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
+FORMAL_TOOL := sby
 
 # Threads are fixed, so that runs repeat and share the machine predictably.
 SYNTH_THREADS  := 8

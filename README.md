@@ -45,7 +45,7 @@ from a report, a review or a failing test, given in its commit message.
 | static IR drop at 1.25 x heavier load | 3% per rail | 1.516% VDD, 1.106% VSS (MBIST on all macros) | 2985278, r009 |
 | March C- through the TAP | passes on the final netlists | all 64 pass; a stuck bit fails its macro alone | 2985278, r009 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | r008, r009 |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives) | r008, r009, r010 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | r008, r009, r010 |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN (placement, tool fault) | r008, r009, r010 |
 
 Open items stand in `signoff/pending` with their figures. Besides the
@@ -56,11 +56,16 @@ per-entry faults; the reset paths through the synchronizers' bypass are not
 timed in any mode, since the tester holds the resets off during scan
 patterns; the top's hold margin is 3.9 ps and its core_clk port registers
 lie 41.7 ps from their mean against 45.2 ps; top mutant 21 (the bridge's
-`outstanding_q` set when no command is taken) survives, and no test was
-written for it: by the reasoning in the record of run r010 (section The
-surviving mutant), which no proof has checked, it acts
-only after a reset of the core half shorter than the three cycles that its
-synchronizer holds, so only in test mode.
+`outstanding_q` set when no command is taken) survives the benches;
+`make check-bridge-mutant` proves, in the interface's clocks and reset
+lengths, the three invariants of the design under which the mutant acts as
+the design, and the last step from them is an argument written beside the
+proof, not a proof (run record r010, section The surviving mutant); the
+interface's promise that a CFG_DATA access meeting `core_rst_n` is never
+executed after the release rests on `pclk` being fast enough: with
+`core_rst_n` spanning only three `pclk` cycles it fails, at the specified
+11 or 12 `core_clk` cycles a `pclk` cycle it holds, and the bound between was
+not determined.
 
 ## Using the repository
 
@@ -70,12 +75,13 @@ named in `tools/README.rst`, the ASAP7 platform of the installed flow
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, both levels from synthesis through routing and GDS with the floorplan and route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift, four-state, equivalence, MBIST on the routed netlists and the top's placement check |
+| `make ci` | the test command: model self-checks, both levels from synthesis through routing and GDS with the floorplan and route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift, four-state, equivalence, MBIST on the routed netlists, the top's placement check and the proof on top mutant 21 |
 | `make signoff` | both levels to GDS, the whole sign-off run at the partition and then the top, and every check of the project's own; it runs outside CI |
 | `make route-channel route-top gds-channel gds-top` | clock trees, routing and GDS |
 | `make check-flat-timing` | flat timing of the routed top with its eight partitions |
 | `make check-ir` | static IR drop at 1.25 times each load, after both whole sign-off runs |
 | `make check-mbist check-scan check-fourstate equivalence` | the project's own simulations and proofs |
+| `make check-bridge-mutant` | the proof of the invariants under which top mutant 21 acts as the design, in the interface's use (in CI) |
 | `make pictures pictures-routed` | layout pictures of the placed and routed levels |
 
 Build outputs go to `build/`. The tools and which one runs each step are
