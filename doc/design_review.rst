@@ -7,7 +7,8 @@ cases through it. Each row below is a fault that was shown with a failing
 case, with its severity, the fix in the design, and the test or check that
 covers it. Rows R1 to R11 and the row O1, a suspicion that was raised but not
 shown, come from the review of the first plan. Rows S1 to S5 come from the
-review of the changes that followed it. The channel bench and the top bench
+review of the changes that followed it. Row P1 comes from the formal probe of
+the configuration path behind ``make check-bridge-mutant``. The channel bench and the top bench
 exist, and every run named below passes on the RTL. Both levels are routed,
 and the partition is signed off (r008). The top's whole sign-off run is r009.
 R11 is met by the latch arrays of the alignment stage. Figures marked ci-flow
@@ -216,3 +217,17 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        start.
      - top bench ``test=mbist``, a repeated run captured right after its
        start, and ``test=mbist_fault`` (pass)
+   * - P1
+     - The plan holds ``core_rst_n`` for 128 core cycles, long enough for two
+       ``pclk`` periods. With ``pclk`` free to run slower, a reset of 128
+       core cycles that spans three ``pclk`` edges lets a CFG_DATA access
+       that starts in its first ``pclk`` cycles, while the APB half still
+       reads the core side as ready, reach the core side twice after the
+       release, which the interface rules out.
+     - moderate
+     - None: at the specified ``pclk`` of 10 ns the reset spans 11 or 12
+       ``pclk`` cycles, where the proof holds. The slowest ``pclk`` that
+       still holds was not determined.
+     - ``make check-bridge-mutant``: its job ``invariants`` at 11 or 12
+       ``core_clk`` edges a ``pclk`` cycle passes, and its job
+       ``slow_pclk``, without that bound, fails as listed here.

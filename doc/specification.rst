@@ -1482,5 +1482,6 @@ checkout and runs sign-off and every check below.
      - Two copies of the top's configuration path, the design's and top
        mutant 21's, in the interface's clocks and reset lengths: a proof of
        the three invariants under which the mutant acts as the design, a
-       witness that the path serves an access there, and a control without
-       the reset lengths, which must fail.
+       witness that the path serves an access there, a control without
+       the reset lengths, which must fail, and the job ``slow_pclk``, which
+       fails as design review row P1 lists.

@@ -100,13 +100,17 @@ by breaking the interface.
 
 ::
 
-   formal: PASS invariants: PASS as expected, 23 s
-   formal: PASS witness: FAIL as expected, trace of 603 steps, 54 s
-   formal: PASS control: FAIL as expected, trace of 245 steps, 5 s
+   formal: PASS invariants: PASS as expected, 34 s
+   formal: PASS witness: FAIL as expected, trace of 685 steps, 60 s
+   formal: PASS control: FAIL as expected, trace of 247 steps, 7 s
+   formal: MISS slow_pclk: FAIL, trace of 633 steps, 213 s: listed weakness, design review row P1
    formal: PASS
 
-The same probe, run before the miter bounded pclk from below, found a
-weakness of the design: with ``core_rst_n`` low for 128 ``core_clk`` edges
+These lines come from ``make check-bridge-mutant`` at the commit that added
+the job ``slow_pclk``; the trace lengths vary from run to run, since the
+prover's time limits decide which trace it finds first. That job keeps the
+weakness that the probe found before the miter bounded ``pclk`` (design
+review, row P1): with ``core_rst_n`` low for 128 ``core_clk`` edges
 but only three ``pclk`` edges, a CFG_DATA access that starts in the first
 ``pclk`` cycles of the reset, while the APB half still reads the core side
 as ready, reaches the core side twice after the release. The interface says

@@ -16,7 +16,8 @@
 // stays low for at least four pclk edges and core_rst_n for at least
 // CORE_RESET_EDGES core_clk edges (128) once they fall. Either reset may
 // fall or rise at any time otherwise. CORE_STAGES sets the synchronizers
-// into core_clk; the design has 3.
+// into core_clk; the design has 3. PCLK_BOUNDED at 0 lets pclk run any
+// slower, which shows the weakness of design review row P1.
 //
 // CHECK selects what is proved:
 //   0  three invariants of copy a: a command and an answer never meet in
@@ -40,7 +41,8 @@ module bridge_miter #(
   parameter RESET_LENGTHS = 1,
   parameter CORE_RESET_EDGES = 128,
   parameter FREE_DATA = 1,
-  parameter CHECK = 1
+  parameter CHECK = 1,
+  parameter PCLK_BOUNDED = 1
 ) (
   input  wire         pclk,
   input  wire         core_clk,
@@ -217,7 +219,7 @@ module bridge_miter #(
     assume (!(pclk_rise && core_rise));
     if (pclk_rise)
       assume (core_edges_since_pclk >= PCLK_RATIO);
-    if (core_rise)
+    if (core_rise && PCLK_BOUNDED)
       assume (core_edges_since_pclk < PCLK_RATIO + 1 || core_edges_since_pclk == 4'd15);
     if (RESET_LENGTHS) begin
       if (presetn && !presetn_q)

@@ -12,6 +12,10 @@ each job's verdict:
               environment is not empty
   control     CHECK 0 with the reset lengths left out: must FAIL, which shows
               that the check can fail and that the proof rests on them
+  slow_pclk   CHECK 0 with pclk free to run slower than the interface's:
+              FAILS, the listed weakness of design review row P1. Should it
+              pass, the weakness is gone and this check fails, so that the
+              documents are brought up to date.
 
 Anything else, an error, a time-out or an undecided proof, fails the check.
 """
@@ -32,7 +36,11 @@ JOBS = {
     "invariants": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=0), "PASS"),
     "witness": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=3), "FAIL"),
     "control": (dict(INTERFACE, RESET_LENGTHS=0, CHECK=0), "FAIL"),
+    "slow_pclk": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=0, PCLK_BOUNDED=0), "FAIL"),
 }
+
+# jobs whose failure is a weakness listed in the documents
+LISTED = {"slow_pclk": "listed weakness, design review row P1"}
 
 
 def write_job(out, name, params):
@@ -107,7 +115,9 @@ def main():
         status = match[-1] if match else "no verdict"
         step = re.findall(r"failed assertion .* step (\d+)", text)
         detail = (", trace of %s steps" % step[-1]) if step and status == "FAIL" else ""
-        if status == expected:
+        if status == expected and name in LISTED:
+            print("formal: MISS %s: %s%s, %.0f s: %s" % (name, status, detail, elapsed, LISTED[name]))
+        elif status == expected:
             print("formal: PASS %s: %s as expected%s, %.0f s" % (name, status, detail, elapsed))
         else:
             print("formal: FAIL %s: %s, expected %s, %.0f s (log %s)"
