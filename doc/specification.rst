@@ -1423,7 +1423,8 @@ model of the top in the same way. All runs below pass.
      - 29 of 30, and 20 of 20 in the control set. Mutant 21, which sets the
        bridge's ``outstanding_q`` whenever no command is taken, survives.
        ``make check-bridge-mutant`` proves, in the clocks and reset lengths
-       of the interface (sections Top ports and Resets at the ports), that
+       of *Marcy-RFDAC interface* (sections Top ports and Resets at the
+       ports), that
        no answer comes without a command outstanding, that no command meets
        an answer and that no command is taken in the first cycle after the
        core half leaves reset, which makes the mutant act as the design.

@@ -9,8 +9,8 @@
 // been low together for four edges of each clock, every register of both
 // copies holds its reset value (armed).
 //
-// The environment is the interface's (interface, sections Top ports and
-// Resets at the ports): the clocks are free in phase, with PCLK_RATIO or
+// The environment is the interface's (Marcy-RFDAC interface, sections Top
+// ports and Resets at the ports): the clocks are free in phase, with PCLK_RATIO or
 // PCLK_RATIO + 1 rising edges of core_clk between two rising edges of pclk
 // (11 or 12 for 904.2 ps and 10 ns), and with RESET_LENGTHS set, presetn
 // stays low for at least four pclk edges and core_rst_n for at least
