@@ -93,8 +93,9 @@ shows a CFG_DATA access served after a second ``presetn`` in the same
 environment, and a control job without the reset lengths fails, with a
 trace in which a reset of the core half shorter than the interface allows
 leaves an answer with no command outstanding. The direct proof that both
-copies' outputs agree (CHECK 1 of the miter) ran for over an hour without a
-verdict and is not part of the check. By the proof and that argument the
+copies' outputs agree (CHECK 1 of the miter, and CHECK 2 without the
+invariants) ran for about 20 minutes in each form without a verdict before it
+was stopped, and is not part of the check. By the proof and that argument the
 mutant is equivalent in the interface's use, and a bench could kill it only
 by breaking the interface.
 
