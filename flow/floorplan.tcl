@@ -35,13 +35,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_area [expr {($placed_area * (1.0 + $growth_after_place) + $macro_area) / $core_utilization}]
+set core_area [expr {($placed_area * (1.0 + $growth_after_place) + $macro_area) / ($core_utilization - $tap_share)}]
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 puts [format "floorplan: cells %.1f um2, scan swap %d flops +%.1f um2, lockups %.1f um2, macros %.1f um2" \
     $std_area $swap_count $swap_area $lockup_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um for %.0f%% after %.0f%% growth" \
-    $core_width $core_height [expr {$core_utilization * 100}] [expr {$growth_after_place * 100}]]
+puts [format "floorplan: core %.3f x %.3f um for %.0f%% after %.1f%% growth and %.2f%% of taps" \
+    $core_width $core_height [expr {$core_utilization * 100}] [expr {$growth_after_place * 100}] \
+    [expr {$tap_share * 100}]]
 
 # Create the die and rows
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -4,9 +4,14 @@ set design_top rfdac_channel
 
 # Floorplan
 # The core is sized from the netlist after the scan swap, with room for the
-# clock tree, repair and hold buffers that come later.
+# clock tree, repair and hold buffers that come later, and for the taps.
+# The allowances are measured on the routed partition of r010 (specification,
+# section Partition size): the logic grew from 4,543.7 um2 (synthesized, with
+# the scan swap and lockups) to 4,987.8 um2 as routed, 9.8%, and the taps took
+# 84.7 um2 of a 12,843.6 um2 core, 0.66%.
 set core_utilization 0.63
-set growth_after_place 0.16
+set growth_after_place 0.098
+set tap_share 0.0066
 set core_aspect 2.0
 set core_margin 1.08
 set site asap7sc7p5t
