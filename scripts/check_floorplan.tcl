@@ -326,10 +326,85 @@ if {$level eq "rfdac_top"} {
     }
     puts [format "check_floorplan: widest channel %.3f um, limit %.1f um" $widest $channel_limit]
 
+    # Check the margin rows
+    # Beside the row of partitions, rows stand only in the west and east
+    # margins, one at every row height, hold taps and fill alone, lie under a
+    # hard placement blockage between their end taps, and carry a VSS and a
+    # VDD strap on M7 for their rails.
+    lassign [box_um [[lindex $partitions 0] getBBox]] row_west band_south
+    lassign [box_um [[lindex $partitions end] getBBox]] - - row_east band_north
+    set band_south [expr {$band_south - $partition_halo}]
+    set band_north [expr {$band_north + $partition_halo}]
+    set row_pitch [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set band_rows [expr {int(round(($band_north - $band_south) / $row_pitch))}]
+    foreach side {west east} {
+        set heights [dict create]
+        set span {}
+        foreach row [$block getRows] {
+            lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+            if {$ry1 <= $band_south + 1e-6 || $ry0 >= $band_north - 1e-6} continue
+            if {($side eq "west" && $rx1 <= $row_west + 1e-6) || ($side eq "east" && $rx0 >= $row_east - 1e-6)} {
+                dict set heights [format %.3f $ry0] 1
+                set span [list $rx0 $rx1]
+            }
+        }
+        if {[dict size $heights] != $band_rows} {
+            miss margins "[dict size $heights] row pieces in the $side margin beside the partitions, expected $band_rows"
+            continue
+        }
+        lassign $span mx0 mx1
+        set others 0
+        foreach cell $cells {
+            if {![$cell isPlaced]} continue
+            lassign [box_um [$cell getBBox]] cx0 cy0 cx1 cy1
+            if {$cx0 < $mx0 - 1e-6 || $cx1 > $mx1 + 1e-6 || $cy1 <= $band_south + 1e-6 || $cy0 >= $band_north - 1e-6} continue
+            if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$cell getMaster] getName]]} {
+                incr others
+                if {$others <= 3} {
+                    miss margins "[$cell getName] ([[$cell getMaster] getName]) stands in the $side margin"
+                }
+            }
+        }
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
+            lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+            if {$bx0 <= $mx0 + 2 * [um [[[ord::get_db] findMaster $tap_cell] getWidth]] + 1e-6 &&
+                $bx1 >= $mx1 - 2 * [um [[[ord::get_db] findMaster $tap_cell] getWidth]] - 1e-6 &&
+                $by0 <= $band_south + 1e-6 && $by1 >= $band_north - 1e-6} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            miss margins "no hard placement blockage covers the $side margin's rows"
+        }
+        foreach net {VDD VSS} {
+            set found 0
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+                    lassign [box_um $wire] wx0 wy0 wx1 wy1
+                    if {$wx0 >= $mx0 - 1e-6 && $wx1 <= $mx1 + 1e-6 && $wy0 <= $band_south && $wy1 >= $band_north} {
+                        set found 1
+                    }
+                }
+            }
+            if {!$found} {
+                miss margins "no $net strap on M7 runs over the $side margin's rows"
+            }
+        }
+        puts [format "check_floorplan: %s margin rows from x %.3f to %.3f um at all %d row heights beside the partitions, %d other cells" \
+            $side $mx0 $mx1 $band_rows $others]
+    }
+
     # Check the pins
     # Codes leave on the south edge below their partition, core_clk enters at
     # the notch's inner corner, and every other signal on the arm's north edge.
     set channel_widths {code_i_unary 31 code_q_unary 31 code_i_sign 1 code_q_sign 1 code_trim_i 16 code_trim_q 16}
+    # Within a channel the code fields run west to east in this order, each
+    # from its top bit down or from bit 0 up, as the cell arrays expect.
+    set code_order {code_trim_i down code_i_sign up code_i_unary down code_q_unary up code_q_sign up code_trim_q up}
+    set code_places [dict create]
     set south_count 0
     set north_count 0
     foreach bterm [$block getBTerms] {
@@ -365,6 +440,9 @@ if {$level eq "rfdac_top"} {
             if {$x0 < $px0 || $x1 > $px1} {
                 miss pins "code pin $name is not below [$owner getName]"
             }
+            set field_width [dict get $channel_widths $base]
+            dict lappend code_places [expr {$bit / $field_width}] \
+                [list [expr {($x0 + $x1) / 2}] "$base\[[expr {$bit % $field_width}]\]"]
             incr south_count
         } else {
             if {$layer ni $north_layers || [$shape yMax] != [$die yMax] || $x1 > $notch_x} {
@@ -374,6 +452,26 @@ if {$level eq "rfdac_top"} {
         }
     }
     puts "check_floorplan: $south_count code pins on the south edge, $north_count on the arm's north edge"
+
+    # Check the code pin order
+    foreach channel [lsort -integer [dict keys $code_places]] {
+        set expected {}
+        foreach {base direction} $code_order {
+            set field_width [dict get $channel_widths $base]
+            for {set index 0} {$index < $field_width} {incr index} {
+                set bit [expr {$direction eq "down" ? $field_width - 1 - $index : $index}]
+                lappend expected "$base\[$bit\]"
+            }
+        }
+        set placed [lmap entry [lsort -real -index 0 [dict get $code_places $channel]] { lindex $entry 1 }]
+        foreach want $expected have $placed position [lsearch -all $expected *] {
+            if {$want ne $have} {
+                miss pin_order "channel $channel has $have where $want belongs, code pin [expr {$position + 1}] from the west"
+                break
+            }
+        }
+    }
+    puts "check_floorplan: code pin order checked in [dict size $code_places] channels"
 
     # Check the routing layers
     # The top routes up to its top layer, the partitions' abstracts use no
@@ -609,11 +707,15 @@ if {$level eq "rfdac_top"} {
     set logic_area 0.0
     set tap_area 0.0
     set macro_area 0.0
+    set fill_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            # Fill and decap cells stand in what the cells leave free
+            set fill_area [expr {$fill_area + $area}]
         } elseif {[$master getName] eq $tap_cell} {
             set tap_area [expr {$tap_area + $area}]
         } else {
@@ -625,8 +727,10 @@ if {$level eq "rfdac_top"} {
     set utilization [expr {100.0 * ($logic_area + $tap_area + $macro_area) / $core_area}]
     set projected [expr {100.0 * ($logic_area * (1.0 + $growth) + $tap_area + $macro_area) / $core_area}]
     set target [expr {100.0 * $core_utilization}]
-    puts [format "check_floorplan: utilization %.1f%% as placed, %.1f%% with growth, target %.0f%%" \
-        $utilization $projected $target]
+    puts [format "check_floorplan: core %.1f um2, logic cells %.1f um2, taps %.1f um2, macros %.1f um2, fill %.1f um2 (not counted)" \
+        $core_area $logic_area $tap_area $macro_area $fill_area]
+    puts [format "check_floorplan: utilization %.1f%% as %s, %.1f%% with growth, target %.0f%%" \
+        $utilization $stage $projected $target]
     if {abs($projected - $target) > $tolerance} {
         miss utilization [format "utilization %.1f%% with growth is not within %.0f points of %.0f%%" \
             $projected $tolerance $target]

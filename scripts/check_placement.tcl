@@ -100,6 +100,26 @@ foreach box $blocks {
     }
 }
 
+# Check that only taps and fill stand beside a block
+# Rows run on beside the blocks in the margins, where no logic may stand.
+set beside 0
+if {[llength $blocks]} {
+    set band_south [lindex [lsort -integer [lmap box $blocks { $box yMin }]] 0]
+    set band_north [lindex [lsort -integer [lmap box $blocks { $box yMax }]] end]
+    foreach y [dict keys $spans] {
+        if {$y < $band_south || $y >= $band_north} continue
+        foreach span [dict get $spans $y] {
+            lassign $span x0 x1 name
+            set master [[[$block findInst $name] getMaster] getName]
+            if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+                miss "$name ($master) stands on a row beside a block"
+            }
+            incr beside
+        }
+    }
+}
+puts "check_placement: $beside taps and fill cells on rows beside the blocks"
+
 puts "check_placement: $cells row cells, [llength $blocks] blocks, $misses misses"
 if {$misses} {
     error "check_placement: FAIL"

@@ -10,7 +10,7 @@ puts [format "floorplan: partition %s is %.3f x %.3f um" [$master getName] $part
 
 # Set the row of partitions
 set partition_pitch [snap_up [expr {$partition_width + $channel_width}] $partition_x_grid]
-set partition_x0 [snap_up $edge_margin $partition_x_grid]
+lassign [partition_row_span $partition_width $partition_pitch] partition_x0 die_width
 set partition_y0 [snap_up $edge_margin $row_height]
 set channel [expr {$partition_pitch - $partition_width}]
 if {$channel > $channel_limit} {
@@ -18,9 +18,9 @@ if {$channel > $channel_limit} {
 }
 
 # Size the die around the row
-# The notch is a fixed share of the height and stands the feed strip above
-# the partitions' north edges, so the height follows from the row.
-set die_width [expr {2 * $partition_x0 + ($partition_count - 1) * $partition_pitch + $partition_width}]
+# The width follows from the row and its margins. The notch is a fixed share
+# of the height and stands the feed strip above the partitions' north edges,
+# so the height follows from the row too.
 set notch_y [expr {$partition_y0 + $partition_height + $feed_strip}]
 set die_height [snap_up [expr {$notch_y / (1.0 - $notch_height_share)}] 0.002]
 set notch_x [snap_down [expr {$die_width * (1.0 - $notch_width_share)}] 0.002]

@@ -135,3 +135,27 @@ proc clock_source {inst} {
 proc literal_pattern {name} {
     string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $name
 }
+
+# West edge of the row of partitions and the die width
+# Each margin row piece must hold a VSS and a VDD M7 strap with clearance, so
+# the row starts past the west piece, and the die ends past the first strap
+# pair that fits east of the row.
+proc partition_row_span {partition_width partition_pitch} {
+    global core_margin partition_halo margin_strap_clearance m7_width m7_pitch m7_offset
+    global partition_x_grid partition_count site
+    set strap_step [expr {$m7_pitch / 2}]
+    set piece [expr {2 * $margin_strap_clearance + $strap_step + $m7_width}]
+    set x0 [snap_up [expr {$core_margin + $piece + $partition_halo}] $partition_x_grid]
+    set row_east [expr {$x0 + ($partition_count - 1) * $partition_pitch + $partition_width}]
+    set first_strap [expr {$core_margin + $m7_offset}]
+    set lowest [expr {$row_east + $partition_halo + $margin_strap_clearance + $m7_width / 2}]
+    set strap [expr {$first_strap + ceil(($lowest - $first_strap) / $strap_step - 1e-9) * $strap_step}]
+    set piece_east [expr {$strap + $strap_step + $m7_width / 2 + $margin_strap_clearance}]
+    set site_width [um [[lindex [lmap lib [[ord::get_db] getLibs] {
+        set found [$lib findSite $site]
+        if {$found eq "NULL"} continue
+        set found
+    }] 0] getWidth]]
+    set core_width [snap_up [expr {$piece_east - $core_margin}] $site_width]
+    list $x0 [expr {$core_width + 2 * $core_margin}]
+}

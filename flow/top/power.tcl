@@ -16,7 +16,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
-    -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m7_pitch / 4}]
+    -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \

@@ -24,10 +24,11 @@ set site asap7sc7p5t
 set partition_x_grid 0.432
 
 # Partitions and taps
-# Row pieces narrower than the channel limit are dropped, so that no cell
-# stands in a channel or beside the row of partitions.
+# Rows stay continuous over the core's height in the west and east margins
+# beside the row of partitions, where only taps and fill stand under hard
+# placement blockages. The row pieces in the channels are removed.
 set partition_halo 0.54
-set row_min_width $channel_limit
+set row_min_width 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -59,6 +60,10 @@ set m7_width 0.544
 set m7_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 10.0
+# Each margin beside the row of partitions is wide enough for a VSS and a VDD
+# M7 strap over its rails, so the M7 straps start this far inside the core.
+set margin_strap_clearance 0.1
+set m7_offset [expr {$margin_strap_clearance + $m7_width / 2}]
 # Cut pitches keep the V6 and V8 arrays at the deck's cut spacing.
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
