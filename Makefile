@@ -135,7 +135,7 @@ TAPS_VALUES := 1 2 3 4
 channel-taps: $(foreach taps,$(TAPS_VALUES),$(BUILD)/rfdac_channel/taps$(taps)/cell_usage.txt)
 	@for taps in $(TAPS_VALUES); do \
 		printf 'TAPS %s: ' $$taps; \
-		grep -m1 '^cells' $(BUILD)/rfdac_channel/taps$$taps/results.txt; \
+		$(call synth_cells,$(BUILD)/rfdac_channel/taps$$taps); \
 	done
 
 $(BUILD)/rfdac_channel/taps%/cell_usage.txt: $(CHANNEL_FILES) constraints/rfdac_channel_func.sdc tools/synth.tcl
@@ -429,7 +429,6 @@ ci-function:
 # synthesis stages name the partition without defining it, so the top's proof
 # runs without them as hints. Set EQUIV_CHANNEL_NETLIST or EQUIV_TOP_NETLIST
 # to prove another netlist, such as a frozen run.
-include tools/eqcheck.mk
 
 .PHONY: equivalence equivalence-channel equivalence-top
 

@@ -20,6 +20,10 @@ synthesize = mkdir -p $(4) && \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(4)/synth.log
 
+# Cell count line of a synthesis run's results
+# $(call synth_cells,OUT)
+synth_cells = grep -m1 '^cells' $(1)/results.txt
+
 # Cell counts of a netlist
 # $(call count_cells,TOP,NETLIST,OUT)
 count_cells = $(SYNTH_TOOL) counts $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
@@ -42,3 +46,26 @@ TOP_LAYOUT_THREADS := 6
 # $(call layout_top,SCRIPT,LOG)
 layout_top = LAYOUT_HOOKS=tools/top_layout_hooks.tcl \
 	$(LAYOUT_TOOL) -threads $(TOP_LAYOUT_THREADS) -no_init -exit -log $(2) $(1)
+
+# Equivalence
+
+EQUIV_THREADS := 4
+# A level's proof took seconds on the routed netlists; ten minutes leave room
+# for a harder design and still keep CI within its half hour.
+EQUIV_WALL_S  := 600
+
+# $(call prove_equal,TOP,FILES,NETLIST,STAGES,CLOCKS,BLACKBOXES,LIBS,OUT)
+prove_equal = EQUIV_TOP='$(1)' EQUIV_FILES='$(2)' EQUIV_NETLIST='$(3)' EQUIV_STAGES='$(4)' \
+	EQUIV_CLOCKS='$(5)' EQUIV_BLACKBOXES='$(6)' EQUIV_LIBS='$(7)' EQUIV_OUT='$(8)' \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_REF_TOOL=$(SYNTH_TOOL) EQUIV_CHECK_TOOL=$(EQUIV_TOOL) bash tools/eqcheck.sh
+
+# Targets under the checker's name
+# The Makefile includes this file before its first target, so the default goal
+# is put back after these.
+tools_default_goal := $(.DEFAULT_GOAL)
+.PHONY: eqcheck eqcheck-channel eqcheck-top
+eqcheck: equivalence
+eqcheck-channel: equivalence-channel
+eqcheck-top: equivalence-top
+.DEFAULT_GOAL := $(tools_default_goal)
