@@ -46,7 +46,7 @@ TOP_OWN_FILES := $(filter-out $(CHANNEL_FILES),$(TOP_FILES))
 
 .PHONY: all synth-channel place-channel channel-views synth-top place-top channel-taps \
 	pictures signoff-early signoff-early-channel signoff-early-top check check-floorplan \
-	check-floorplan-channel check-floorplan-top ci-flow clean FORCE
+	check-floorplan-channel check-floorplan-channel-routed check-floorplan-top ci-flow clean FORCE
 
 all: place-top pictures
 
@@ -145,11 +145,13 @@ $(BUILD)/rfdac_channel/taps%/cell_usage.txt: $(CHANNEL_FILES) constraints/rfdac_
 	$(call synthesize,rfdac_channel_taps$*,$(CHANNEL_FILES) $(@D)/wrapper/rfdac_channel_taps$*.v,constraints/rfdac_channel_func.sdc,$(@D),,,$(MACRO_LIBS))
 
 # Channel partition after placement
-# Clock tree and repair, routing with fill, the GDS merge and the views of
-# the routed partition. The layout stages hold the slow and fast corners in
-# one session, so that hold is repaired at both.
+# Clock tree and repair, routing with fill, the post-route ECO, the GDS merge
+# and the views of the routed partition. The layout stages hold the slow and
+# fast corners in one session, so that hold is repaired at both. The ECO
+# stage's folder holds the routed layout that GDS, the views and sign-off read.
 CHANNEL_CTS    := $(BUILD)/rfdac_channel/cts
-CHANNEL_ROUTE  := $(BUILD)/rfdac_channel/route
+CHANNEL_ROUTING := $(BUILD)/rfdac_channel/route
+CHANNEL_ROUTE  := $(BUILD)/rfdac_channel/eco
 CHANNEL_ROUTED_VIEWS := $(BUILD)/rfdac_channel/views_routed
 FAST_LIBS      := $(call kit_libs,FF)
 STAGE_SCRIPTS  := flow/route/load.tcl flow/route/report.tcl flow/route/rfdac_channel.tcl flow/rfdac_channel.tcl
@@ -157,7 +159,7 @@ KIT_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 # The kit has no layout of its memory macros, which stay empty in the GDS.
 GDS_ALLOW_EMPTY := fakeram7_.*
 
-.PHONY: cts-channel route-channel gds-channel channel-views-routed
+.PHONY: cts-channel detail-route-channel route-channel eco-channel gds-channel channel-views-routed
 
 # $(call channel_stage,SCRIPT,DATABASE,OUT)
 channel_stage = mkdir -p $(3) && \
@@ -179,18 +181,35 @@ $(STAMPS)/cts-channel: $(CHANNEL_PLACE)/rfdac_channel.def FORCE
 $(CHANNEL_CTS)/rfdac_channel.odb: $(STAMPS)/cts-channel
 	$(call channel_stage,flow/route/cts.tcl,$(CHANNEL_PLACE)/rfdac_channel.odb,$(CHANNEL_CTS))
 
-route-channel: $(CHANNEL_ROUTE)/rfdac_channel.def
+detail-route-channel: $(CHANNEL_ROUTING)/rfdac_channel.def
 
 CHANNEL_ROUTE_INPUTS := $(CHANNEL_CTS)/rfdac_channel.odb constraints/rfdac_channel_func.sdc \
 	constraints/rfdac_channel_shift.sdc \
 	flow/route/route.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
-CHANNEL_ROUTE_SETTINGS := $(CHANNEL_ROUTE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+CHANNEL_ROUTE_SETTINGS := $(CHANNEL_ROUTING) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 
 $(STAMPS)/route-channel: $(CHANNEL_CTS)/rfdac_channel.odb FORCE
 	@$(call stamp,$(CHANNEL_ROUTE_INPUTS),$(CHANNEL_ROUTE_SETTINGS))
 
-$(CHANNEL_ROUTE)/rfdac_channel.def: $(STAMPS)/route-channel
-	$(call channel_stage,flow/route/route.tcl,$(CHANNEL_CTS)/rfdac_channel.odb,$(CHANNEL_ROUTE))
+$(CHANNEL_ROUTING)/rfdac_channel.def: $(STAMPS)/route-channel
+	$(call channel_stage,flow/route/route.tcl,$(CHANNEL_CTS)/rfdac_channel.odb,$(CHANNEL_ROUTING))
+
+# Post-route ECO
+# The routed partition is timed on its extraction in every mode at both
+# corners and repaired where it misses; with nothing to repair it is kept.
+route-channel eco-channel: $(CHANNEL_ROUTE)/rfdac_channel.def
+
+CHANNEL_ECO_INPUTS := $(CHANNEL_ROUTING)/rfdac_channel.odb $(CHANNEL_ROUTING)/rfdac_channel.spef \
+	constraints/rfdac_channel_func.sdc constraints/rfdac_channel_shift.sdc \
+	flow/route/eco.tcl flow/route/eco_steps.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
+CHANNEL_ECO_SETTINGS := $(CHANNEL_ROUTE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+
+$(STAMPS)/eco-channel: $(CHANNEL_ROUTING)/rfdac_channel.def FORCE
+	@$(call stamp,$(CHANNEL_ECO_INPUTS),$(CHANNEL_ECO_SETTINGS))
+
+$(CHANNEL_ROUTE)/rfdac_channel.def: $(STAMPS)/eco-channel
+	export FLOW_SPEF=$(CHANNEL_ROUTING)/rfdac_channel.spef; \
+	$(call channel_stage,flow/route/eco.tcl,$(CHANNEL_ROUTING)/rfdac_channel.odb,$(CHANNEL_ROUTE))
 
 gds-channel: $(CHANNEL_ROUTE)/rfdac_channel.gds
 
@@ -277,6 +296,11 @@ check-floorplan-channel: $(CHANNEL_PLACE)/rfdac_channel.def
 	FLOW_LEVEL=rfdac_channel CHECK_DEF=$< KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The routed partition's utilization, with the cells as they stand
+check-floorplan-channel-routed: $(CHANNEL_ROUTE)/rfdac_channel.def
+	FLOW_LEVEL=rfdac_channel CHECK_STAGE=routed CHECK_DEF=$< KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 check-floorplan-top: $(TOP_PLACE)/rfdac_top.def $(CHANNEL_PLACE)/rfdac_channel.def
 	FLOW_LEVEL=rfdac_top CHECK_DEF=$< KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS=$(CHANNEL_LEF) \
 	CHECK_PARTITION_CHAINS=$(CHANNEL_PLACE)/scan_chains.txt \
@@ -329,11 +353,13 @@ check-fourstate: $(CHANNEL_NETLIST) $(TOP_SYNTH)/rfdac_top.v
 
 # Top level after placement
 # The placed top is read over the routed partition's abstract and timed by
-# its views, one a corner. The clock trees, timing repair, routing with fill
-# and the GDS merge follow; the merge takes the partitions' own GDS. Each
-# layout stage holds the slow and fast corners in one session.
+# its views, one a corner. The clock trees, timing repair, routing with fill,
+# the post-route ECO and the GDS merge follow; the merge takes the
+# partitions' own GDS. Each layout stage holds the slow and fast corners in
+# one session. The ECO stage's folder holds the routed layout.
 TOP_CTS            := $(BUILD)/rfdac_top/cts
-TOP_ROUTE          := $(BUILD)/rfdac_top/route
+TOP_ROUTING        := $(BUILD)/rfdac_top/route
+TOP_ROUTE          := $(BUILD)/rfdac_top/eco
 TOP_PLACED_DEF     ?= $(TOP_PLACE)/rfdac_top.def
 TOP_CHANNEL_VIEWS  ?= $(CHANNEL_ROUTED_VIEWS)
 TOP_CHANNEL_GDS    ?= $(CHANNEL_ROUTE)/rfdac_channel.gds
@@ -344,7 +370,7 @@ TOP_STAGE_SCRIPTS  := flow/top/load.tcl flow/top/route_settings.tcl flow/top/set
 	flow/top/clock_report.tcl flow/route/report.tcl tools/tools.mk tools/top_layout_hooks.tcl tools/layout_hooks.tcl
 TOP_STAGE_SETTINGS := $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(KIT_LEFS) $(TOP_CHANNEL_VIEWS)
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top detail-route-top route-top eco-top gds-top
 
 # $(call top_stage,SCRIPT,INPUT,OUT) with INPUT as FLOW_DEF=FILE or FLOW_DB=FILE
 top_stage = mkdir -p $(3) && \
@@ -368,15 +394,28 @@ $(STAMPS)/cts-top: $(TOP_PLACED_DEF) $(TOP_CHANNEL_FILES) FORCE
 $(TOP_CTS)/rfdac_top.odb: $(STAMPS)/cts-top
 	$(call top_stage,flow/top/cts.tcl,FLOW_DEF=$(TOP_PLACED_DEF),$(TOP_CTS))
 
-route-top: $(TOP_ROUTE)/rfdac_top.def
+detail-route-top: $(TOP_ROUTING)/rfdac_top.def
 
 TOP_ROUTE_INPUTS := $(TOP_CTS)/rfdac_top.odb $(TOP_CHANNEL_FILES) $(TOP_SDCS) flow/top/route.tcl $(TOP_STAGE_SCRIPTS)
 
 $(STAMPS)/route-top: $(TOP_CTS)/rfdac_top.odb FORCE
-	@$(call stamp,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE) $(TOP_STAGE_SETTINGS))
+	@$(call stamp,$(TOP_ROUTE_INPUTS),$(TOP_ROUTING) $(TOP_STAGE_SETTINGS))
 
-$(TOP_ROUTE)/rfdac_top.def: $(STAMPS)/route-top
-	$(call top_stage,flow/top/route.tcl,FLOW_DB=$(TOP_CTS)/rfdac_top.odb,$(TOP_ROUTE))
+$(TOP_ROUTING)/rfdac_top.def: $(STAMPS)/route-top
+	$(call top_stage,flow/top/route.tcl,FLOW_DB=$(TOP_CTS)/rfdac_top.odb,$(TOP_ROUTING))
+
+# Post-route ECO of the top
+route-top eco-top: $(TOP_ROUTE)/rfdac_top.def
+
+TOP_ECO_INPUTS := $(TOP_ROUTING)/rfdac_top.odb $(TOP_ROUTING)/rfdac_top.spef $(TOP_CHANNEL_FILES) $(TOP_SDCS) \
+	flow/top/eco.tcl flow/route/eco_steps.tcl $(TOP_STAGE_SCRIPTS)
+
+$(STAMPS)/eco-top: $(TOP_ROUTING)/rfdac_top.def FORCE
+	@$(call stamp,$(TOP_ECO_INPUTS),$(TOP_ROUTE) $(TOP_STAGE_SETTINGS))
+
+$(TOP_ROUTE)/rfdac_top.def: $(STAMPS)/eco-top
+	export FLOW_SPEF=$(TOP_ROUTING)/rfdac_top.spef; \
+	$(call top_stage,flow/top/eco.tcl,FLOW_DB=$(TOP_ROUTING)/rfdac_top.odb,$(TOP_ROUTE))
 
 gds-top: $(TOP_ROUTE)/rfdac_top.gds
 
@@ -413,9 +452,9 @@ ci: ci-model ci-flow ci-route ci-function check-scan check-fourstate
 ci-model:
 	python3 model/test_model.py
 
-ci-route: route-channel gds-channel channel-views-routed route-top
-	python3 scripts/check_route.py --level rfdac_channel --log $(CHANNEL_ROUTE)/route.log
-	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTE)/route.log
+ci-route: route-channel gds-channel channel-views-routed route-top check-floorplan-channel-routed
+	python3 scripts/check_route.py --level rfdac_channel --log $(CHANNEL_ROUTING)/route.log --log $(CHANNEL_ROUTE)/eco.log
+	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTING)/route.log --log $(TOP_ROUTE)/eco.log
 
 ci-function:
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --only lock,design,bench,coverage,mutants \
@@ -477,9 +516,9 @@ check-flat-timing: private LAYOUT_THREADS = 4
 check-flat-timing: $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTE)/rfdac_channel.def
 	python3 scripts/flat_timing.py \
 		--top-netlist $(TOP_ROUTE)/rfdac_top.v --top-spef $(TOP_ROUTE)/rfdac_top.spef \
-		--top-log $(TOP_ROUTE)/route.log \
+		--top-log $(TOP_ROUTE)/eco.log \
 		--partition-netlist $(CHANNEL_ROUTE)/rfdac_channel.v --partition-spef $(CHANNEL_ROUTE)/rfdac_channel.spef \
-		--partition-log $(CHANNEL_ROUTE)/route.log \
+		--partition-log $(CHANNEL_ROUTE)/eco.log \
 		--corner ss '$(KIT_LIBS) $(MACRO_LIBS)' --corner ff '$(FAST_LIBS) $(MACRO_LIBS)' \
 		--session '$(call layout,scripts/flat_timing.tcl,{log})' \
 		--out $(FLAT_TIMING_OUT)

@@ -31,40 +31,48 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--log", required=True)
+    parser.add_argument("--log", required=True, action="append",
+                        help="a stage's log; where several report an item, the last one counts")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
     results = []
 
-    # collect the stage's own report lines
+    # collect the stages' own report lines
     violations = None
     antennas = None
     wrote = False
     scenes = []
     flop_setup = {}
     slvt = None
-    with open(args.log) as handle:
-        for line in handle:
-            match = VIOLATIONS.match(line)
-            if match:
-                violations = int(match.group(1))
-            match = ANTENNAS.match(line)
-            if match:
-                antennas = int(match.group(1))
-            match = SCENE.match(line)
-            if match:
-                scenes.append((match.group(1), float(match.group(3)), float(match.group(4))))
-            match = FLOP_SETUP.match(line)
-            if match:
-                flop_setup[match.group(1)] = float(match.group(3))
-            if WROTE.match(line):
-                wrote = True
-            match = THRESHOLDS.match(line)
-            if match:
-                shares = dict(re.findall(r"(\w+) ([\d.]+)%", match.group(1)))
-                slvt = float(shares["SLVT"]) if "SLVT" in shares else None
+    for log in args.log:
+        log_scenes = []
+        log_flop_setup = {}
+        with open(log) as handle:
+            for line in handle:
+                match = VIOLATIONS.match(line)
+                if match:
+                    violations = int(match.group(1))
+                match = ANTENNAS.match(line)
+                if match:
+                    antennas = int(match.group(1))
+                match = SCENE.match(line)
+                if match:
+                    log_scenes.append((match.group(1), float(match.group(3)), float(match.group(4))))
+                match = FLOP_SETUP.match(line)
+                if match:
+                    log_flop_setup[match.group(1)] = float(match.group(3))
+                if WROTE.match(line):
+                    wrote = True
+                match = THRESHOLDS.match(line)
+                if match:
+                    shares = dict(re.findall(r"(\w+) ([\d.]+)%", match.group(1)))
+                    slvt = float(shares["SLVT"]) if "SLVT" in shares else None
+        if log_scenes:
+            scenes = log_scenes
+            flop_setup = log_flop_setup
+        print(f"check_route: read {log}")
 
     # judge each item; a missing line is a miss
     results.append(("routed", wrote, "the routed DEF was written" if wrote else "no routed DEF in the log"))

@@ -8,8 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/rfdac_channel/synth/rfdac_channel.v"
-def = "$build/rfdac_channel/route/rfdac_channel.def"
-gds = "$build/rfdac_channel/route/rfdac_channel.gds"
+def = "$build/rfdac_channel/eco/rfdac_channel.def"
+gds = "$build/rfdac_channel/eco/rfdac_channel.gds"
 
 # Modes
 [[mode]]

@@ -10,8 +10,8 @@ build = "build"
 
 [files]
 synth = "$build/rfdac_top/synth/rfdac_top.v"
-def = "$build/rfdac_top/route/rfdac_top.def"
-gds = "$build/rfdac_top/route/rfdac_top.gds"
+def = "$build/rfdac_top/eco/rfdac_top.def"
+gds = "$build/rfdac_top/eco/rfdac_top.gds"
 
 # Modes
 [[mode]]
@@ -50,7 +50,7 @@ output_ns = [0.0, 0.05]
 [[macro]]
 name = "rfdac_channel"
 lef = "$build/rfdac_channel/views_routed/rfdac_channel.lef"
-gds = "$build/rfdac_channel/route/rfdac_channel.gds"
+gds = "$build/rfdac_channel/eco/rfdac_channel.gds"
 lib = { slow = "$build/rfdac_channel/views_routed/rfdac_channel_ss.lib", typical = "$build/rfdac_channel/views_routed/rfdac_channel_tt.lib", fast = "$build/rfdac_channel/views_routed/rfdac_channel_ff.lib" }
 report = "$build/signoff/rfdac_channel/report.json"
 

@@ -19,6 +19,12 @@ set hold_margin 30
 set slew_margin 10
 set cap_margin 10
 
+# Post-route ECO
+# A repair after routing aims a few ps past zero, since each added cell
+# costs a detailed route of its nets.
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # Routing
 # The global router keeps a fifth of each layer for the detailed router. At
 # the platform's quarter, two gcell edges at the mouth of a macro channel

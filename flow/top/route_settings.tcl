@@ -80,3 +80,9 @@ set filler_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Reports
 set window_skipped_ports {core_clk pclk tck core_rst_n presetn trst_n test_mode scan_en}
+
+# Post-route ECO
+# A repair after routing aims a few ps past zero, since each added cell
+# costs a detailed route of its nets.
+set eco_setup_margin 5
+set eco_hold_margin 5
