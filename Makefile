@@ -480,17 +480,59 @@ $(CHANNEL_ROUTE)/rfdac_channel.v: $(CHANNEL_ROUTE)/rfdac_channel.def ;
 $(TOP_ROUTE)/rfdac_top.v: $(TOP_ROUTE)/rfdac_top.def ;
 
 # March C- through the TAP on the routed netlists
-# Both runs start March C- through the TAP and read done and the 64 fail bits
-# back, first with every macro sound, then with one bit of one macro held at
-# 0, which must fail alone.
-.PHONY: check-mbist
+# The SVF files are written from the TAP's registers, and the bench replays
+# them: every macro sound, then one bit of one macro held at 0, which must
+# fail alone, then the stuck run's file on sound macros, which must differ in
+# that fail bit alone. Polling runs measure when the result can be read, and
+# the file's wait must be 1.5 times that.
+.PHONY: check-mbist mbist-svf
 
-MBIST_OUT ?= $(BUILD)/mbist
+MBIST_OUT         ?= $(BUILD)/mbist
+MBIST_FAULT_MACRO := u_ch5.u_lut.u_ram_a1
+MBIST_FAULT_BIT   := 3
 
-check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v
+mbist-svf: $(MBIST_OUT)/rfdac_mbist.svf
+
+$(MBIST_OUT)/rfdac_mbist.svf: tests/mbist/write_svf.py
+	python3 tests/mbist/write_svf.py --out $@
+
+$(MBIST_OUT)/rfdac_mbist_stuck.svf: tests/mbist/write_svf.py Makefile
+	python3 tests/mbist/write_svf.py --failing $(MBIST_FAULT_MACRO) --out $@
+
+check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v \
+		$(MBIST_OUT)/rfdac_mbist.svf $(MBIST_OUT)/rfdac_mbist_stuck.svf
 	$(SIM_CHECK_ENV) python3 tests/mbist/run_mbist.py \
 		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
-		--out $(MBIST_OUT)
+		--svf $(MBIST_OUT)/rfdac_mbist.svf --stuck-svf $(MBIST_OUT)/rfdac_mbist_stuck.svf \
+		--fault $(MBIST_FAULT_MACRO).u_macro:$(MBIST_FAULT_BIT) --out $(MBIST_OUT)
+
+# Scan description and capture simulation
+# The description traces every chain of the last netlists from its scan_in
+# port to its scan_out port and lists the 36 chains as the top's ports see
+# them. The capture check loads a pattern through the description, pulses
+# core_clk twice so that an alignment entry written in the first capture is
+# read in the second, and unloads. It runs the sound top, copies with a
+# stuck latch and a stuck entry gate, and the same with one capture.
+.PHONY: scan-description check-scan-capture
+
+SCAN_DESCRIPTION := $(SCAN_OUT)/scan_description.json
+SCAN_CAPTURE_OUT ?= $(SCAN_OUT)/capture
+
+$(TOP_PLACE)/scan_chains.txt: $(TOP_PLACE)/rfdac_top.def ;
+$(CHANNEL_PLACE)/scan_chains.txt: $(CHANNEL_PLACE)/rfdac_channel.def ;
+
+scan-description: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v $(TOP_PLACE)/scan_chains.txt \
+		$(CHANNEL_PLACE)/scan_chains.txt scripts/scan_description.py
+	python3 scripts/scan_description.py --top-netlist $(TOP_ROUTE)/rfdac_top.v \
+		--top-chains $(TOP_PLACE)/scan_chains.txt --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
+		--channel-chains $(CHANNEL_PLACE)/scan_chains.txt --out $(SCAN_OUT)
+
+check-scan-capture: $(SCAN_DESCRIPTION)
+	$(SIM_CHECK_ENV) python3 tests/scan/run_scan_capture.py --description $(SCAN_DESCRIPTION) \
+		--top-netlist $(TOP_ROUTE)/rfdac_top.v --channel-netlist $(CHANNEL_ROUTE)/rfdac_channel.v \
+		--out $(SCAN_CAPTURE_OUT)
 
 # Placement legality of the routed top
 # Sign-off's placement check stops on the top, whose rows stop under the

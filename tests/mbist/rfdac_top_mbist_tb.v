@@ -11,18 +11,11 @@ module rfdac_top_mbist_tb;
   // Minimum reset lengths
   localparam CORE_RESET_CYCLES = 128;
   localparam PCLK_RESET_CYCLES = 4;
-  localparam TCK_RESET_CYCLES  = 4;
 
   // March length and time-out
   localparam OPERATIONS     = 2560;
   localparam RUN_CYCLES     = 2568;
-  localparam TIMEOUT_CYCLES = 4 * RUN_CYCLES;
   localparam real WATCHDOG_NS = 40000.0;
-
-  localparam [3:0]  IR_IDCODE       = 4'b0001;
-  localparam [3:0]  IR_MBIST_CTRL   = 4'b1000;
-  localparam [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam [31:0] IDCODE_VALUE    = 32'h1DAC_7001;
 
   reg  core_clk = 1'b0;
   reg  pclk = 1'b0;
@@ -40,8 +33,8 @@ module rfdac_top_mbist_tb;
   wire  [31:0] apb_prdata;
   wire         apb_pready;
   wire         apb_pslverr;
-  wire         tap_tms;
-  wire         tap_tdi;
+  reg          tap_tms = 1'b1;
+  reg          tap_tdi = 1'b0;
   wire         tap_tdo;
   wire  [35:0] scan_out;
 
@@ -76,13 +69,6 @@ module rfdac_top_mbist_tb;
     .scan_en      (1'b0),
     .scan_in      (36'd0),
     .scan_out     (scan_out)
-  );
-
-  rfdac_top_tap_driver tap (
-    .tck (tck),
-    .tms (tap_tms),
-    .tdi (tap_tdi),
-    .tdo (tap_tdo)
   );
 
   // Monitors at every partition's pins and every macro
@@ -163,28 +149,14 @@ module rfdac_top_mbist_tb;
     end
   endtask
 
-  function automatic string macro_name(input integer index);
-    macro_name = $sformatf("u_ch%0d.u_lut.u_ram_%s%0d", index / 8, index % 8 < 4 ? "a" : "b", index % 4);
-  endfunction
-
-  function automatic string fail_list(input [63:0] fail);
-    integer k;
-    begin
-      fail_list = "";
-      for (k = 0; k < 64; k = k + 1)
-        if (fail[k] !== 1'b0)
-          fail_list = {fail_list, fail_list.len() == 0 ? "" : ", ",
-                       $sformatf("%0d (%0s)%0s", k, macro_name(k), fail[k] === 1'b1 ? "" : " unknown")};
-      if (fail_list.len() == 0)
-        fail_list = "none";
-    end
-  endfunction
+  integer unknown_count = 0;
+  integer active_outside_shift = 0;
 
   task finish_run;
     begin
-      check("tdo", tap.unknown_count == 0 && tap.active_outside_shift == 0,
+      check("tdo", unknown_count == 0 && active_outside_shift == 0,
             $sformatf("%0d unknown bits in scans, %0d cycles not 0 outside Shift-IR and Shift-DR",
-                      tap.unknown_count, tap.active_outside_shift));
+                      unknown_count, active_outside_shift));
       $display("mbist: checked %0d, failed %0d, %0.1f ns, %0d core cycles", checks, failures, $realtime, core_edges);
       $display("%0s", failures == 0 ? "MBIST PASS" : "MBIST FAIL");
       $finish;
@@ -199,8 +171,8 @@ module rfdac_top_mbist_tb;
 
   // Resets at their minimum lengths
   // All three start asserted and each is released at a falling edge of its
-  // own clock, away from the edges that capture it. TMS stays 1, so the TAP
-  // leaves reset in Test-Logic-Reset.
+  // own clock, away from the edges that capture it. trst_n stays asserted
+  // until the TAP sequence releases it.
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
@@ -215,89 +187,110 @@ module rfdac_top_mbist_tb;
     $display("mbist: presetn released at %0.1f ns after %0d pclk cycles", $realtime, PCLK_RESET_CYCLES);
   end
 
-  initial begin
-    repeat (TCK_RESET_CYCLES) @(posedge tck);
-    @(negedge tck);
-    trst_n = 1'b1;
-    $display("mbist: trst_n released at %0.1f ns after %0d tck cycles", $realtime, TCK_RESET_CYCLES);
-  end
+  always @(posedge trst_n)
+    $display("mbist: trst_n released at %0.1f ns", $realtime);
 
-  // March C- through the TAP
-  reg   [63:0] expected_fail;
-  reg    [3:0] captured_ir;
-  reg  [127:0] scanned;
-  reg   [66:0] status;
-  reg          done;
-  reg          rejected;
-  reg          pending;
+  // March C- through the TAP sequence
+  // Each vector is one tck cycle: trst_n, TMS and TDI change at the falling
+  // edge, and TDO is read halfway to the rising edge. A vector marked as the
+  // start's Update-DR records the core edge of its rising edge.
+  string       vector_name;
+  integer      vector_file;
+  integer      vector_count;
+  integer      fields;
+  integer      vector;
+  integer      next_trst_n;
+  integer      next_tms;
+  integer      next_tdi;
+  integer      next_expect;
+  integer      next_shift;
+  integer      next_mark;
+  integer      next_command;
+  integer      command;
+  integer      scan_bits;
+  integer      scan_differ;
+  string       scan_read;
+  reg          tdo_bit;
   integer      start_edge;
-  integer      done_edge;
-  integer      polls;
-  integer      waited;
+
+  task end_scan;
+    begin
+      if (scan_bits > 0)
+        check($sformatf("scan %0d", command), scan_differ == 0,
+              $sformatf("%0d bits read %0s, %0d differ from the file", scan_bits, scan_read, scan_differ));
+      scan_bits = 0;
+      scan_differ = 0;
+      scan_read = "";
+    end
+  endtask
 
   initial begin : march
-    if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
-      check("expected fail bits", 1'b0, "no +expect_fail=<64-bit hex> given");
+    start_edge = -1;
+    command = -1;
+    scan_bits = 0;
+    scan_differ = 0;
+    scan_read = "";
+    if (!$value$plusargs("vectors=%s", vector_name)) begin
+      check("vectors", 1'b0, "no +vectors=<file> given");
       finish_run;
     end
-    $display("mbist: expecting fail bits %h: %0s", expected_fail, fail_list(expected_fail));
+    vector_file = $fopen(vector_name, "r");
+    if (vector_file == 0) begin
+      check("vectors", 1'b0, $sformatf("cannot open %0s", vector_name));
+      finish_run;
+    end
+    fields = $fscanf(vector_file, "%d\n", vector_count);
+    if (fields != 1) begin
+      check("vectors", 1'b0, $sformatf("no vector count in %0s", vector_name));
+      finish_run;
+    end
 
-    // Leave all resets and settle the synchronizers
-    wait (core_rst_n === 1'b1 && presetn === 1'b1 && trst_n === 1'b1);
+    // Leave the core and APB resets and settle the synchronizers
+    wait (core_rst_n === 1'b1 && presetn === 1'b1);
     repeat (16) @(posedge core_clk);
     watching = 1'b1;
-    tap.idle(2);
+    $display("mbist: replaying %0d tck cycles from %0s at %0.1f ns", vector_count, vector_name, $realtime);
 
-    // Identify the TAP
-    tap.shift_dr(32, 128'h0, scanned);
-    check("idcode", scanned[31:0] === IDCODE_VALUE, $sformatf("IDCODE %h after reset", scanned[31:0]));
+    for (vector = 0; vector < vector_count; vector = vector + 1) begin
+      fields = $fscanf(vector_file, "%d %d %d %d %d %d %d\n", next_trst_n, next_tms, next_tdi, next_expect,
+                       next_shift, next_mark, next_command);
+      if (fields != 7) begin
+        check("vectors", 1'b0, $sformatf("vector %0d of %0d unreadable", vector, vector_count));
+        finish_run;
+      end
+      if (next_command != command) begin
+        end_scan;
+        command = next_command;
+      end
 
-    // Status before any start
-    tap.shift_ir(IR_MBIST_STATUS, captured_ir);
-    check("ir capture", captured_ir === 4'b0001, $sformatf("IR captured %b", captured_ir));
-    tap.shift_dr(67, 128'h0, scanned);
-    status = scanned[66:0];
-    check("status after reset", status === 67'h0,
-          $sformatf("done %b rejected %b pending %b fail %h", status[0], status[1], status[2], status[66:3]));
+      @(negedge tck);
+      trst_n = next_trst_n != 0;
+      tap_tms = next_tms != 0;
+      tap_tdi = next_tdi != 0;
+      #5.0;
+      tdo_bit = tap_tdo;
+      if (next_shift != 0) begin
+        scan_bits = scan_bits + 1;
+        scan_read = $sformatf("%0s%b", scan_read, tdo_bit);
+        if (tdo_bit !== 1'b0 && tdo_bit !== 1'b1)
+          unknown_count = unknown_count + 1;
+        if (next_expect != 2 && tdo_bit !== next_expect[0])
+          scan_differ = scan_differ + 1;
+      end else if (tdo_bit !== 1'b0) begin
+        active_outside_shift = active_outside_shift + 1;
+      end
 
-    // Start through MBIST_CTRL
-    tap.shift_ir(IR_MBIST_CTRL, captured_ir);
-    tap.shift_dr(1, 128'h1, scanned);
-    start_edge = core_edges;
-    $display("mbist: start written through MBIST_CTRL at %0.1f ns, core edge %0d", $realtime, start_edge);
-
-    // Poll done, rejected and pending until the result arrives or time runs out
-    tap.shift_ir(IR_MBIST_STATUS, captured_ir);
-    polls = 0;
-    pending = 1'b1;
-    done = 1'b0;
-    rejected = 1'b0;
-    waited = 0;
-    while (pending === 1'b1 && waited <= TIMEOUT_CYCLES) begin
-      tap.shift_dr(3, 128'h0, scanned);
-      {pending, rejected, done} = scanned[2:0];
-      polls = polls + 1;
-      waited = core_edges - start_edge;
-      $display("mbist: poll %0d at %0d core cycles after the start: done %b rejected %b pending %b",
-               polls, waited, done, rejected, pending);
-      if (pending === 1'b1 && done !== 1'b0)
-        check("poll", 1'b0, "done shown while the start is pending");
-      if (pending !== 1'b0 && pending !== 1'b1)
-        check("poll", 1'b0, "pending unknown");
+      if (next_mark != 0) begin
+        @(posedge tck);
+        start_edge = core_edges;
+        $display("mbist: start at the Update-DR of vector %0d, %0.1f ns, core edge %0d", vector, $realtime,
+                 start_edge);
+      end
     end
-    done_edge = core_edges;
-    check("result in time", pending === 1'b0,
-          $sformatf("%0d polls, result %0s within %0d core cycles", polls,
-                    pending === 1'b0 ? "seen" : "not seen", TIMEOUT_CYCLES));
-
-    // Read all 67 bits and judge them
-    tap.shift_dr(67, 128'h0, scanned);
-    status = scanned[66:0];
-    check("done", status[0] === 1'b1, $sformatf("done %b", status[0]));
-    check("rejected", status[1] === 1'b0, $sformatf("rejected %b", status[1]));
-    check("pending", status[2] === 1'b0, $sformatf("pending %b", status[2]));
-    check("fail bits", status[66:3] === expected_fail,
-          $sformatf("fail %h, set: %0s; expected %h", status[66:3], fail_list(status[66:3]), expected_fail));
+    end_scan;
+    $fclose(vector_file);
+    $display("mbist: replayed %0d tck cycles, %0.1f ns", vector, $realtime);
+    check("start", start_edge >= 0, start_edge >= 0 ? "the sequence starts a run" : "no start marked");
 
     // Run length at the pins
     // bist_mode reaches the pins one edge after the accepting edge A and
@@ -305,13 +298,10 @@ module rfdac_top_mbist_tb;
     check("run length", pin_mode_first > start_edge && pin_mode_last - pin_mode_first + 1 == RUN_CYCLES,
           $sformatf("bist_mode at the pins from edge %0d to %0d, %0d cycles", pin_mode_first, pin_mode_last,
                     pin_mode_last - pin_mode_first + 1));
-    if (pin_mode_first >= 0) begin
+    if (pin_mode_first >= 0 && start_edge >= 0) begin
       $display("mbist: FIGURE accept_cycles %0d", pin_mode_first - 1 - start_edge);
       $display("mbist: FIGURE done_cycles %0d", pin_mode_last - pin_mode_first + 1);
-    end
-    if (pending === 1'b0) begin
-      $display("mbist: FIGURE tap_done_cycles %0d", done_edge - start_edge);
-      $display("mbist: FIGURE polls %0d", polls);
+      $display("mbist: FIGURE start_to_done_cycles %0d", pin_mode_last - start_edge);
     end
 
     // Operation counts at every partition and macro
