@@ -616,7 +616,9 @@ ci: equivalence check-mbist check-placement-top check-bridge-mutant
 # set when no command is taken) alive. The proof runs the configuration path
 # of the RTL in the interface's clocks and reset lengths, with a witness that
 # the path works there and a control without the reset lengths, which must
-# fail (tests/formal).
+# fail (tests/formal). Two more jobs let pclk run slower and prove the core
+# reset's bound of three pclk edges: at three no access outlives the reset,
+# and at two one must. Three jobs run at a time, each within its own limit.
 .PHONY: check-bridge-mutant
 
 check-bridge-mutant:

@@ -219,15 +219,21 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        start, and ``test=mbist_fault`` (pass)
    * - P1
      - The plan holds ``core_rst_n`` for 128 core cycles, long enough for two
-       ``pclk`` periods. With ``pclk`` free to run slower, a reset of 128
-       core cycles that spans three ``pclk`` edges lets a CFG_DATA access
-       that starts in its first ``pclk`` cycles, while the APB half still
-       reads the core side as ready, reach the core side twice after the
-       release, which the interface rules out.
+       ``pclk`` periods. The APB half of the bridge clears its request only
+       at the third ``pclk`` edge after the reset falls. With ``pclk`` free
+       to run slower, a reset of 128 core cycles that spans two ``pclk``
+       edges releases the core half first, so a CFG_DATA access that starts
+       in the reset's first ``pclk`` cycle, or the completed access before
+       it, reaches the core side once or twice after the release, which the
+       interface rules out.
      - moderate
-     - None: at the specified ``pclk`` of 10 ns the reset spans 11 or 12
-       ``pclk`` cycles, where the proof holds. The slowest ``pclk`` that
-       still holds was not determined.
-     - ``make check-bridge-mutant``: its job ``invariants`` at 11 or 12
-       ``core_clk`` edges a ``pclk`` cycle passes, and its job
-       ``slow_pclk``, without that bound, fails as listed here.
+     - Settled as a requirement on the integrator, with no RTL change.
+       ``core_rst_n`` stays low across at least three ``pclk`` rising edges
+       as well as 128 core cycles, which a reset longer than three ``pclk``
+       periods meets at any phase. At the specified 10 ns the 128 cycles
+       span 11 or 12 edges and are enough for any ``pclk`` of 27 MHz or
+       faster.
+     - ``make check-bridge-mutant`` with ``pclk`` free to run slower: its
+       job ``reset_3_pclk`` proves that no command reaches the core side
+       after a release unless an access started after it (passes), and its
+       job ``reset_2_pclk`` fails with a trace of such a command, as it must.

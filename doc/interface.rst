@@ -47,7 +47,8 @@ Top ports
      - in
      - 1
      - asynchronous
-     - core reset, active low, at least 128 cycles
+     - core reset, active low, at least 128 cycles and three ``pclk``
+       rising edges
    * - ``presetn``
      - in
      - 1
@@ -696,6 +697,21 @@ Resets at the ports
    * - MBIST port
      - registered inputs 0, fail bits 0
      - as the configuration port
+
+You must hold ``core_rst_n`` low for at least 128 ``core_clk`` cycles and
+across at least three rising edges of ``pclk``. The APB half of the bridge
+clears its request at the third ``pclk`` edge after ``core_rst_n`` falls. If
+the core half leaves reset before that edge, a CFG_DATA access that meets the
+reset, or the completed access before it, is carried out after the release,
+once or twice. A reset longer than three ``pclk`` periods spans three edges
+at any phase. At the specified 10 ns the 128 cycles (115.7 ns) span 11 or 12
+``pclk`` edges, and they are enough for any ``pclk`` of 27 MHz or faster.
+With a slower ``pclk`` you hold ``core_rst_n`` for longer than three of its
+periods. ``make check-bridge-mutant`` proves the bound with ``pclk`` free to
+run at 100 MHz or any slower rate. Its job ``reset_3_pclk`` proves that no
+command reaches the core side after a release unless an APB access started
+after it, and its job ``reset_2_pclk`` fails with a trace in which a reset
+across two ``pclk`` edges lets such an access through.
 
 These figures hold in the functional modes. In test mode (``test_mode`` = 1)
 every reset synchronizer is bypassed, the minimum lengths do not apply, and a

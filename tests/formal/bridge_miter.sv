@@ -17,7 +17,8 @@
 // CORE_RESET_EDGES core_clk edges (128) once they fall. Either reset may
 // fall or rise at any time otherwise. CORE_STAGES sets the synchronizers
 // into core_clk; the design has 3. PCLK_BOUNDED at 0 lets pclk run any
-// slower, which shows the weakness of design review row P1.
+// slower, and CORE_RESET_PCLK_EDGES then holds core_rst_n low across at
+// least that many rising edges of pclk, counted after the fall.
 //
 // CHECK selects what is proved:
 //   0  three invariants of copy a: a command and an answer never meet in
@@ -28,12 +29,17 @@
 //      every cycle with no command; that is set again from the second cycle
 //      after the release on, since the first has no command, and it is
 //      cleared only where a command meets an answer, which never happens.
+//      CHECK 0 also proves that no command is taken after a release of
+//      either reset unless an APB access started after that release, so an
+//      access that meets a reset is never carried out after it.
 //   1  the outputs of both copies agree (the APB answer and every signal
 //      that leaves the master), given the invariants of CHECK 0.
 //   2  the same with no invariants given.
 //   3  a witness that the environment lets the path work: fails with a
 //      trace in which, after a second presetn, an APB access to CFG_DATA
 //      ends without error, which needs an answer of the core side.
+//   4  only the last property of CHECK 0, no command after a release
+//      without an access started after it.
 
 module bridge_miter #(
   parameter CORE_STAGES = 3,
@@ -42,7 +48,8 @@ module bridge_miter #(
   parameter CORE_RESET_EDGES = 128,
   parameter FREE_DATA = 1,
   parameter CHECK = 1,
-  parameter PCLK_BOUNDED = 1
+  parameter PCLK_BOUNDED = 1,
+  parameter CORE_RESET_PCLK_EDGES = 0
 ) (
   input  wire         pclk,
   input  wire         core_clk,
@@ -122,7 +129,7 @@ module bridge_miter #(
     .top_rdata(top_rdata), .top_error(top_error),
     .idle(idle_a), .cfg_valid(cfg_valid_a), .cfg_write(cfg_write_a), .cfg_addr(cfg_addr_a),
     .cfg_wdata(cfg_wdata_a), .top_valid(top_valid_a),
-    .core_up(core_up_a), .cmd_seen(cmd_a), .ans_seen(ans_a)
+    .core_up(core_up_a), .cmd_seen(cmd_a), .ans_seen(ans_a), .start_seen(start_a)
   );
 
   bridge_stack #(.MUTANT(1), .CORE_STAGES(CORE_STAGES)) u_b (
@@ -133,13 +140,13 @@ module bridge_miter #(
     .top_rdata(top_rdata), .top_error(top_error),
     .idle(idle_b), .cfg_valid(cfg_valid_b), .cfg_write(cfg_write_b), .cfg_addr(cfg_addr_b),
     .cfg_wdata(cfg_wdata_b), .top_valid(top_valid_b),
-    .core_up(), .cmd_seen(), .ans_seen()
+    .core_up(), .cmd_seen(), .ans_seen(), .start_seen()
   );
 
   // Copy a's command and answer, and a monitor of its outstanding command
   // with the bridge's own rule: set by a command, cleared by an answer
   // taken, cleared while the core half is in reset.
-  wire core_up_a, cmd_a, ans_a;
+  wire core_up_a, cmd_a, ans_a, start_a;
   reg  outstanding_a = 1'b0;
   reg  core_up_q_a = 1'b0;
 
@@ -193,6 +200,7 @@ module bridge_miter #(
   reg [3:0] core_edges_since_pclk = 4'd15;
   reg [2:0] presetn_low_edges = 3'd0;
   reg [7:0] core_rst_low_edges = 8'd0;
+  reg [2:0] core_rst_low_pclk_edges = 3'd0;
   wire      pclk_rise = pclk & ~pclk_q;
   wire      core_rise = core_clk & ~core_clk_q;
 
@@ -213,6 +221,11 @@ module bridge_miter #(
       core_rst_low_edges <= 8'd0;
     else if (core_rise && core_rst_low_edges != CORE_RESET_EDGES)
       core_rst_low_edges <= core_rst_low_edges + 8'd1;
+    // count pclk edges after the fall only
+    if (core_rst_n)
+      core_rst_low_pclk_edges <= 3'd0;
+    else if (pclk_rise && !core_rst_n_q && core_rst_low_pclk_edges != 3'd7)
+      core_rst_low_pclk_edges <= core_rst_low_pclk_edges + 3'd1;
   end
 
   always @(*) begin
@@ -224,9 +237,32 @@ module bridge_miter #(
     if (RESET_LENGTHS) begin
       if (presetn && !presetn_q)
         assume (presetn_low_edges == 3'd4);
-      if (core_rst_n && !core_rst_n_q)
+      if (core_rst_n && !core_rst_n_q) begin
         assume (core_rst_low_edges == CORE_RESET_EDGES);
+        assume (core_rst_low_pclk_edges >= CORE_RESET_PCLK_EDGES);
+      end
     end
+  end
+
+  // Accesses started since both resets last rose and not yet taken by the
+  // core half. A flop takes at an edge the value of the step before it, so
+  // the monitor does the same.
+  reg        start_a_q = 1'b0;
+  reg        cmd_a_q = 1'b0;
+  reg  [1:0] fresh_starts = 2'd0;
+  wire       start_taken = pclk_rise & start_a_q;
+  wire       command_taken = core_rise & cmd_a_q;
+  wire       command_replayed = presetn & core_rst_n & command_taken & (fresh_starts == 2'd0);
+
+  always @($global_clock) begin
+    start_a_q <= start_a;
+    cmd_a_q <= cmd_a;
+    if (!presetn || !core_rst_n)
+      fresh_starts <= 2'd0;
+    else if (start_taken && fresh_starts != 2'd3)
+      fresh_starts <= fresh_starts + 2'd1;
+    else if (command_taken && fresh_starts != 2'd0)
+      fresh_starts <= fresh_starts - 2'd1;
   end
 
   wire same = (prdata_a == prdata_b) && (pready_a == pready_b) && (pslverr_a == pslverr_b) &&
@@ -259,6 +295,9 @@ module bridge_miter #(
         assert (!answer_alone);
         assert (!answer_meets_command);
         assert (!command_at_release);
+        assert (!command_replayed);
+      end else if (CHECK == 4) begin
+        assert (!command_replayed);
       end else if (CHECK == 1 || CHECK == 2) begin
         if (CHECK == 1) begin
           assume (!answer_alone);
@@ -302,7 +341,8 @@ module bridge_stack #(
   output wire         top_valid,
   output wire         core_up,
   output wire         cmd_seen,
-  output wire         ans_seen
+  output wire         ans_seen,
+  output wire         start_seen
 );
 
   wire core_rst_core_n, presetn_core_n, presetn_pclk_n, core_rst_pclk_n;
@@ -318,6 +358,7 @@ module bridge_stack #(
   assign core_up = presetn_core_n & core_rst_core_n;
   assign cmd_seen = cmd_valid;
   assign ans_seen = ans_valid;
+  assign start_seen = req_start;
 
   rfdac_reset_sync #(.STAGES(CORE_STAGES)) u_core_rst_sync (
     .clk(core_clk), .rst_n_in(core_rst_n), .test_mode(1'b0), .rst_n_out(core_rst_core_n));

@@ -1,27 +1,9 @@
 #!/usr/bin/env python3
-"""Prove top mutant 21 equivalent to the design in the interface's use.
-
-Writes the mutant bridge (bridge_mutant.py) and SymbiYosys jobs on
-bridge_miter.sv into the output folder, runs them side by side, and checks
-each job's verdict:
-
-  invariants  CHECK 0 in the interface's environment: must PASS, a proof by
-              PDR that the three invariants hold in every reachable state
-  witness     CHECK 3: must FAIL, with a trace in which the path serves a
-              CFG_DATA access after a second presetn, so that the
-              environment is not empty
-  control     CHECK 0 with the reset lengths left out: must FAIL, which shows
-              that the check can fail and that the proof rests on them
-  slow_pclk   CHECK 0 with pclk free to run slower than the interface's:
-              FAILS, the listed weakness of design review row P1. Should it
-              pass, the weakness is gone and this check fails, so that the
-              documents are brought up to date.
-
-Anything else, an error, a time-out or an undecided proof, fails the check.
-"""
+"""Proof of top mutant 21 and of the core reset's pclk bound."""
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -31,16 +13,28 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 RTL = ["rfdac_reset_sync.v", "rfdac_sync.v", "rfdac_apb_regs.v", "rfdac_cfg_bridge.v", "rfdac_cfg_master.v"]
 INTERFACE = {"CORE_STAGES": 3, "PCLK_RATIO": 11, "CORE_RESET_EDGES": 128, "FREE_DATA": 1}
 
-JOBS = {
-    # name: (parameters, expected status)
-    "invariants": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=0), "PASS"),
-    "witness": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=3), "FAIL"),
-    "control": (dict(INTERFACE, RESET_LENGTHS=0, CHECK=0), "FAIL"),
-    "slow_pclk": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=0, PCLK_BOUNDED=0), "FAIL"),
-}
+# Fewest pclk rising edges that core_rst_n must span (the interface, section
+# Resets at the ports). Both jobs on it let pclk run at any speed below the
+# interface's.
+RESET_PCLK_EDGES = 3
+SLOW_PCLK = dict(INTERFACE, RESET_LENGTHS=1, PCLK_BOUNDED=0)
 
-# jobs whose failure is a weakness listed in the documents
-LISTED = {"slow_pclk": "listed weakness, design review row P1"}
+# Jobs, longest first
+# name: (parameters, expected status, time limit in seconds)
+JOBS = {
+    # an access that meets a core reset one pclk edge too short runs after the release
+    "reset_%d_pclk" % (RESET_PCLK_EDGES - 1):
+        (dict(SLOW_PCLK, CHECK=4, CORE_RESET_PCLK_EDGES=RESET_PCLK_EDGES - 1), "FAIL", 240),
+    # the path serves a CFG_DATA access after a second presetn
+    "witness": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=3), "FAIL", 180),
+    # the invariants and no access after a release, in the interface's use
+    "invariants": (dict(INTERFACE, RESET_LENGTHS=1, CHECK=0), "PASS", 180),
+    # the same at the bound, with pclk free to run slower
+    "reset_%d_pclk" % RESET_PCLK_EDGES:
+        (dict(SLOW_PCLK, CHECK=0, CORE_RESET_PCLK_EDGES=RESET_PCLK_EDGES), "PASS", 120),
+    # the invariants without the reset lengths
+    "control": (dict(INTERFACE, RESET_LENGTHS=0, CHECK=0), "FAIL", 120),
+}
 
 
 def write_job(out, name, params):
@@ -73,56 +67,63 @@ prep -top bridge_miter
     return path
 
 
+def verdict(out, name, elapsed):
+    expected, limit = JOBS[name][1], JOBS[name][2]
+    if elapsed is None:
+        return False, "FAIL %s: no verdict within its limit of %d s" % (name, limit)
+    text = open(os.path.join(out, name + ".log")).read()
+    match = re.findall(r"DONE \((\w+), rc=\d+\)", text)
+    status = match[-1] if match else "no verdict"
+    step = re.findall(r"failed assertion .* step (\d+)", text)
+    detail = (", trace of %s steps" % step[-1]) if step and status == "FAIL" else ""
+    if status == expected:
+        return True, "PASS %s: %s as expected%s, %.0f s of %d s" % (name, status, detail, elapsed, limit)
+    return False, "FAIL %s: %s, expected %s, %.0f s (log %s)" % (
+        name, status, expected, elapsed, os.path.join(out, name + ".log"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each job")
     parser.add_argument("--prover", default="sby", help="the model checker's command (tools/tools.mk)")
+    parser.add_argument("--jobs", type=int, default=3, help="jobs run side by side")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     subprocess.run([sys.executable, os.path.join(HERE, "bridge_mutant.py"),
                     os.path.join(ROOT, "rtl", "rfdac_cfg_bridge.v"),
                     os.path.join(out, "rfdac_cfg_bridge_m21.v")], check=True)
-    procs = {}
-    for name, (params, _) in JOBS.items():
-        sby = write_job(out, name, params)
-        log = open(os.path.join(out, name + ".log"), "w")
-        procs[name] = (subprocess.Popen([args.prover, "-f", sby], cwd=out, stdout=log, stderr=subprocess.STDOUT),
-                       time.time())
+
+    # Run the jobs, at most --jobs at a time
+    # A job past its limit is stopped with its whole process group, since the
+    # prover runs as a child of its own.
+    waiting = list(JOBS)
+    running = {}
     finished = {}
-    while len(finished) < len(procs):
-        for name, (proc, start) in procs.items():
-            if name in finished:
-                continue
+    while waiting or running:
+        while waiting and len(running) < args.jobs:
+            name = waiting.pop(0)
+            sby = write_job(out, name, JOBS[name][0])
+            log = open(os.path.join(out, name + ".log"), "w")
+            proc = subprocess.Popen([args.prover, "-f", sby], cwd=out, stdout=log, stderr=subprocess.STDOUT,
+                                    start_new_session=True)
+            running[name] = (proc, time.time())
+            print("formal: started %s, limit %d s" % (name, JOBS[name][2]), flush=True)
+        for name, (proc, start) in list(running.items()):
             if proc.poll() is not None:
                 finished[name] = time.time() - start
-            elif time.time() - start > args.timeout:
-                proc.kill()
+            elif time.time() - start > JOBS[name][2]:
+                os.killpg(proc.pid, signal.SIGKILL)
                 proc.wait()
                 finished[name] = None
+            else:
+                continue
+            del running[name]
+            passed, line = verdict(out, name, finished[name])
+            print("formal: " + line, flush=True)
         time.sleep(1)
-    failed = False
-    for name, (proc, start) in procs.items():
-        expected = JOBS[name][1]
-        elapsed = finished[name]
-        if elapsed is None:
-            print("formal: FAIL %s: no verdict within %d s" % (name, args.timeout))
-            failed = True
-            continue
-        text = open(os.path.join(out, name + ".log")).read()
-        match = re.findall(r"DONE \((\w+), rc=\d+\)", text)
-        status = match[-1] if match else "no verdict"
-        step = re.findall(r"failed assertion .* step (\d+)", text)
-        detail = (", trace of %s steps" % step[-1]) if step and status == "FAIL" else ""
-        if status == expected and name in LISTED:
-            print("formal: MISS %s: %s%s, %.0f s: %s" % (name, status, detail, elapsed, LISTED[name]))
-        elif status == expected:
-            print("formal: PASS %s: %s as expected%s, %.0f s" % (name, status, detail, elapsed))
-        else:
-            print("formal: FAIL %s: %s, expected %s, %.0f s (log %s)"
-                  % (name, status, expected, elapsed, os.path.join(out, name + ".log")))
-            failed = True
+
+    failed = [name for name in JOBS if not verdict(out, name, finished[name])[0]]
     print("formal: %s" % ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 
