@@ -649,3 +649,109 @@ signoff-channel: gds-channel channel-views-routed
 
 signoff-top: gds-top
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --out $(BUILD)/signoff/rfdac_top
+
+# Hand-off views
+# The routed top's views for chip integration go into one folder, with the
+# partition's views that the top uses. The top's timing models are written
+# as the partition's are, one session a corner with that corner's Liberty
+# and the partition's model of the same corner, from the functional
+# constraints without the input drivers. The extraction rules have one
+# corner, so the top has one SPEF. Every view is then read back and compared
+# with the routed DEF, and check-handoff-negative shows the checks failing
+# on damaged copies.
+.PHONY: handoff check-handoff-negative
+
+HANDOFF           ?= $(BUILD)/handoff
+HANDOFF_WORK      := $(BUILD)/rfdac_top/handoff
+HANDOFF_PARTITION := $(HANDOFF)/rfdac_channel
+HANDOFF_MODES     := func mbist shift capture
+HANDOFF_VIEWS     := $(addprefix $(HANDOFF)/,rfdac_top.gds rfdac_top.lef rfdac_top.v rfdac_top_physical.v \
+	rfdac_top.spef pin_order.csv) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/rfdac_top_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rfdac_top_$(mode).sdc) \
+	$(addprefix $(HANDOFF_PARTITION)/,rfdac_channel.lef rfdac_channel.v rfdac_channel.spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PARTITION)/rfdac_channel_$(corner).lib)
+HANDOFF_CHECK     := openroad -no_init -no_splash -exit
+HANDOFF_CHECK_ENV  = CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/check CHECK_DEF=$(TOP_ROUTE)/rfdac_top.def \
+	KIT_LEFS='$(KIT_LEFS)' KIT_LIBS='$(KIT_LIBS)' CHECK_MODES='$(HANDOFF_MODES)' CHECK_CORNERS='$(VIEW_CORNERS)'
+
+handoff: $(HANDOFF_WORK)/checked
+
+# Copy the routed files, the constraints and the partition's views
+$(HANDOFF)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rfdac_top.spef: $(TOP_ROUTE)/rfdac_top.def
+	mkdir -p $(@D)
+	cp $(TOP_ROUTE)/rfdac_top.spef $@
+
+$(HANDOFF)/rfdac_top_%.sdc: constraints/rfdac_top_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PARTITION)/rfdac_channel.lef: $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PARTITION)/rfdac_channel_%.lib: $(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PARTITION)/rfdac_channel.v $(HANDOFF_PARTITION)/rfdac_channel.spef: $(CHANNEL_ROUTE)/rfdac_channel.def
+	mkdir -p $(@D)
+	cp $(CHANNEL_ROUTE)/$(@F) $@
+
+# Write the abstract and both netlists
+$(HANDOFF)/rfdac_top.lef $(HANDOFF)/rfdac_top.v $(HANDOFF)/rfdac_top_physical.v &: $(TOP_ROUTE)/rfdac_top.def \
+	flow/handoff/views.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LEF=$(HANDOFF)/rfdac_top.lef VIEW_NETLIST=$(HANDOFF)/rfdac_top.v \
+	VIEW_PHYSICAL_NETLIST=$(HANDOFF)/rfdac_top_physical.v \
+	$(call layout,flow/handoff/views.tcl,$(HANDOFF_WORK)/views.log)
+
+# Write one timing model a corner
+$(HANDOFF_WORK)/rfdac_top_views.sdc: constraints/rfdac_top_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/rfdac_top_%.lib: $(TOP_ROUTE)/rfdac_top.def $(HANDOFF_WORK)/rfdac_top_views.sdc \
+	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl
+	mkdir -p $(@D)
+	VIEW_TOP=rfdac_top VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LIB=$@ VIEW_CORNER=$* \
+	VIEW_SDC=$(HANDOFF_WORK)/rfdac_top_views.sdc VIEW_SPEF=$(TOP_ROUTE)/rfdac_top.spef \
+	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS=$(TOP_CHANNEL_VIEWS)/rfdac_channel_$*.lib \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(HANDOFF_WORK)/rfdac_top_$*.log)
+
+# Write the code pin order from the routed DEF
+$(HANDOFF)/pin_order.csv: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef flow/handoff/pin_order.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	VIEW_LEFS='$(KIT_LEFS) $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef' VIEW_DEF=$< VIEW_PIN_ORDER=$@ \
+	$(call layout,flow/handoff/pin_order.tcl,$(HANDOFF_WORK)/pin_order.log)
+
+# Read every view back
+# The abstract and the pin order against the routed DEF, each netlist
+# against the routed ports and cells, each mode's constraints, the SPEF and
+# each timing model against the netlist without physical cells, and the GDS
+# against the routed die and partition places.
+$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/check_handoff_gds.py
+	rm -f $@
+	$(HANDOFF_CHECK_ENV) CHECK_STEP=layout $(HANDOFF_CHECK) scripts/check_handoff.tcl \
+		2>&1 | tee $(HANDOFF_WORK)/check_layout.log
+	$(HANDOFF_CHECK_ENV) CHECK_STEP=netlist CHECK_NETLIST=$(HANDOFF)/rfdac_top.v CHECK_PHYSICAL=0 CHECK_TIMING=1 \
+		$(HANDOFF_CHECK) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check_netlist.log
+	$(HANDOFF_CHECK_ENV) CHECK_STEP=netlist CHECK_NETLIST=$(HANDOFF)/rfdac_top_physical.v CHECK_PHYSICAL=1 \
+		CHECK_TIMING=0 $(HANDOFF_CHECK) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check_physical.log
+	python3 scripts/check_handoff_gds.py --gds $(HANDOFF)/rfdac_top.gds --def $(TOP_ROUTE)/rfdac_top.def \
+		2>&1 | tee $(HANDOFF_WORK)/check_gds.log
+	touch $@
+
+# Show the checks failing on damaged views
+# A copy of the abstract with one pin moved, of the netlist and of the slow
+# model with one port renamed, and of the placed top with two code pins
+# swapped, which the floorplan check must catch.
+check-handoff-negative: $(HANDOFF_WORK)/checked $(TOP_PLACE)/rfdac_top.def
+	$(HANDOFF_CHECK_ENV) MACRO_LEFS=$(CHANNEL_LEF) CHECK_PARTITION_CHAINS=$(CHANNEL_PLACE)/scan_chains.txt \
+	python3 scripts/check_handoff_negative.py --views $(HANDOFF) --check-work $(HANDOFF_WORK)/check \
+		--placed-def $(TOP_PLACE)/rfdac_top.def --openroad '$(HANDOFF_CHECK)' --out $(HANDOFF_WORK)/negative
