@@ -1,13 +1,25 @@
 # Clock measurements of the top
 
 # Read a clock pin's arrival
-# The middle of the early and late arrival of the rising edge, in ps.
+# The middle of the early and late arrival of the register's active edge, in
+# ps. A latch that is transparent while the clock is low (the lockups) acts
+# on the falling edge, which is given less half a period, so that it reads
+# against the rising arrivals of the flip-flops. A chain of delay cells
+# passes the two edges with different delays, so the two can differ by tens
+# of ps.
 proc clock_pin_arrival {pin clock scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "clock report: no rising $clock arrival at [get_full_name $pin] in $scene"
+    set falling [string match DLL* [get_property [get_property $pin instance] ref_name]]
+    if {$falling} {
+        set pattern "\\($clock v\\) r ---:--- f (\[-0-9.\]+):(\[-0-9.\]+)"
+    } else {
+        set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
     }
-    expr {($early + $late) / 2}
+    if {![regexp $pattern $text -> early late]} {
+        error "clock report: no active $clock edge at [get_full_name $pin] in $scene"
+    }
+    set shift [expr {$falling ? [get_property [get_clocks $clock] period] / 2 : 0.0}]
+    expr {($early + $late) / 2 - $shift}
 }
 
 # Read a view's insertion delay at its clock pin

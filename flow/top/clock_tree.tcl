@@ -217,6 +217,10 @@ foreach inst [partition_insts] index [lsearch -all [partition_insts] *] {
 }
 
 # Hang the sinks on their taps
+# The lockup latches that end the chains stand at the scan_out pins on the
+# arm's north edge and drive ports, so they get a tap of their own there and
+# are matched like the other registers. On a leaf of the centre tap they came
+# 47 ps after the mean and broke the port-register skew.
 set gates 0
 set gate_taps [dict create]
 foreach iterm $sinks {
@@ -225,6 +229,11 @@ foreach iterm $sinks {
     set name [$inst getName]
     if {[dict exists $column_of $name]} {
         set tap [dict get $column_of $name]
+    } elseif {[string match ${scan_lockup_prefix}* $name]} {
+        if {![dict exists $taps clock_registers_lockups]} {
+            make_tap clock_registers_lockups $trunk_net $centre_x $centre_y
+        }
+        set tap clock_registers_lockups
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         regexp {^[^./]+} $name unit
         if {![dict exists $gate_taps $unit]} {

@@ -219,7 +219,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set flop [$block findInst $name]
         if {$last ne "" && $clock ne $run_clock} {
             set box [$last getBBox]
-            set lockup [add_lockup "scan_lockup_${bit}_[llength $lockups]" \
+            set lockup [add_lockup "${scan_lockup_prefix}${bit}_[llength $lockups]" \
                 [[$last findITerm CLK] getNet] [$box xMin] [$box yMin]]
             [$lockup findITerm D] connect $previous
             set previous [odb::dbNet_create $block "[$lockup getName]_q"]
@@ -236,7 +236,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set last $flop
     }
     set pin_box [[lindex [[$block findBTerm "scan_out\[$bit\]"] getBPins] 0] getBBox]
-    set lockup [add_lockup "scan_lockup_${bit}_[llength $lockups]" \
+    set lockup [add_lockup "${scan_lockup_prefix}${bit}_[llength $lockups]" \
         [[$last findITerm CLK] getNet] [$pin_box xMin] [$pin_box yMin]]
     [$lockup findITerm D] connect $previous
     [$lockup findITerm Q] connect [port_net "scan_out\[$bit\]"]

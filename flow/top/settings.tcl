@@ -87,6 +87,7 @@ set scan_swap {DFFHQNx1 SDFHx1}
 set scan_enable scan_en
 set scan_enable_fanout 24
 set scan_lockup DLLx1_ASAP7_75t_R
+set scan_lockup_prefix scan_lockup_
 set scan_clocks {pclk core_clk}
 # The shift and capture constraints time scan_in[32] and scan_in[33] on pclk.
 set scan_lead_chains {0 1}
