@@ -565,6 +565,16 @@ check-flat-timing: $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTE)/rfdac_channel.def
 		--session '$(call layout,scripts/flat_timing.tcl,{log})' \
 		--out $(FLAT_TIMING_OUT)
 
+# Time borrowed by the alignment latches
+# A latch that borrows reads a setup slack of 0 at its data pin, so the
+# report gives the time borrowed and the slack of the paths that continue
+# from the latches, at SS and FF.
+.PHONY: report-latches
+
+report-latches: $(TOP_ROUTE)/rfdac_top.def
+	export FLOW_SPEF=$(TOP_ROUTE)/rfdac_top.spef; \
+	$(call top_stage,scripts/latch_report.tcl,FLOW_DB=$(TOP_ROUTE)/rfdac_top.odb,$(BUILD)/rfdac_top/latches)
+
 # Static IR drop at the heavier load
 # Both levels are analyzed at 1.25 times the full functional load and at
 # 1.25 times the MBIST load, the top with each partition drawn at its supply
@@ -607,9 +617,9 @@ equivalence-channel: $(EQUIV_CHANNEL_NETLIST) $(CHANNEL_SYNTH)/rfdac_channel.v
 equivalence-top: $(EQUIV_TOP_NETLIST)
 	$(call prove_equal,rfdac_top,$(TOP_FILES),$(EQUIV_TOP_NETLIST),,core_clk pclk tck,rfdac_channel,$(KIT_LIBS),$(EQUIV_OUT)/rfdac_top)
 
-# The proofs and the MBIST netlist runs close CI, after the flow has routed
-# both levels.
-ci: equivalence check-mbist check-placement-top check-bridge-mutant
+# The proofs, the MBIST and scan capture runs on the routed netlists and the
+# hand-off views close CI, after the flow has routed both levels.
+ci: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative
 
 # Proof that top mutant 21 is equivalent in the interface's use
 # Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
@@ -633,7 +643,7 @@ check-bridge-mutant:
 .PHONY: signoff signoff-channel signoff-top
 
 SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-placement-top check-scan check-fourstate \
-	check-mbist check-flat-timing equivalence check-ir check-bridge-mutant
+	check-scan-capture check-mbist check-flat-timing equivalence check-ir check-bridge-mutant
 
 signoff:
 	@failed=""; \
