@@ -3,7 +3,7 @@
 source flow/top/load.tcl
 source flow/route/report.tcl
 source flow/top/clock_report.tcl
-read_sdc -mode func $::env(FLOW_SDC)
+read_func_constraints
 set_propagated_clock [all_clocks]
 set started [clock seconds]
 
@@ -233,7 +233,7 @@ puts "cts: trees built in [expr {[clock seconds] - $started}] s"
 # Time against the built tree
 # The port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
+read_func_constraints
 estimate_parasitics -placement
 report_stage tree $block $out
 report_top_clocks tree $out

@@ -61,13 +61,33 @@ if {[info procs layout_tool_settings] ne ""} {
     layout_tool_settings
 }
 
+# Read the functional constraints
+# The partitions' timing view checks core_rst_n against core_clk with a
+# setup of about -135 ps, since it counts the partition's own clock latency,
+# which the bound from the port ignores. Timed by the view alone, the top
+# brought the reset to u_ch7 after 814 ps, and flat timing missed the period
+# by 79 ps at that partition's reset mux (r012). The layout stages therefore
+# also bound the way to the partitions' core_rst_n pins; sign-off and flat
+# timing keep the plain bound from the port.
+proc read_func_constraints {} {
+    global out reset_partition_bound
+    set source [open $::env(FLOW_SDC)]
+    set text [read $source]
+    close $source
+    set file [open $out/func_layout.sdc w]
+    puts $file $text
+    puts $file "set_max_delay $reset_partition_bound -ignore_clock_latency -from \[get_ports core_rst_n\] -to \[get_pins u_ch*/core_rst_n\]"
+    close $file
+    read_sdc -mode func $out/func_layout.sdc
+}
+
 # Read the constraints
 # The functional mode is timed at both corners. Scan shift and capture are
 # timed at both too: in shift pclk and core_clk run as one clock, and in
 # capture the tester drives the resets through the synchronizers' bypass.
 proc read_constraints {} {
     global test_scenes slow_libs fast_libs
-    read_sdc -mode func $::env(FLOW_SDC)
+    read_func_constraints
     read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
     read_sdc -mode capture $::env(FLOW_CAPTURE_SDC)
     if {![info exists test_scenes]} {
@@ -88,5 +108,5 @@ proc repair_limits {} {
     global slew_margin cap_margin repair_design_options test_controls
     unset_case_analysis [get_ports $test_controls]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
-    read_sdc -mode func $::env(FLOW_SDC)
+    read_func_constraints
 }

@@ -4,7 +4,7 @@ source flow/top/load.tcl
 source flow/route/report.tcl
 source flow/top/clock_report.tcl
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
+read_func_constraints
 
 # Give the partition tree its rules
 # The trunk and the levels run hundreds of microns along the feed strip, so
