@@ -26,6 +26,7 @@ MACRO_LIBS   := $(LIB_DIR)/fakeram7_256x32.lib
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CORES   := 8
+SIGNOFF_RUN_FLAGS ?=
 
 # Cells kept out of synthesis
 # Weak cells crowd the pins (the kit's own list); DFFHQx4 has no scan twin;
@@ -639,6 +640,7 @@ check-bridge-mutant:
 # Rebuilds both levels to GDS from the committed files, runs the whole
 # sign-off at the partition and then at the top, whose levels check reads the
 # partition's run, and then the project's own checks. It runs outside CI.
+# With SIGNOFF_RUN_FLAGS=--release both whole runs apply the release bars.
 # Every step runs even after a failure, and the target fails if any did.
 .PHONY: signoff signoff-channel signoff-top
 
@@ -655,10 +657,12 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-channel: gds-channel channel-views-routed
-	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml --out $(BUILD)/signoff/rfdac_channel
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel.toml $(SIGNOFF_RUN_FLAGS) \
+		--out $(BUILD)/signoff/rfdac_channel
 
 signoff-top: gds-top
-	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml --out $(BUILD)/signoff/rfdac_top
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top.toml $(SIGNOFF_RUN_FLAGS) \
+		--out $(BUILD)/signoff/rfdac_top
 
 # Hand-off views
 # The routed top's views for chip integration go into one folder, with the

@@ -726,9 +726,10 @@ reset together before either leaves it.
        the modulator history included, clears on a single edge, and the
        alignment latches in the high phase after it, so pipeline depth
        does not set the length.
-     - 128 core cycles (115.7 ns). This covers two ``tck`` and two ``pclk``
-       periods with their synchronizers' plain flops (60 ns), and the full
-       80 ns with 35.7 ns to spare.
+     - 128 core cycles (115.7 ns), spanning at least three ``pclk`` rising
+       edges (interface, section Resets at the ports). This covers two
+       ``tck`` and two ``pclk`` periods with their synchronizers' plain
+       flops (60 ns), and the full 80 ns with 35.7 ns to spare.
    * - ``presetn``
      - ``pclk`` 4 periods (40 ns), ``core_clk`` 4 cycles
      - 4 ``pclk`` cycles (40 ns)
@@ -835,26 +836,44 @@ Partition size
 
 The flow measures the standard-cell area of the synthesized netlist and adds
 the scan swap (each ``DFFHQNx1`` that becomes an ``SDFHx1`` grows by 0.0729
-um2) and the four lockup latches. The core area then allows 16% growth for
-the clock tree, repair and hold buffers, adds the macros and is set for 63%
-utilization.
+um2) and the four lockup latches. The core area then allows for the growth of
+that logic through the clock tree, repair and hold buffers, adds the macros,
+and is set for 63% utilization with the taps counted.
 
 ::
 
-   core area = (cell area x 1.16 + macro area) / 0.63
+   core area = (cell area x (1 + growth) + macro area) / (0.63 - tap share)
+
+Both allowances are measured on the routed partition of r010, whose core had
+been sized with a growth of 16% and routed at 61.4%:
+
+.. list-table:: Growth allowance (r010)
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Value
+   * - logic as synthesized, with the scan swap and lockups
+     - 4,543.7 um2
+   * - logic as routed, without taps and fill
+     - 4,987.8 um2
+   * - growth
+     - 9.8%
+   * - taps, in a core of 12,843.6 um2
+     - 84.7 um2, 0.66%
 
 The core width is the square root of half the core area, rounded up to whole
 sites (0.054 um), and the height is twice the width, rounded up to whole rows
 (0.27 um), so the partition is twice as tall as wide. A margin of 1.08 um on
 every side gives the partition's outline.
 
-.. list-table:: Partition size (ci-flow)
+.. list-table:: Partition size (r011)
    :header-rows: 1
    :widths: 64 36
 
    * - Item
      - Value
-   * - standard cells as synthesized (33,238 cells)
+   * - standard cells as synthesized (33,230 cells)
      - 4,226.4 um2
    * - scan swap (4,340 flops)
      - 316.4 um2
@@ -862,12 +881,18 @@ every side gives the partition's outline.
      - 0.9 um2
    * - macros (8 of 8.36 x 42 um)
      - 2,809.0 um2
-   * - core area, (4,543.7 x 1.16 + 2,809.0) / 0.63
-     - 12,825 um2
+   * - core area, (4,543.7 x 1.098 + 2,809.0) / (0.63 - 0.0066)
+     - 12,509 um2
    * - core
-     - 80.082 x 160.380 um
+     - 79.110 x 158.220 um
    * - partition outline
-     - 82.242 x 162.540 um
+     - 81.270 x 160.380 um, 13,034 um2
+   * - routed logic, taps and macros (floorplan check)
+     - 5,013.6, 83.9 and 2,809.0 um2, 63.2% of the core
+
+The floorplan check measures the utilization at placement, with the logic
+grown by the allowance, within two points of 63%, and again on the routed
+partition with the cells as they stand, within one point.
 
 The plan assumed 0.18 um2 a cell and a core of 90 x 181 um. The synthesized
 cells average 0.127 um2, so the partition is smaller. The first placement at
@@ -880,7 +905,7 @@ Die and row
 The flow reads the partition's width W and height H from its abstract and
 builds the row of partitions and the die around it.
 
-.. list-table:: Die and row (ci-flow)
+.. list-table:: Die and row (r011)
    :header-rows: 1
    :widths: 22 46 32
 
@@ -890,33 +915,45 @@ builds the row of partitions and the die around it.
    * - pitch P
      - W plus an 8 um channel, rounded up to 0.432 um (whole sites and M5
        tracks)
-     - 90.288 um
+     - 89.424 um
    * - channel
      - P - W, at most 10 um
-     - 8.046 um
+     - 8.154 um
    * - row origin
-     - 3 um from the west and south edges, rounded up to 0.432 um and to
-       whole rows
-     - (3.024, 3.240) um
+     - in x, past the west margin's row pieces and the 0.54 um halo, rounded
+       up to 0.432 um; in y, 3 um from the south edge rounded up to whole
+       rows
+     - (4.752, 3.240) um
    * - die width
-     - 2 x 3.024 um + 7P + W
-     - 720.306 um
+     - past the first VSS and VDD M7 strap pair that fits east of the row,
+       with 0.1 um of clearance, in whole sites, and the 0.54 um core margin
+     - 717.336 um
    * - notch floor
      - row origin + H + 15 um of feed strip
-     - y = 180.780 um
+     - y = 178.620 um
    * - die height
      - notch floor / (1 - 1/5)
-     - 225.976 um
+     - 223.276 um
    * - notch
      - 3/8 of the die width from the east edge, down to the notch floor
-     - 270.116 x 45.196 um from x = 450.190 um
+     - 269.002 x 44.656 um from x = 448.334 um
    * - north-west arm
      - notch's west edge, by the height above the partitions
-     - 450.190 x 60.196 um
+     - 448.334 x 59.656 um
+   * - bounding box
+     - die width x die height
+     - 160,165 um2
+
+The margins beside the row of partitions hold row pieces at every row height
+(see Placement). Each piece must carry a VSS and a VDD M7 strap over its
+rails, so it is at least 2 x 0.1 + 2.7 + 0.544 = 3.444 um wide, and the M7
+straps start 0.372 um inside the core, which puts the first pair over the
+west margin. The west margin's pieces are 3.672 um wide and the east
+margin's 4.266 um.
 
 The flow stops when a channel exceeds 10 um or when the notch does not stand
 over exactly three partitions. In the current outline ``u_ch5`` starts at x =
-454.464 um, east of the notch's west edge, and ``u_ch4`` ends at x = 446.418
+451.872 um, east of the notch's west edge, and ``u_ch4`` ends at x = 443.718
 um, west of it. The core keeps 0.54 um away from the notch, and the notch
 holds no rows, straps or routes. The feed strip between the partitions' north
 edges and the notch carries the wires and alignment output registers of
@@ -926,21 +963,26 @@ Placement
 ---------
 
 The top's own logic stands in the arm, in the feed strip and in the eight rows
-south of the partitions, which hold the code-port buffers. Row pieces
-narrower than 10 um are removed, so no cell stands in a channel or beside the
-row of partitions. In the arm the sample inputs, map and alignment stand behind
+south of the partitions, which hold the code-port buffers. The row pieces in
+the channels are removed with their taps, so no cell stands in a channel. The
+row pieces in the west and east margins stay, so that every row height
+beside the partitions keeps a row, as the placement checks of the layout
+tools expect. Each holds its two end taps, and a hard placement blockage
+covers it between them, so that only fill can join them there. The floorplan
+check and ``make check-placement-top`` hold the margins to taps and fill. In
+the arm the sample inputs, map and alignment stand behind
 the sample pins, the APB bank and bridge in the west, and the TAP and MBIST
 controller near the middle. Each channel's alignment output register stands
 next to its partition's north pins.
 
 The 427 pins of samples, APB, TAP, scan and the slow clocks and resets lie on
-the arm's north edge, on M5 and M7 in turn, 0.949 um apart (ci-flow). They are
+the arm's north edge, on M5 and M7 in turn, 0.944 um apart (r011). They are
 grouped with APB in the west, then channels 0 to 3, the TAP and test pins, and
 channels 4 to 7, so that the map and delays sit under their pins.
 ``core_clk`` is on M6 on the first track above the notch floor, 0.1 um west of
 the notch, because the router's checker treats the notch as an obstruction and
-marks a pin that touches its edge. Its centre lies 0.302 um from the notch's
-inner corner (``make check-floorplan``). The 768 code pins lie on M5 on the
+marks a pin that touches its edge. Its centre lies 0.301 um from the notch's
+inner corner (``make check-floorplan``, r011). The 768 code pins lie on M5 on the
 die's south edge, directly below each partition's code pins.
 
 Inside a partition the data flows from north to south, with the input register
@@ -962,15 +1004,15 @@ Partitions route M1 to M6, the top routes to M7, and M8 and M9 carry power.
 Clock tree
 ==========
 
-``core_clk`` enters at the notch's inner corner, at (450.190, 180.780) um. A
-root buffer stands just inside the core beside the pin, and a trunk of 97.6
+``core_clk`` enters at the notch's inner corner, at (448.334, 178.620) um. A
+root buffer stands just inside the core beside the pin, and a trunk of 97.5
 um runs down into the feed strip, 4 um above the partitions' north edges, and
-west along it to the row's centre at x = 360.132 um. A balanced tree of three
+west along it to the row's centre at x = 358.356 um. A balanced tree of three
 levels then reaches the eight partition clock pins at the middle of their
-north edges (x = 44.145 + 90.288n um), branching at the centres of the two
-halves and then of the four quarters of the row. Its branches are 180.6, 90.3
-and 45.1 um long, so every path from the row's centre is 316 um long. The
-figures are those of ci-route.
+north edges (x = 45.387 + 89.424n um), branching at the centres of the two
+halves and then of the four quarters of the row. Its branches are 178.8, 89.4
+and 44.7 um long, so every path from the row's centre is 313 um long. The
+figures are those of r012.
 
 The top's own ``core_clk`` registers hang from taps on the same tree, and
 delay cells in front of each tap match its registers to the partitions'
@@ -981,29 +1023,35 @@ other register hangs at the row's centre, on the tap of the free registers or
 on a tap for the clock gates of its unit. The clock gates of one unit share
 one tap, so the 17 gates of an alignment unit (its write copy and 16 entries)
 take one tap, and the trunk carries one tap per unit rather than one per
-gate. ``pclk`` gets one tap at its pin and is matched to ``core_clk`` as well,
+gate. The four lockup latches that end the top's chains stand at the
+``scan_out`` pins on the arm's north edge and take a tap of their own there.
+They are transparent while the clock is low and act on its falling edge, so
+the flow matches them at that edge, less half a period. The delay cells
+pass the falling edge about 50 ps more slowly than the rising one, and
+matched at the rising edge these latches stood 46.7 ps from the mean (r011).
+``pclk`` gets one tap at its pin and is matched to ``core_clk`` as well,
 because the two run as one clock in shift. ``tck`` is timed against no other
 clock and has a plain tree.
 
-.. list-table:: Clock arrival after routing at SS (ci-route)
+.. list-table:: Clock arrival after routing at SS (r012)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Value
    * - partition clock pins
-     - 248.1 to 254.5 ps, within 6.4 ps
+     - 250.1 to 258.1 ps, within 7.9 ps
    * - registers inside the partitions, mean
-     - 436.3 ps
+     - 438.2 ps
    * - the top's ``core_clk`` registers, mean
-     - 445.7 ps (+9.4 ps)
+     - 453.0 ps (+14.8 ps)
    * - the top's 264 ``core_clk`` port registers
-     - within 4.4 ps of their mean
+     - within 2.4 ps of their mean
    * - the top's ``pclk`` registers, mean
-     - 439.1 ps
+     - 462.3 ps
 
 Inside a partition the tree starts at the north pin and reaches its 4,343
-registers at 196.7 to 206.4 ps at SS (ci-route). Each macro's clock passes
+registers at 200.9 to 208.0 ps at SS (r012). Each macro's clock passes
 through its own clock gate, which is a leaf of the register tree, so the tree
 builder does not give the macros a tree of their own. Clock gates with a test
 enable serve each macro (enabled with ``ce``), the alignment write copy
@@ -1434,10 +1482,8 @@ line or branch is excluded at either level.
 
 Sign-off checks the benches on the RTL and the netlists, coverage, mutants,
 equivalence, crossings, timing in every mode and corner, power, IR drop and
-the layout of each level. The partition ends in SIGNOFF PASS (r008). The
-top's whole run is r009, and its record gives the result; r010 repeated
-both from an empty build folder with the same verdicts and figures. The project's own
-checks cover the rest. ``make signoff`` rebuilds both levels from a clean
+the layout of each level. The verdicts of the release run are in the README
+and in run record r012. The project's own checks cover the rest. ``make signoff`` rebuilds both levels from a clean
 checkout and runs sign-off and every check below.
 
 .. list-table:: The project's own checks
@@ -1454,10 +1500,12 @@ checkout and runs sign-off and every check below.
      - Started from an unknown state, the RTL and the synthesized netlists of
        both levels have no control output unknown after reset.
    * - ``check-mbist``
-     - March C- runs through the TAP on the routed top with its eight routed
-       partitions in the simulator. With every macro sound, all 64 fail bits
-       are 0 and done is set after 2,568 core cycles. With bit 3 of
-       ``u_ch5``'s ``u_ram_a1`` stuck, fail bit 41 alone is set.
+     - The bench replays the SVF file of a March C- run through the TAP on
+       the routed top with its eight routed partitions. With every macro
+       sound, all 64 fail bits are 0 and done is set after 2,568 core
+       cycles. With bit 3 of ``u_ch5``'s ``u_ram_a1`` stuck, the stuck run's
+       file expects fail bit 41 alone, and the same file fails on sound
+       macros.
    * - ``check-flat-timing``
      - The routed top, timed with the routed partition in each of its copies
        by the partition's own parasitics, meets setup and hold in every mode
@@ -1469,12 +1517,18 @@ checkout and runs sign-off and every check below.
        in the README.
    * - ``check-floorplan``
      - The placed levels meet the floorplan and scan targets (utilization,
-       keep-outs, pin sides, macro orientation, chains, routing layers).
+       keep-outs, pin sides and code pin order, macro orientation, chains,
+       routing layers, the top's margin rows). ``check-floorplan-channel-routed``
+       measures the routed partition's utilization within one point of 63%.
    * - ``check-placement-top``
      - Every row cell of the routed top stands on a row, on the site grid,
-       without overlap, and none under a partition. It stands in for
-       sign-off's placement check on the top, which stops on the top's rows
-       and is listed as pending with that reason.
+       without overlap, none under a partition, and only taps and fill in
+       the margins beside the partitions.
+   * - ``check-scan-capture``
+     - A pattern through the scan description writes an alignment entry in
+       one capture and reads it in the next. A latch stuck in one entry and
+       a stuck entry gate each show at a ``scan_out``, and a single capture
+       sees neither.
    * - ``equivalence``
      - The routed netlists of both levels are proved equal to their RTL with
        scan held off, the top with the partition as a box compared at its
@@ -1484,5 +1538,7 @@ checkout and runs sign-off and every check below.
        mutant 21's, in the interface's clocks and reset lengths: a proof of
        the three invariants under which the mutant acts as the design, a
        witness that the path serves an access there, a control without
-       the reset lengths, which must fail, and the job ``slow_pclk``, which
-       fails as design review row P1 lists.
+       the reset lengths, which must fail, and with ``pclk`` free to run
+       slower, ``reset_3_pclk``, which proves that no access outlives a
+       core reset spanning three ``pclk`` edges, and ``reset_2_pclk``,
+       which must fail at two (design review, row P1).

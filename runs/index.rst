@@ -110,3 +110,14 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - as r008 and r009
+   * - :doc:`r011_outline_63`
+     - both
+     - 05e740e, a24fca1, 8542a99
+     - whole sign-off runs on the outline at 63%; partition PASS, top FAIL
+       (port-register skew, then mended in 8542a99)
+     - +29.0 (partition); 0 at the latches, +40.0 at flip-flops (top, flow)
+     - 0, 0
+     - +25.1 (partition), +9.0 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,165 um2
