@@ -1,0 +1,1199 @@
+Marcy-RFDAC integration notes
+=============================
+
+``rfdac_top`` is a routed block of ASAP7 that generates the noise-shaped IQ
+codes for the eight RF-DACs of a massive-MIMO transmitter at 1,105.92 MHz. You
+place it beside the transmit clock generator, which takes the notch at its
+north-east corner and drives ``core_clk`` in at the notch's inner corner, and
+above the cell arrays, which take the 768 code pins on its south edge. These
+notes tell you what you receive, how to connect it, and how to test it.
+
+Views
+-----
+
+``make handoff`` builds every view from the routed top and its partition
+into ``build/handoff``, which is not committed, and then reads each view back
+(section Checks of the views below). Build it from the same checkout as the
+routed layout, so that the views agree with each other.
+
+.. list-table:: Views in build/handoff
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - File
+     - Contents
+     - Written by
+   * - ``rfdac_top.gds``
+     - the layout of the top with the eight partitions' layouts and the kit's
+       cells merged in. The memory macros stay empty, because the kit has no
+       layout of them.
+     - the GDS merge (``make gds-top``), copied
+   * - ``rfdac_top.lef``
+     - the abstract: every pin as routed, and every layer in use closed over
+       the L-shaped outline, with the notch left open for the clock
+       generator
+     - the layout tool's abstract writer on the routed database, with each
+       closing rectangle split into the two rectangles of the L
+   * - ``rfdac_top_ss.lib``, ``rfdac_top_tt.lib``, ``rfdac_top_ff.lib``
+     - the timing model of the block at SS (0.63 V, 100 C), TT and FF
+     - the timing model writer, one session a corner with that corner's cell
+       Liberty and the partition's model of the same corner alone, on the
+       extracted wires, from the func constraints without
+       ``set_driving_cell``
+   * - ``rfdac_top.v``
+     - the routed netlist without taps, fill and decap cells and without
+       supply connections, for simulation and timing
+     - the netlist writer, leaving out every cell that has supply pins only
+   * - ``rfdac_top_physical.v``
+     - the routed netlist with every cell and the ``VDD`` and ``VSS``
+       connections, for LVS and power
+     - the netlist writer with the supplies
+   * - ``rfdac_top.spef``
+     - the parasitics of the top's own nets
+     - the route stage's extraction, copied
+   * - ``rfdac_top_func.sdc``, ``rfdac_top_mbist.sdc``,
+       ``rfdac_top_shift.sdc``, ``rfdac_top_capture.sdc``
+     - the constraints of each mode, the files that sign-off reads
+     - copied from ``constraints/``
+   * - ``pin_order.csv``
+     - the 768 code pins from west to east: name, bit, x, y, layer and
+       width, in um
+     - read from the routed DEF
+   * - ``rfdac_channel/rfdac_channel.lef``
+     - the partition's abstract, as the top was routed over it
+     - ``make channel-views-routed``, copied
+   * - ``rfdac_channel/rfdac_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's timing models, which the top's netlist and SPEF need
+       for flat timing
+     - ``make channel-views-routed``, copied
+   * - ``rfdac_channel/rfdac_channel.v``, ``rfdac_channel.spef``
+     - the routed partition's netlist and parasitics, for simulation and
+       flat timing of the eight copies
+     - the partition's route stage, copied
+
+The platform's extraction rules describe one process corner, so the top and
+the partition each have one SPEF, and it serves the SS, TT and FF timing
+alike. No other extraction corner exists for this kit.
+
+The timing models describe the func mode. The case analysis of that mode
+stays in them, so ``test_mode`` and ``scan_en`` have no arcs and you must hold
+both at 0 outside scan. The model writer leaves out path exceptions that are
+given with ``-to``, such as the bounds and false hold paths between the
+clocks, so a path that one of them relaxes is timed in the model as an
+ordinary path. The model can therefore be tighter than the block, never
+looser. The SDC files source the sign-off command's SDC helper, which sets
+each port budget from the mean clock arrival at the port registers. Without
+that helper you set the same budgets with ``-clock`` and the latency of
+section Clocks.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+After writing the views, ``make handoff`` reads each one back with the open
+tools and fails on the first view that does not read or does not match:
+
+- The abstract against the routed DEF: every port's name, direction and use,
+  and each pin shape's layer and position. No obstruction may reach into the
+  notch.
+- ``pin_order.csv`` against the routed DEF, row by row.
+- Each netlist, linked over the abstracts, against the routed DEF's ports and
+  its count of logic and physical cells.
+- Each mode's SDC, the SPEF and each timing model against the netlist without
+  physical cells. A warning while reading, such as an object that a
+  constraint names and the netlist lacks, fails the check. Each model's pins
+  must equal the ports, and each partition model's pins those of its
+  abstract.
+- The GDS against the routed DEF: one top cell, the die's extent, and a
+  partition layout at each partition's place.
+
+``make check-handoff-negative`` runs the same checks on damaged copies and
+passes only when each check fails on its damage: the abstract with one pin
+moved by a track, the netlist, the SS model and the func constraints with a
+port renamed, and the placed top with two code pins swapped, which the
+floorplan check must catch.
+
+Pin order for the cell arrays
+-----------------------------
+
+The cell arrays are designed to the block's code pins, so the order of those
+pins is part of the block's specification. The router never chooses it. Each
+channel's 96 pins stand on the die's south edge directly below the south edge
+of its partition, ``u_ch0`` in the west to ``u_ch7`` in the east, in the
+order below from west to east.
+
+.. list-table:: Code pins of channel n from west to east
+   :header-rows: 1
+   :widths: 16 20 34 30
+
+   * - Pins from the west
+     - Field
+     - Top port bits
+     - Order
+   * - 1 to 16
+     - ``code_trim_i``
+     - [16n+15] to [16n]
+     - top bit first
+   * - 17
+     - ``code_i_sign``
+     - [n]
+     -
+   * - 18 to 48
+     - ``code_i_unary``
+     - [31n+30] to [31n]
+     - top bit first
+   * - 49 to 79
+     - ``code_q_unary``
+     - [31n] to [31n+30]
+     - bit 0 first
+   * - 80
+     - ``code_q_sign``
+     - [n]
+     -
+   * - 81 to 96
+     - ``code_trim_q``
+     - [16n] to [16n+15]
+     - bit 0 first
+
+The order mirrors the I and Q halves about the channel's middle, with the
+unary codes inside and the trim words outside. Every code pin is on M5,
+0.024 um wide and 0.4 um deep from the die's south edge. A channel's pins are
+spread evenly from 2 um inside its partition's west edge to 2 um inside its
+east edge, so their mean pitch is (W - 4 um) / 95 for a partition W wide,
+and each pin lies on the nearest M5 track (a 0.048 um grid), so neighbours
+are one of two whole numbers of tracks apart. Every channel repeats the same
+pattern at the partition pitch.
+
+With the partition 81.270 um wide (r012) the mean pitch is 0.8135 um, and
+neighbours stand 0.768 or 0.816 um apart. The channels repeat at the
+partition pitch of 89.424 um.
+
+.. list-table:: First and last code pin of each channel (r012)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Channel
+     - x of ``code_trim_i[16n+15]``, the first pin
+     - x of ``code_trim_q[16n+15]``, the last pin
+   * - 0
+     - 6.732 um
+     - 84.012 um
+   * - 1
+     - 96.156 um
+     - 173.436 um
+   * - 2
+     - 185.580 um
+     - 262.860 um
+   * - 3
+     - 275.004 um
+     - 352.284 um
+   * - 4
+     - 364.428 um
+     - 441.708 um
+   * - 5
+     - 453.852 um
+     - 531.132 um
+   * - 6
+     - 543.276 um
+     - 620.556 um
+   * - 7
+     - 632.700 um
+     - 709.980 um
+
+``pin_order.csv`` gives every pin's place as routed, so you can compare it
+with the arrays' own pin list. The floorplan check (``make check-floorplan``)
+holds the placed code pins to this order in every channel and fails on any
+pin out of it.
+
+Clocks
+------
+
+The block takes three clocks, each at its own pin, and has no generated
+clock. ``core_clk`` runs the data path of every channel, the configuration
+master and the MBIST controller. ``pclk`` runs the APB bank and its half of
+the configuration bridge, and ``tck`` runs the TAP.
+
+.. list-table:: Clock periods by mode
+   :header-rows: 1
+   :widths: 14 12 12 12 12 38
+
+   * - Clock
+     - func
+     - mbist
+     - shift
+     - capture
+     - Pin
+   * - ``core_clk``
+     - 904.2 ps
+     - 904.2 ps
+     - 10 ns
+     - 10 ns
+     - M6, at the notch's inner corner
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - north edge, with the APB pins
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - north edge, with the TAP and test pins
+
+In func and mbist the three clocks are asynchronous to each other, and you
+can drive them from unrelated sources. Every signal that passes between them
+goes through a synchronizer or a request and acknowledge with held data, and
+the constraints bound each such path to one core period (904.2 ps) instead of
+timing it against the other clock. In shift and capture you must drive
+``core_clk`` and ``pclk`` from the tester with aligned edges, because the
+scan chains pass between them and the paths between them are timed as
+synchronous. In capture only one of the two pulses in a pattern. ``tck`` is
+asynchronous to both and is timed in all four modes, so the TAP works in each
+of them. It stands still during scan patterns, since the TAP is in no chain.
+
+Sign-off times every clock with 27 ps of setup and 8 ps of hold uncertainty
+and 5% OCV, early and late. The clocks are propagated from the pins, and the
+port budgets count from the mean arrival at the port registers (section Port
+budgets and loads), so you need the block's insertion delay to time the
+chip.
+
+.. list-table:: Clock arrival after routing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Arrival from the pin
+   * - partition clock pins, SS (r012)
+     - 250.1 to 258.1 ps
+   * - registers inside the partitions, mean at SS (r012)
+     - 438.2 ps
+   * - the top's ``core_clk`` registers, mean at SS (r012)
+     - 453.0 ps
+   * - the top's ``pclk`` registers, mean at SS (r012)
+     - 462.3 ps
+   * - the 768 code output registers, mean (r012)
+     - 438.7 ps at SS, 284.4 ps at FF
+
+The block's own tree matches ``pclk`` to ``core_clk`` because the two run as
+one clock in shift. ``tck`` has a plain tree. Clock gates inside the block
+serve each macro, the alignment entries and the coefficient registers, and
+``scan_en`` drives the test enable of every one of them.
+
+Resets
+------
+
+The three resets are active low and asynchronous at their pins, and in func
+and mbist you can assert and release them at any time. Inside, each reset
+reaches every domain that it clears through a synchronizer of its own, with
+asynchronous assertion and synchronous release, and the TAP takes ``trst_n``
+directly.
+``core_rst_n`` passes to the partitions unsynchronized, and each partition
+synchronizes it itself. The pins have no timing budget. In func and mbist
+every path from a reset pin is bounded to one core period (904.2 ps), and in
+shift and capture the constraints hold all three at 1.
+
+You must hold each reset for at least its minimum length, so that every
+synchronized copy of it has cleared its domain before any copy releases. The
+core reset is the longest because its slowest copy is in ``tck``, which
+takes four periods (80 ns) to clear. While a domain is in reset its port
+accepts nothing.
+
+``core_rst_n`` must also span at least three ``pclk`` rising edges, or a
+CFG_DATA access that meets the reset can be carried out after its release
+(interface, section Resets at the ports). At 100 MHz the 128 cycles span 11
+or 12 edges, and they span three for any ``pclk`` of 27 MHz or faster. If you
+run ``pclk`` slower, lengthen the reset to more than three ``pclk`` periods.
+``make check-bridge-mutant`` proves the bound (job ``reset_3_pclk``) and shows
+the failure at two edges (job ``reset_2_pclk``).
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 13 17 38 32
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves unchanged
+   * - ``core_rst_n``
+     - 128 ``core_clk`` cycles (115.7 ns), spanning at least three ``pclk``
+       rising edges
+     - the data path of every channel, the map (to identity), the delays (to
+       0), the coefficients (to pass-through), the active bank (to A), the
+       overload flags, the configuration master, the MBIST controller and its
+       fail bits, and both halves of the configuration bridge and of the
+       MBIST result crossing. The code outputs are 0.
+     - the table contents, the APB registers, the TAP and its copy of the
+       MBIST result
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - the APB bank (CFG_ADDR and last_error to 0) and both halves of the
+       configuration bridge. An access that the core side had already taken
+       completes there, and its answer is dropped.
+     - every core register, the tables, coefficients, map and delays, the
+       MBIST controller and the TAP
+   * - ``trst_n``
+     - 4 ``tck`` cycles (80 ns), with ``tck`` running
+     - the TAP (Test-Logic-Reset, with IDCODE in the IR), its MBIST start
+       request, ``pending`` and its copy of the result. It never starts
+       MBIST.
+     - everything in ``core_clk`` and ``pclk``. A run in progress goes on,
+       and the TAP does not take its result.
+
+.. list-table:: First access after a reset
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Accepted from
+   * - samples
+     - the sixth ``core_clk`` edge after ``core_rst_n`` rises
+   * - APB
+     - the fifth ``pclk`` edge after ``presetn`` rises. CFG_DATA waits until
+       STATUS bit 0 (core_ready) reads 1, which needs both ``presetn`` and
+       ``core_rst_n`` released.
+   * - TAP
+     - an MBIST start at any Update-DR after ``trst_n`` rises. Hold
+       ``tap_tms`` at 1 while ``trst_n`` rises.
+   * - MBIST start
+     - a start whose synchronized toggle changes at the eighth ``core_clk``
+       edge after ``core_rst_n`` or ``trst_n`` rises, or later. An earlier
+       start is absorbed without a run.
+
+In shift and capture (``test_mode`` at 1) every reset synchronizer is
+bypassed. You then apply the resets only between patterns, as static levels,
+and hold all three high during shift and capture. A reset of one cycle clears
+every register in test mode, and the minimum lengths do not apply. The
+specification derives each length (*Marcy-RFDAC specification*, section
+Resets), and the interface gives the outcome of each reset at each port
+(*Marcy-RFDAC interface*, section Resets at the ports).
+
+Power
+-----
+
+The block has one supply domain with the nets VDD and VSS, and no switched
+or retained supply. Its timing is signed off at the slow corner (SS, 0.63 V,
+100 C) and the fast corner, and its IR drop is given as a share of the
+typical 0.7 V. You feed it from bumps
+through its supply pins, which are the M9 straps of its mesh.
+
+Each partition has M1 and M2 rails, pairs of M5 straps at a 2.7 um pitch and
+pairs of M6 straps at a 5.4 um pitch, and the M6 straps are its supply pins.
+The top reaches its own M1 and M2 rails and the partitions' M6 pins with M7
+straps 0.544 um wide at a 5.4 um pitch. Above them M8 and M9 form a mesh of
+1.6 um straps at a 10 um pitch, with VDD and VSS half a pitch apart.
+
+The bumps stand on a 50 um array centred on the die, VDD and VSS in a
+checkerboard, with 16 um pads. A bump whose pad would reach into the notch or
+past the die edge is left out, which leaves 35 VDD and 34 VSS bumps
+(r012). The flow writes their positions to
+``build/rfdac_top/place/bumps.csv``, and sign-off takes each bump as
+pad-sized source points on the M9 straps under it. The top's IR figures rest
+on this array, so if your bumps stand elsewhere the drop must be analyzed
+again.
+
+The limit is 3% per rail at 1.25 times the heavier of two loads, the full
+functional load on all channels or MBIST on all 64 macros. Static drop scales
+with current, so at the load's own power the limit is 2.4%, shared between
+the levels because their drops add.
+
+.. list-table:: IR drop per rail
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Level and load
+     - Limit
+     - VDD
+     - VSS
+   * - partition, rails to its M6 pins, workload
+     - 0.4% (2.8 mV)
+     - 0.188% (r008)
+     - 0.183% (r008)
+   * - top, bumps to the partitions' M6 pins, workload
+     - 2.0% (14.0 mV)
+     - 1.439% (r009)
+     - 1.075% (r009)
+   * - both levels added, 1.25 times the heavier load
+     - 3%
+     - 1.516% (r009)
+     - 1.106% (r009)
+
+The first two rows come from sign-off at each level. The last comes from the
+project's IR check (``make check-ir``), for which MBIST on all macros is the
+heavier load. Its VDD figure is 1.218% at the top and 0.298% in the
+partition. That case takes 1.2 mW for each macro (76.8 mW for all 64), an
+estimate. On the workload at the typical corner the top's sign-off gives a
+power of 182.7 mW (r009), and the partition's own 21.6 mW (r008). Each
+macro's clock is gated with its chip enable, so in functional use a partition
+clocks one macro a cycle (9.6 mW for all eight partitions).
+
+Floorplan and the notch
+-----------------------
+
+The outline is an L of 717.336 x 223.276 um (r012). The notch for the
+transmit clock generator takes its north-east corner, three-eighths of the
+width by a fifth of the height. It is 269.002 x 44.656 um and reaches from
+x = 448.334 um to the east edge and from y = 178.620 um to the north edge.
+The block puts no row, strap, route or bump in the notch, and its core keeps
+0.54 um away from the notch's edges, so the generator can take the whole
+notch.
+
+``core_clk`` is an M6 pin on the first track above the notch floor, 0.1 um
+west of the notch, with its centre 0.301 um from the notch's inner corner at
+(448.334, 178.620) um. You drive it from the generator at that corner. The
+pin stands off the notch's edge because the router's checker treats the notch
+as an obstruction and marks a pin that touches it. Inside, a root buffer
+stands beside the pin, and the trunk runs down into the feed strip and west
+to the centre of the row of partitions.
+
+The eight partitions, ``u_ch0`` to ``u_ch7`` from west to east, stand in a
+row along the south edge at a pitch of 89.424 um from (4.752, 3.240) um, with
+plain channels of 8.154 um between them. ``u_ch5`` to ``u_ch7`` lie beneath
+the notch. A feed strip of 15 um between the partitions' north edges and the
+notch floor carries their wires and alignment output registers. The top's
+own logic fills the north-west arm (448.334 x 59.656 um), the feed strip and
+the rows south of the partitions, which hold the code-port buffers. Beside
+the row of partitions, the west and east margins (3.672 and 4.266 um wide)
+hold rows of taps and fill alone under hard placement blockages.
+
+The 768 code pins lie on M5 along the south edge, directly below each
+partition's code pins (section Pin order for the cell arrays). The other 427
+pins (samples, APB, TAP, scan, ``pclk``, ``tck`` and the resets) lie on the
+arm's north edge on M5 and M7 in turn, 0.944 um apart (r012). From west to
+east they are grouped as APB, channels 0 to 3, the TAP and test pins, and
+channels 4 to 7. The partitions route on M1 to M6 and the top up to M7, while
+M8 and M9 carry the supply mesh alone.
+
+Port budgets and loads
+----------------------
+
+Each budget is the external delay that sign-off allows your side of a port,
+counted from the mean arrival of the port's clock at the block's port
+registers (section Clocks). An input may reach its pin up to its input delay
+after that edge. An output is valid at its pin from its output delay before
+the next edge, which leaves that time to your side. Every minimum delay is 0,
+so your side must hold an input until the edge, and an output holds until
+the edge.
+
+.. list-table:: Port budgets at the top
+   :header-rows: 1
+   :widths: 28 12 14 22 24
+
+   * - Ports
+     - Clock
+     - Modes
+     - External delay
+     - Left for the block
+   * - ``smp_valid``, ``smp_data``
+     - ``core_clk``
+     - all
+     - 480 ps input
+     - 424 ps of 904.2 ps
+   * - ``code_*``
+     - ``core_clk``
+     - all
+     - 320 ps output
+     - 584 ps
+   * - ``apb_*``
+     - ``pclk``
+     - all
+     - 4 ns input and output
+     - 6 ns of 10 ns
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - ``tck``
+     - all
+     - 8 ns (40%) input and output
+     - 12 ns, and 2 ns for ``tap_tdo``, which is launched on the falling
+       edge
+   * - ``scan_in[33:32]``
+     - ``pclk``
+     - shift, capture
+     - 4 ns (40%) input
+     - 6 ns
+   * - other ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - shift, capture
+     - 4 ns (40%) input and output
+     - 6 ns
+   * - ``scan_in``
+     - as in shift
+     - func, mbist
+     - 360 ps input
+     - the rest of the period
+   * - ``scan_out``
+     - ``core_clk``
+     - func, mbist
+     - 50 ps output
+     - 854 ps
+   * - ``core_rst_n``, ``presetn``, ``trst_n``
+     - none
+     - all
+     - none
+     - bounded to 904.2 ps in func and mbist, held at 1 in shift and capture
+
+``scan_in[33:32]`` are timed on ``pclk`` because their chains start in the
+APB registers. Nothing samples ``scan_out`` outside shift, and its chains end
+in lockup latches, which change half a cycle after the edge, so it has only a
+short external delay in func and mbist. ``test_mode`` and ``scan_en`` are
+held constant by case analysis in every mode. Their changes between shift and
+capture are therefore not timed, so the 4 ns that the interface gives
+``scan_en`` is checked in no mode.
+
+Sign-off drives every input from a ``BUFx2_ASAP7_75t_R`` and loads every
+output with 3 fF, and each ``code_*`` output with 5 fF. If the cell arrays and
+the wires to them load a code pin more, the code outputs must be timed again
+with your load.
+
+The specification asks that the port registers' clock arrivals lie within
+30 ps of their mean. The 768 code output registers lie within 7.4 ps (r012,
+flat timing), and the top's 264 ``core_clk`` port registers within 2.4 ps
+(r012, flow). Sign-off's own port skew check, which allows 45.2 ps, finds at
+most 13.0 ps at the top (at FF; 9.7 ps at SS, r012). The four lockup latches that end the top's
+chains act on the falling edge of ``core_clk`` and are matched at that edge.
+
+Constraints by mode
+-------------------
+
+You time the block in each mode with the top's constraint file of that mode.
+Each file holds the clocks of its mode, the uncertainty and OCV, the drivers
+and loads, the port budgets and the exceptions, and sets the mode by case
+analysis. Sign-off times all four at the slow and fast corners.
+
+.. list-table:: Constraints by mode
+   :header-rows: 1
+   :widths: 11 30 59
+
+   * - Mode
+     - File
+     - Held by case analysis
+   * - func
+     - ``constraints/rfdac_top_func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - mbist
+     - ``constraints/rfdac_top_mbist.sdc``
+     - as func, and the MBIST select register ``u_mbist.bist_mode_q`` at 1,
+       so that only the MBIST paths into the partitions are timed
+   * - shift
+     - ``constraints/rfdac_top_shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1, ``core_rst_n``, ``presetn`` and
+       ``trst_n`` at 1
+   * - capture
+     - ``constraints/rfdac_top_capture.sdc``
+     - ``test_mode`` 1, ``scan_en`` 0, ``core_rst_n``, ``presetn`` and
+       ``trst_n`` at 1
+
+Each exception has its reason beside it in the file. In func and mbist every
+path from a reset pin, and every path between ``pclk`` and ``core_clk``, is
+bounded to 904.2 ps without hold checks. In shift and
+capture ``pclk`` and ``core_clk`` are timed as synchronous with no exception.
+In every mode the paths between ``tck`` and ``core_clk`` are bounded to
+904.2 ps without hold checks.
+
+Each file reads the helper ``at_mean_arrival`` from the sign-off
+installation (``/opt/signoff/sdc.tcl``), which refers each port delay to the
+mean clock arrival at that clock's port registers. Your timing tool needs
+that file to read the constraints as they stand.
+
+The partition has its own four files of the same mode names, with
+``core_clk`` alone (``constraints/rfdac_channel_*.sdc``). They are given for
+the partition's timing views, which are written from its func file, and for
+timing a partition alone. Its mbist file holds the collar's registered MBIST
+select at 1, and its shift and capture files hold ``core_rst_n`` at 1. The
+partition's ports have 400 ps of external delay in func and mbist, except
+``scan_out`` with 150 ps, and 4.5 ns (45%) for the scan ports in shift and
+capture. The macro has only a typical timing view, so these files derate it
+by 10% early and late, and the slack of the paths through it is an estimate.
+Timing the routed top flat with its eight partitions checks these budgets
+against the top's wires. It passes in every mode at SS and FF (r012), with
+setup across the boundary at SS of +46.6 ps out of the partitions and +64.2
+ps into them (``make check-flat-timing``). The partitions' timing views check
+``core_rst_n`` against ``core_clk`` with a negative setup that counts the
+partition's own clock latency, so timing by the views alone would let the
+reset reach a partition late. The block's layout stages therefore bring it
+from the pin to each partition within 500 ps, and flat timing checks the
+whole path against the period (+437.2 ps at SS, r012).
+
+Scan
+----
+
+The block has 36 scan chains, each with its own ``scan_in`` and ``scan_out``
+bit. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Bits 0 to 31 serve
+the partitions, with ``scan_in[4n+3:4n]`` passing through the four chains of
+``u_chn``, and bits 32 to 35 serve the top's own flops. Every flop is a scan
+flop except the ``tck`` domain, the asynchronous stages of the synchronizers
+and the alignment latches, as the specification describes in its section
+Test.
+
+.. list-table:: Scan chains at the top's ports (build of commit 6baa2db, ci7)
+   :header-rows: 1
+   :widths: 16 14 12 18 20 20
+
+   * - Bits
+     - Flops
+     - Polarity
+     - Clocks
+     - Lockup latches
+     - Flops from
+   * - 0 to 31
+     - 1,085 each
+     - inverting
+     - ``core_clk``
+     - one at the end of each
+     - ``u_ch0`` to ``u_ch7``
+   * - 32
+     - 412
+     - non-inverting
+     - 56 ``pclk``, then ``core_clk``
+     - at the clock change and at the end
+     - top
+   * - 33
+     - 413
+     - inverting
+     - 57 ``pclk``, then ``core_clk``
+     - at the clock change and at the end
+     - top
+   * - 34, 35
+     - 413 each
+     - inverting
+     - ``core_clk``
+     - one at the end of each
+     - top
+
+In all there are 36,371 scan flops and 38 lockup latches. The scan flop has
+only an inverted output, so every flop inverts the bit that it passes on, and
+a chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``.
+The lockup latches are open while their clock is low. They add half a cycle of
+hold margin and no shift cycle.
+
+The full description is written by ``make scan-description`` to
+``build/scan/scan_description.txt`` (for readers) and
+``build/scan/scan_description.json`` (for pattern tools). For each chain it
+gives the ``scan_in`` and ``scan_out`` bits, the clocks, the length, every
+flop in shift order from ``scan_in`` with its full hierarchical name, clock
+and inversion from ``scan_in``, and every lockup latch with the flop that it
+follows. The script traces each chain through the last netlists of both
+levels, from the top's ``scan_in`` bit through the buffers, the flops and the
+partition's pins to the top's ``scan_out`` bit, and holds the order to the
+chain files that the stitch wrote at placement. It fails, and writes nothing,
+when a chain file is missing, a chain does not reach its own port, or the
+order differs.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+You must drive the scan ports as follows.
+
+.. list-table:: Scan protocol
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and resets
+   * - reset between patterns
+     - 1
+     - 0
+     - ``core_rst_n``, ``presetn`` and ``trst_n`` low as static levels, with
+       at least one edge of ``core_clk`` and of ``pclk`` and two of ``tck``
+   * - shift
+     - 1
+     - 1
+     - ``core_clk`` and ``pclk`` edge-aligned at 100 MHz, resets high, ``tck``
+       still
+   * - capture
+     - 1
+     - 0
+     - one clock of ``core_clk`` and ``pclk`` pulses at 100 MHz, the other
+       stays low, resets high, ``tck`` still
+
+Change ``scan_in`` and ``scan_en`` while both clocks are low, and strobe
+``scan_out`` before the rising edge. After the last capture edge, ``scan_out``
+already shows the last flop of each chain, so the unload of a chain of L
+flops takes L cycles and can overlap the next load. The longest chain sets a
+load at 1,085 cycles, 10.85 us at 100 MHz.
+
+In capture only one of ``core_clk`` and ``pclk`` pulses in a pattern. A path
+between them is launched by the last shift edge and captured one period
+later, and the capture constraints time it so. A pattern may pulse its clock
+more than once, at the shift rate, as the alignment pattern below does.
+
+In test mode the reset synchronizers are bypassed, so a reset between patterns
+reaches every register directly, and one edge with ``scan_en`` low loads the
+synchronous resets. The two ``tck`` edges clear the TAP's flops that have a
+synchronous reset, among them the acknowledge of the MBIST result, which a
+``core_clk`` synchronizer in chain 33 samples. Without them that flop
+unloads unknown. Hold ``trst_n`` high and ``tck`` low during shift and
+capture. The TAP then stays in Test-Logic-Reset with IDCODE in its
+instruction register, and it is in no chain.
+
+Alignment latches
+~~~~~~~~~~~~~~~~~
+
+The 4,096 latches of the alignment arrays (``u_align0`` to ``u_align7``, 16
+entries of 32 latches each) are in no chain. In shift, ``scan_en`` opens every
+entry's clock gate, so every entry follows the write copy
+(``write_data_q``). After a load every entry of a channel holds the word W
+that was loaded into its write copy. A single capture reads one entry
+through the read select into the output register (``out_data``), and it reads
+W whichever entry is selected. Single-capture patterns therefore cannot test
+the read select, nor the functional enable of each entry's clock gate. They do
+see a latch output stuck at the complement of W in the entry that they read.
+
+A pattern with two captures tests both. Load the flops below and pulse
+``core_clk`` twice.
+
+.. list-table:: Flops of the two-capture alignment pattern, for channel n
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Flop
+     - Loaded value
+   * - ``u_alignn.write_pointer_q``
+     - the entry P to write
+   * - ``u_alignn.write_data_q``
+     - W
+   * - ``u_channel_map.out_valid[n]``
+     - 1
+   * - ``u_channel_map.out_data[32n+31:32n]``
+     - D, the complement of W
+   * - ``u_top_regs.delay_active[4n+3:4n]``
+     - 1
+   * - ``u_top_regs.map_active``
+     - identity
+   * - ``u_chn.u_lut.u_collar.mode_q``
+     - 1
+   * - every other flop
+     - 0
+
+The first capture opens the gate of entry P alone, the write copy takes D, and
+entry P takes it in the high phase after the edge. The write pointer steps to
+P + 1, and the output register reads entry P - 1, which holds W. The second
+capture reads entry P + 1 - 1 = P into the output register, which must then
+hold D. The valid that the first capture passes from the sample input is 0,
+so the second capture writes nothing. After the unload you expect, for each
+channel, D in ``out_data`` and ``write_data_q``, P + 1 in
+``write_pointer_q`` and 0 in ``out_valid``. A latch of entry P that is stuck,
+or a gate that does not open, leaves W in that bit. Every channel can take the
+pattern at once, each with its own P. Repeating it for the 16 entries with D
+and with its complement, 32 patterns, covers both stuck values of every latch
+output, an entry gate that never opens, and every value of the read
+select.
+
+The collar's mode flop at 1 keeps the calibration macros out of the pattern.
+In shift every macro's clock gate is open, and the macro reads or writes
+whatever the table flops hold in each cycle, so after a load the content of
+the macros is unknown and depends on the chain order. With the mode flop at
+1 no macro is enabled in the first capture and the LUT's read valid takes 0.
+The trim word register (``u_chn.u_lut.trim_word_q``) then loads 0 in both
+captures. With the mode flop at 0 the second capture loads the word that the
+first capture read from the macro, and on a chain order that left that word
+unwritten its 256 flops unload unknown. No unload bit is masked.
+
+``make check-scan-capture`` simulates this pattern on the routed netlists of
+both levels with the kit's cell models. It loads the pattern through the scan
+description, pulses the captures, unloads, and checks every channel against
+the values predicted above, every trim word register at 0 and no flop
+unknown. It then plants faults in copies of the top netlist and compares
+their unloads with the sound run of the same pattern.
+The pattern uses P = 15, 3, 8, 13, 2, 7, 12 and 0 for channels 0 to 7, so
+channel 0 also makes the read pointer wrap.
+
+.. list-table:: Capture simulation by make check-scan-capture (build of commit 6baa2db, ci7)
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Run
+     - Captures
+     - Netlist
+     - Result
+   * - sound
+     - 2
+     - as routed
+     - every channel as predicted (``u_align3`` reads bb9d1403), the 256
+       trim word flops at 0, no unknown flop among 36,371, the 113 ``pclk``
+       flops keep their load
+   * - latch
+     - 2
+     - ``u_align3`` entry 13 bit 7 latch held at W's bit (1)
+     - 1 unload bit differs, at ``scan_out[34]`` in unload cycle 19
+       (``u_align3.out_data[7]``)
+   * - gate
+     - 2
+     - ``u_align6`` entry 12 gate's functional enable held at 0
+     - 32 unload bits differ, all at ``scan_out[35]`` (``u_align6.out_data``)
+   * - single-sound
+     - 1
+     - as routed
+     - every channel reads W as predicted, the trim word flops at 0
+   * - single-latch
+     - 1
+     - as in latch
+     - no unload bit differs
+   * - single-gate
+     - 1
+     - as in gate
+     - no unload bit differs
+
+The six simulations took about 10 s in all. The same runs on the placed netlists give
+the same results. On the ECO netlists of the new partition outline the runs
+give the same results, except that the stuck latch shows at ``scan_out[34]``
+in unload cycle 4, inverted. There the two-capture pattern with the mode
+flops at 0 left all 256 trim word flops unknown. The check fails when a
+prediction is missed, a planted fault is not seen at a ``scan_out`` bit in
+the two-capture runs, or a single capture sees one, since that would
+contradict the weakness stated above.
+
+Three gaps remain. The pattern uses a delay of 1, so the read pointer's
+subtraction is tested for that delay only. Other delays need a pattern with
+d + 1 captures and valid samples from the ports, which was not simulated. An
+entry gate that opens when it should not writes D into a second entry, which
+this pattern does not read. The project also has no pattern generator, so no
+fault coverage figure is given for the block.
+
+MBIST
+-----
+
+The block tests its 64 calibration macros with March C- at core speed. You
+start the run and read one pass or fail bit per macro through the TAP, and no
+other port takes part. ``make mbist-svf`` writes the whole sequence as an SVF
+file, ``build/mbist/rfdac_mbist.svf``, from the TAP's register layouts in
+``tests/mbist/write_svf.py``. The file is generated and is not kept in the
+repository. ``make check-mbist`` replays this file on the routed netlists of
+both levels, so the sequence below is the one that was simulated.
+
+Before you play the file, release ``core_rst_n`` and ``presetn``, hold
+``test_mode`` and ``scan_en`` at 0, and run ``core_clk`` at 1,105.92 MHz and
+``tck`` at 50 MHz or slower. Make no CFG_DATA access while the start crosses,
+because the controller then rejects it. The run leaves every word of both
+table banks at 0, so you reload both tables afterwards. The samples may keep
+flowing, and the codes carry trim words of 0 during the run.
+
+.. list-table:: Instructions (4-bit IR, captures 0b0001)
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - IR
+     - Instruction
+     - DR bits
+     - Use
+   * - 0b0001
+     - IDCODE
+     - 32
+     - captures 0x1DAC7001. Test-Logic-Reset selects it.
+   * - 0b1000
+     - MBIST_CTRL
+     - 1
+     - starts a run at Update-DR when bit 0 is 1
+   * - 0b1001
+     - MBIST_STATUS
+     - 67
+     - captures the result of the latest start
+   * - 0b1111 and every other code
+     - BYPASS
+     - 1
+     - captures 0
+
+Every register shifts LSB first, and ``tap_tdo`` changes on the falling edge
+of ``tck``. In the SVF file the first bit shifted is the least significant
+bit of each hexadecimal value.
+
+.. list-table:: MBIST_CTRL
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Bit
+     - Name
+     - Capture
+     - Update-DR
+   * - 0
+     - start
+     - 0
+     - 1 toggles the start request, clears the TAP's copy of the result
+       (done, rejected and fail bits 0) and sets pending. 0 does nothing.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Bit
+     - Name
+     - Meaning when 1
+   * - 0
+     - done
+     - the run of the latest start is complete, and bits 66 to 3 are its
+       result
+   * - 1
+     - rejected
+     - the latest start was not accepted, because a run or a configuration
+       access was in progress. No fail bits are returned.
+   * - 2
+     - pending
+     - the latest start has no result yet
+   * - 3 + k (k = 0 to 63)
+     - fail k
+     - macro k read back a wrong word at least once in the run
+
+Fail bit k belongs to the macro ``u_chN.u_lut.u_ram_BQ``, where k = 8N + 4B
++ Q. N is the channel (0 to 7, west to east), B the bank (0 for bank A, 1 for
+bank B), and Q the table quarter (0 to 3, table index bits [9:8]). The table
+gives the rule for channel N.
+
+.. list-table:: Result bits of channel N
+   :header-rows: 1
+   :widths: 26 12 26 16 20
+
+   * - Macro
+     - Bank
+     - Quarter (table index)
+     - Fail bit
+     - MBIST_STATUS bit
+   * - ``u_chN.u_lut.u_ram_a0``
+     - A
+     - 0 (0 to 255)
+     - 8N
+     - 8N + 3
+   * - ``u_chN.u_lut.u_ram_a1``
+     - A
+     - 1 (256 to 511)
+     - 8N + 1
+     - 8N + 4
+   * - ``u_chN.u_lut.u_ram_a2``
+     - A
+     - 2 (512 to 767)
+     - 8N + 2
+     - 8N + 5
+   * - ``u_chN.u_lut.u_ram_a3``
+     - A
+     - 3 (768 to 1,023)
+     - 8N + 3
+     - 8N + 6
+   * - ``u_chN.u_lut.u_ram_b0``
+     - B
+     - 0 (0 to 255)
+     - 8N + 4
+     - 8N + 7
+   * - ``u_chN.u_lut.u_ram_b1``
+     - B
+     - 1 (256 to 511)
+     - 8N + 5
+     - 8N + 8
+   * - ``u_chN.u_lut.u_ram_b2``
+     - B
+     - 2 (512 to 767)
+     - 8N + 6
+     - 8N + 9
+   * - ``u_chN.u_lut.u_ram_b3``
+     - B
+     - 3 (768 to 1,023)
+     - 8N + 7
+     - 8N + 10
+
+For example, fail bit 41 is channel 5, bank A, quarter 1
+(``u_ch5.u_lut.u_ram_a1``), at bit 44 of MBIST_STATUS.
+
+The file runs the steps below. Every scan starts and ends in Run-Test/Idle
+(ENDIR IDLE and ENDDR IDLE), and no other device shares the chain (HIR, TIR,
+HDR and TDR 0). The file compares every scanned bit, with a full mask.
+
+.. list-table:: TAP sequence of rfdac_mbist.svf
+   :header-rows: 1
+   :widths: 6 36 34 24
+
+   * - Step
+     - SVF statements
+     - TAP operations
+     - Expected TDO
+   * - 1
+     - ``TRST ON``, ``RUNTEST RESET 4 TCK``, ``TRST OFF``, ``STATE RESET``,
+       ``STATE IDLE``
+     - ``trst_n`` low for 4 ``tck`` cycles with TMS 1, five cycles with TMS
+       1, then Run-Test/Idle
+     - none
+   * - 2
+     - ``SDR 32``
+     - capture and shift IDCODE
+     - 1DAC7001
+   * - 3
+     - ``SIR 4 TDI (9)``, ``SDR 67``
+     - load MBIST_STATUS, capture and shift it
+     - IR 1, status 00000000000000000
+   * - 4
+     - ``SIR 4 TDI (8)``, ``SDR 1 TDI (1)``
+     - load MBIST_CTRL, shift a 1, and start the run at Update-DR
+     - IR 1, DR 0
+   * - 5
+     - ``RUNTEST IDLE 190 TCK 3.80E-06 SEC``
+     - wait 190 ``tck`` periods, and at least 3.8 us, in Run-Test/Idle
+     - none
+   * - 6
+     - ``SIR 4 TDI (9)``, ``SDR 67``
+     - load MBIST_STATUS, capture and shift the result
+     - IR 1, status 00000000000000001
+
+The whole file takes 417 ``tck`` cycles (8.34 us at 50 MHz). A sound block
+returns 00000000000000001 in step 6. The table below gives the other values
+that you can read there, and what you do about them.
+
+.. list-table:: Reading the result in step 6
+   :header-rows: 1
+   :widths: 30 70
+
+   * - MBIST_STATUS (SVF hex)
+     - Meaning
+   * - 00000000000000001
+     - done, every macro passes
+   * - bit 3 + k set as well, such as 00000100000000001
+     - done, macro k fails (here fail bit 41, ``u_ch5.u_lut.u_ram_a1``)
+   * - 00000000000000004
+     - pending, the result has not arrived. A core reset absorbed the start
+       or cut the run, or ``core_clk`` ran slower than the wait allows. Play
+       the file again.
+   * - 00000000000000002
+     - rejected, a configuration access was in progress. Play the file
+       again.
+
+The wait in step 5 is 1.5 times the 126 ``tck`` periods that the
+controller's own latencies give: 4 core cycles for the start to cross, 2,568
+for the run and 1 to send the result (117 ``tck`` periods), then 9 ``tck``
+periods for the result to cross, pass the four-cycle window and be captured.
+The SEC figure holds the wait to at least 3.8 us at any ``tck`` rate. If you
+run ``core_clk`` slower than 1,105.92 MHz, lengthen the wait in proportion.
+
+.. list-table:: Run time in simulation (build of commit 6baa2db, ci7)
+   :header-rows: 1
+   :widths: 56 24 20
+
+   * - Interval from the start's Update-DR edge
+     - Measured
+     - Time
+   * - until the controller accepts the start
+     - 4 ``core_clk`` cycles
+     - 3.6 ns
+   * - until done is set and ``bist_mode`` falls (2,560 operations and 8
+       cycles to return the last compare)
+     - 2,572 ``core_clk`` cycles
+     - 2.33 us
+   * - until the first Capture-DR that shows done
+     - 124 ``tck`` periods
+     - 2.48 us
+   * - until the Capture-DR of step 6
+     - 203 ``tck`` periods
+     - 4.06 us
+
+The file's wait of 190 periods is therefore 1.53 times the measured 124.
+
+``make check-mbist`` writes ``rfdac_mbist.svf`` and a second file,
+``rfdac_mbist_stuck.svf``, that differs only in expecting fail bit 41 in
+step 6. ``tests/mbist/svf_replay.py`` follows the TAP state diagram to turn
+every SVF statement into ``tck`` cycles. The bench drives ``trst_n``,
+``tap_tms`` and ``tap_tdi`` at each falling edge of ``tck`` and reads
+``tap_tdo`` halfway to the rising edge, where it compares every bit that the
+file's TDO and MASK give. A run fails on any bit that differs from the file,
+an unknown ``tap_tdo`` bit in a scan, a ``tap_tdo`` other than 0 outside
+Shift-IR and Shift-DR, or a statement that the player cannot read. The bench
+also checks that every partition sees ``bist_mode`` for 2,568 cycles with
+2,560 operations at its pins, and that every macro performs 2,560 operations
+on consecutive clock edges. The runs are listed below.
+
+.. list-table:: Runs of make check-mbist
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - Run
+     - File
+     - Macros
+     - Must show
+   * - clean
+     - ``rfdac_mbist.svf``
+     - all sound
+     - every scan as the file says
+   * - stuck
+     - ``rfdac_mbist_stuck.svf``
+     - bit 3 of ``u_ch5.u_lut.u_ram_a1`` reads 0
+     - every scan as the file says, so fail bit 41 alone
+   * - mismatch
+     - ``rfdac_mbist_stuck.svf``
+     - all sound
+     - the last scan differs from the file in MBIST_STATUS bit 44 alone,
+       every other scan as the file says
+   * - timing 0 to 5
+     - steps 1 to 4, then MBIST_STATUS captured every 6 ``tck`` periods,
+       from offsets of 0 to 5 periods
+     - all sound
+     - done from one capture on. The earliest capture that shows it is the
+       measured time, and the wait in step 5 must be at least 1.5 times that.
+
+On the build of commit 6baa2db (ci7) every run passed, with 1,110 checks in
+about 19 seconds. A file with a wrong IDCODE, one whose wait was cut to 100
+periods (step 6 then reads 00000000000000004) and the clean file given as
+the stuck run's file each made the check fail.
+
+What is open
+------------
+
+The block is not signed off. The partition's whole sign-off run gives
+SIGNOFF PASS (r008), and the top's gives SIGNOFF OPEN (r009), with every
+check passing but the legality step of the placement check. ``make
+signoff`` from an empty build folder gave the same verdicts and figures at
+both levels (r010). The project's own checks pass on the same layout. The
+items below stand open, and ``signoff/pending`` lists the first two.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Figure and cause
+     - Source
+   * - sign-off's placement check on the top
+     - Its legality step stops with a vector range error (index 619 of 228,
+       620 of 228 with signoff 1.6d) because the top's rows stop under the
+       partitions. ``make check-placement-top`` stands in and passes
+       (131,072 row cells on rows, on the site grid, with no overlap and
+       none under a partition).
+     - r009, r010
+   * - cell limits
+     - The locked limits give 67,000 cells for the partition and 60,000 for
+       the top, twice the planned 33,500 and 30,000. The synthesized sizes
+       are 33,230 and 13,175 cells. The limits are locked, so the entry
+       stays.
+     - r008, r009
+   * - the top's hold margin
+     - +3.9 ps, the thinnest margin over all modes and corners
+     - r009
+   * - port register skew at the top
+     - The ``core_clk`` port registers lie 41.7 ps from their mean against
+       sign-off's 45.2 ps, at the lockup latch that ends the top's scan
+       chain 0. That is more than the specification's 30 ps.
+     - r009
+   * - scan test of the alignment arrays
+     - Single-capture patterns cannot test the arrays' read select, nor most
+       faults of the 4,096 entry latches and their clock gates. These need
+       patterns with more than one capture, or functional test. In shift
+       every entry follows the write copy, which adds to the shift power.
+     - specification, section Test
+   * - reset paths in test mode
+     - The reset paths through the synchronizers' bypass are timed in no
+       mode, because the bypass is off in func and mbist and the resets are
+       held at 1 in shift and capture.
+     - specification, section Test
+   * - top mutant 21
+     - It sets the bridge's ``outstanding_q`` when no command is taken, and
+       survives the benches (29 of 30 caught). ``make check-bridge-mutant``
+       proves the three invariants under which it acts as the design. The
+       last step from them is an argument written beside the proof, not a
+       proof.
+     - r010
+   * - CFG_DATA access meeting ``core_rst_n``
+     - The interface promises that such an access is never executed after
+       the release. That rests on ``pclk`` being fast enough. It fails when
+       ``core_rst_n`` spans only three ``pclk`` cycles, and holds at the
+       specified 11 or 12 ``core_clk`` cycles a ``pclk`` cycle. The bound
+       between was not determined.
+     - ``make check-bridge-mutant``
+   * - estimates
+     - The macro has only a typical timing view, so the slack of the paths
+       through it is an estimate. The MBIST load takes 1.2 mW for each
+       macro, an estimate.
+     - r008, r009
