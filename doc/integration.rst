@@ -1132,52 +1132,43 @@ the stuck run's file each made the check fail.
 What is open
 ------------
 
-The block is not signed off. The partition's whole sign-off run gives
-SIGNOFF PASS (r008), and the top's gives SIGNOFF OPEN (r009), with every
-check passing but the legality step of the placement check. ``make
-signoff`` from an empty build folder gave the same verdicts and figures at
-both levels (r010). The project's own checks pass on the same layout. The
-items below stand open, and ``signoff/pending`` lists the first two.
+VERDICT_SENTENCE ``signoff/pending`` lists nothing. The items below are
+weaknesses that you should know of; none of them fails a check.
 
-.. list-table:: Open items
+.. list-table:: Known weaknesses
    :header-rows: 1
    :widths: 34 46 20
 
    * - Item
      - Figure and cause
      - Source
-   * - sign-off's placement check on the top
-     - Its legality step stops with a vector range error (index 619 of 228,
-       620 of 228 with signoff 1.6d) because the top's rows stop under the
-       partitions. ``make check-placement-top`` stands in and passes
-       (131,072 row cells on rows, on the site grid, with no overlap and
-       none under a partition).
-     - r009, r010
-   * - cell limits
-     - The locked limits give 67,000 cells for the partition and 60,000 for
-       the top, twice the planned 33,500 and 30,000. The synthesized sizes
-       are 33,230 and 13,175 cells. The limits are locked, so the entry
-       stays.
-     - r008, r009
    * - the top's hold margin
-     - +3.9 ps, the thinnest margin over all modes and corners
-     - r009
-   * - port register skew at the top
-     - The ``core_clk`` port registers lie 41.7 ps from their mean against
-       sign-off's 45.2 ps, at the lockup latch that ends the top's scan
-       chain 0. That is more than the specification's 30 ps.
-     - r009
+     - +5.4 ps, the thinnest margin over all modes and corners, against
+       +3.9 ps before the outline changed
+     - r009, r012
    * - scan test of the alignment arrays
-     - Single-capture patterns cannot test the arrays' read select, nor most
-       faults of the 4,096 entry latches and their clock gates. These need
-       patterns with more than one capture, or functional test. In shift
-       every entry follows the write copy, which adds to the shift power.
-     - specification, section Test
+     - The two-capture pattern of ``make check-scan-capture`` tests the
+       arrays' read select and sees a latch stuck in the entry that it
+       writes. It is run at a delay of 1 only, an entry gate that opens
+       when it should not is not caught, and no fault coverage figure
+       exists, since the project has no pattern generator.
+     - section Scan
    * - reset paths in test mode
      - The reset paths through the synchronizers' bypass are timed in no
        mode, because the bypass is off in func and mbist and the resets are
        held at 1 in shift and capture.
      - specification, section Test
+   * - ``scan_en``
+     - Every mode holds ``scan_en`` and ``test_mode`` by case analysis, so
+       the 4 ns that the interface gives ``scan_en`` is checked in no mode.
+       Let it settle before the capture pulse.
+     - section Port budgets and loads
+   * - the reset into the partitions
+     - The partitions' views credit ``core_rst_n`` with the partition's own
+       clock latency. The block's layout stages bound the way to each
+       partition to 500 ps, and flat timing checks the whole path
+       (+437.2 ps at SS).
+     - r011, r012
    * - top mutant 21
      - It sets the bridge's ``outstanding_q`` when no command is taken, and
        survives the benches (29 of 30 caught). ``make check-bridge-mutant``
@@ -1185,15 +1176,12 @@ items below stand open, and ``signoff/pending`` lists the first two.
        last step from them is an argument written beside the proof, not a
        proof.
      - r010
-   * - CFG_DATA access meeting ``core_rst_n``
-     - The interface promises that such an access is never executed after
-       the release. That rests on ``pclk`` being fast enough. It fails when
-       ``core_rst_n`` spans only three ``pclk`` cycles, and holds at the
-       specified 11 or 12 ``core_clk`` cycles a ``pclk`` cycle. The bound
-       between was not determined.
-     - ``make check-bridge-mutant``
+   * - the top's size
+     - 13,144 cells synthesized against the planned 30,000, of them 4,096
+       alignment latches. Nothing was added to reach a size.
+     - r012
    * - estimates
      - The macro has only a typical timing view, so the slack of the paths
        through it is an estimate. The MBIST load takes 1.2 mW for each
        macro, an estimate.
-     - r008, r009
+     - r012
