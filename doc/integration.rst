@@ -407,23 +407,23 @@ the levels because their drops add.
      - VSS
    * - partition, rails to its M6 pins, workload
      - 0.4% (2.8 mV)
-     - 0.188% (r008)
-     - 0.183% (r008)
+     - 0.167% (r012)
+     - 0.167% (r012)
    * - top, bumps to the partitions' M6 pins, workload
      - 2.0% (14.0 mV)
-     - 1.439% (r009)
-     - 1.075% (r009)
+     - 1.318% (r012)
+     - 1.026% (r012)
    * - both levels added, 1.25 times the heavier load
      - 3%
-     - 1.516% (r009)
-     - 1.106% (r009)
+     - 1.494% (r012)
+     - 1.112% (r012)
 
 The first two rows come from sign-off at each level. The last comes from the
 project's IR check (``make check-ir``), for which MBIST on all macros is the
-heavier load. Its VDD figure is 1.218% at the top and 0.298% in the
+heavier load. Its VDD figure is 1.217% at the top and 0.269% in the
 partition. That case takes 1.2 mW for each macro (76.8 mW for all 64), an
 estimate. On the workload at the typical corner the top's sign-off gives a
-power of 182.7 mW (r009), and the partition's own 21.6 mW (r008). Each
+power of 184.6 mW (r012), and the partition's own 21.8 mW (r012). Each
 macro's clock is gated with its chip enable, so in functional use a partition
 clocks one macro a cycle (9.6 mW for all eight partitions).
 
@@ -624,7 +624,7 @@ flop except the ``tck`` domain, the asynchronous stages of the synchronizers
 and the alignment latches, as the specification describes in its section
 Test.
 
-.. list-table:: Scan chains at the top's ports (build of commit 6baa2db, ci7)
+.. list-table:: Scan chains at the top's ports (r012)
    :header-rows: 1
    :widths: 16 14 12 18 20 20
 
@@ -799,7 +799,7 @@ their unloads with the sound run of the same pattern.
 The pattern uses P = 15, 3, 8, 13, 2, 7, 12 and 0 for channels 0 to 7, so
 channel 0 also makes the read pointer wrap.
 
-.. list-table:: Capture simulation by make check-scan-capture (build of commit 6baa2db, ci7)
+.. list-table:: Capture simulation by make check-scan-capture (r012)
    :header-rows: 1
    :widths: 14 10 38 38
 
@@ -816,7 +816,7 @@ channel 0 also makes the read pointer wrap.
    * - latch
      - 2
      - ``u_align3`` entry 13 bit 7 latch held at W's bit (1)
-     - 1 unload bit differs, at ``scan_out[34]`` in unload cycle 19
+     - 1 unload bit differs, at ``scan_out[34]`` in unload cycle 4, inverted
        (``u_align3.out_data[7]``)
    * - gate
      - 2
@@ -1060,7 +1060,7 @@ periods for the result to cross, pass the four-cycle window and be captured.
 The SEC figure holds the wait to at least 3.8 us at any ``tck`` rate. If you
 run ``core_clk`` slower than 1,105.92 MHz, lengthen the wait in proportion.
 
-.. list-table:: Run time in simulation (build of commit 6baa2db, ci7)
+.. list-table:: Run time in simulation (r012)
    :header-rows: 1
    :widths: 56 24 20
 
@@ -1124,7 +1124,7 @@ on consecutive clock edges. The runs are listed below.
      - done from one capture on. The earliest capture that shows it is the
        measured time, and the wait in step 5 must be at least 1.5 times that.
 
-On the build of commit 6baa2db (ci7) every run passed, with 1,110 checks in
+In r012 every run passed, with 1,110 checks in
 about 19 seconds. A file with a wrong IDCODE, one whose wait was cut to 100
 periods (step 6 then reads 00000000000000004) and the clean file given as
 the stuck run's file each made the check fail.
@@ -1132,7 +1132,9 @@ the stuck run's file each made the check fail.
 What is open
 ------------
 
-VERDICT_SENTENCE ``signoff/pending`` lists nothing. The items below are
+Nothing is open in sign-off. Release 1.0 (run record r012) gives SIGNOFF
+PASS at both levels with the release bars, every check of the project's
+own passes on the same build, and ``signoff/pending`` lists nothing. The items below are
 weaknesses that you should know of; none of them fails a check.
 
 .. list-table:: Known weaknesses

@@ -121,3 +121,14 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,165 um2
+   * - :doc:`r012_release`
+     - both
+     - cb24749
+     - release 1.0: make signoff with the release bars from an empty build;
+       SIGNOFF PASS at both levels, every project check passes
+     - +29.0 (partition); 0 at the latches, +53.8 at flip-flops (top, flow)
+     - 0, 0
+     - +25.1 (partition), +5.4 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2
