@@ -15,8 +15,10 @@ IEEE 1149.1 TAP and a March C- MBIST controller for all 64 macros.
 ## Release 1.0
 
 Release 1.0 is commit cb24749. From a clean clone with an empty build folder,
-`make signoff`, `make handoff` and `signoff run --release` at both levels were
-run on that commit (run record r012). The commits after it change only
+`make signoff SIGNOFF_RUN_FLAGS=--release` (both levels to GDS, the whole
+sign-off run of each level as `signoff run --release`, and every check of the
+project's own) and then `make handoff` were run on that commit (run record
+r012). The commits after it change only
 documents, run records and layout pictures.
 
 Both levels are signed off. The whole sign-off runs, with the release bars,
