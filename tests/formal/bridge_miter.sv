@@ -38,6 +38,8 @@
 //   3  a witness that the environment lets the path work: fails with a
 //      trace in which, after a second presetn, an APB access to CFG_DATA
 //      ends without error, which needs an answer of the core side.
+//      FIXED_CLOCKS at 1 holds the clocks to one pattern of the interface,
+//      so the search only chooses the resets and the APB accesses.
 //   4  only the last property of CHECK 0, no command after a release
 //      without an access started after it.
 
@@ -49,7 +51,8 @@ module bridge_miter #(
   parameter FREE_DATA = 1,
   parameter CHECK = 1,
   parameter PCLK_BOUNDED = 1,
-  parameter CORE_RESET_PCLK_EDGES = 0
+  parameter CORE_RESET_PCLK_EDGES = 0,
+  parameter FIXED_CLOCKS = 0
 ) (
   input  wire         pclk,
   input  wire         core_clk,
@@ -226,6 +229,21 @@ module bridge_miter #(
       core_rst_low_pclk_edges <= 3'd0;
     else if (pclk_rise && !core_rst_n_q && core_rst_low_pclk_edges != 3'd7)
       core_rst_low_pclk_edges <= core_rst_low_pclk_edges + 3'd1;
+  end
+
+  // Hold the witness's clocks to one of those patterns, in which core_clk
+  // toggles at every step and pclk rises once PCLK_RATIO core_clk edges have
+  // passed. With both clocks free its search chose their phase at each of
+  // some 600 steps and took from under one minute to over three.
+  always @(*) begin
+    if (FIXED_CLOCKS) begin
+      assume (core_clk != core_clk_q);
+      // first pclk edge
+      if (core_edges_since_pclk == 4'd15)
+        assume (pclk == !core_clk);
+      else
+        assume (pclk == (core_edges_since_pclk >= PCLK_RATIO));
+    end
   end
 
   always @(*) begin
