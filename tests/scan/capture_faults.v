@@ -36,3 +36,22 @@ module capture_gate_enable_low (GCLK, ENA, SE, CLK);
   );
 
 endmodule
+
+// scan flop that shifts but ignores its functional input
+// A capture, and so a reset that a capture edge loads, leaves it unchanged.
+module capture_flop_holds (QN, D, SE, SI, CLK);
+  output QN;
+  input  D;
+  input  SE;
+  input  SI;
+  input  CLK;
+
+  reg state;
+
+  always @(posedge CLK)
+    if (SE)
+      state <= SI;
+
+  assign QN = ~state;
+
+endmodule

@@ -19,11 +19,16 @@ module rfdac_top_capture_tb;
   wire [PORTS-1:0] scan_out;
 
   reg [PORTS-1:0] load_bits [0:MAX_DEPTH-1];
+  reg [PORTS-1:0] fill_bits [0:MAX_DEPTH-1];
   reg [4095:0]    load_file;
   reg [4095:0]    unload_file;
+  reg [4095:0]    fill_file;
+  reg [4095:0]    reset_unload_file;
+  reg [4095:0]    second_unload_file;
   integer         load_cycles;
   integer         unload_cycles;
   integer         captures;
+  integer         reset_edges;
   integer         cycle;
   integer         handle;
   integer         unknown_bits;
@@ -51,6 +56,45 @@ module rfdac_top_capture_tb;
     end
   endtask
 
+  // Pulse core_clk alone
+  task capture_pulses(input integer count);
+    begin
+      repeat (count) begin
+        #(PERIOD_NS / 2.0);
+        core_clk = 1'b1;
+        #(PERIOD_NS / 2.0);
+        core_clk = 1'b0;
+      end
+    end
+  endtask
+
+  // Load, capture and unload one pattern
+  // scan_en falls and rises with both clocks low, and only core_clk pulses in
+  // capture, at the shift rate.
+  task run_pattern(input integer record_load, input integer fill);
+    begin
+      $display("capture: loading %0d cycles", load_cycles);
+      for (cycle = 0; cycle < load_cycles; cycle = cycle + 1)
+        shift_cycle(load_bits[cycle], record_load);
+      if (record_load) begin
+        $fclose(handle);
+        handle = $fopen(second_unload_file, "w");
+      end
+      #(PERIOD_NS / 2.0);
+      scan_en = 1'b0;
+      scan_in = {PORTS{1'b0}};
+      #(PERIOD_NS / 2.0);
+      $display("capture: %0d core_clk captures", captures);
+      capture_pulses(captures);
+      #(PERIOD_NS / 2.0);
+      scan_en = 1'b1;
+      #(PERIOD_NS / 2.0);
+      $display("capture: unloading %0d cycles", unload_cycles);
+      for (cycle = 0; cycle < unload_cycles; cycle = cycle + 1)
+        shift_cycle(fill ? fill_bits[cycle] : {PORTS{1'b0}}, 1);
+    end
+  endtask
+
   initial begin
     core_clk = 1'b0;
     pclk = 1'b0;
@@ -70,18 +114,29 @@ module rfdac_top_capture_tb;
       $finish;
     end
     $readmemb(load_file, load_bits, 0, load_cycles - 1);
+    if (!$value$plusargs("reset_edges=%d", reset_edges))
+      reset_edges = 0;
+    if ($value$plusargs("fill=%s", fill_file))
+      $readmemb(fill_file, fill_bits, 0, unload_cycles - 1);
+    if (reset_edges > 0 && (!$value$plusargs("fill=%s", fill_file) ||
+        !$value$plusargs("reset_unload=%s", reset_unload_file) ||
+        !$value$plusargs("second_unload=%s", second_unload_file) || unload_cycles != load_cycles)) begin
+      $display("capture: FAIL a reset between patterns needs fill, reset_unload, second_unload and equal cycles");
+      $finish;
+    end
     handle = $fopen(unload_file, "w");
     if (handle == 0) begin
       $display("capture: FAIL cannot write %0s", unload_file);
       $finish;
     end
 
-    // Reset between patterns
+    // Reset before the first pattern
     // Test mode bypasses the synchronizers, so the resets act at once, and
     // scan_en is low so that the synchronous resets load. Two tck pulses
     // clear the TAP's flops with a synchronous reset, such as its result
     // acknowledge, which a core_clk synchronizer in a chain samples. tck
-    // then stands still, so the TAP stays in Test-Logic-Reset.
+    // then stands still, so the TAP stays in Test-Logic-Reset. Every clock
+    // stays low for a period on each side of the reset edges.
     tck = 1'b0;
     scan_en = 1'b0;
     core_rst_n = 1'b0;
@@ -95,6 +150,7 @@ module rfdac_top_capture_tb;
     end
     repeat (4)
       shift_cycle({PORTS{1'b0}}, 0);
+    #(PERIOD_NS);
     core_rst_n = 1'b1;
     presetn = 1'b1;
     trst_n = 1'b1;
@@ -102,33 +158,37 @@ module rfdac_top_capture_tb;
     scan_en = 1'b1;
     #(PERIOD_NS / 2.0);
 
-    // Load
-    $display("capture: loading %0d cycles", load_cycles);
-    for (cycle = 0; cycle < load_cycles; cycle = cycle + 1)
-      shift_cycle(load_bits[cycle], 0);
+    // First pattern
+    run_pattern(0, reset_edges > 0);
+    $fclose(handle);
 
-    // Capture
-    // scan_en falls with both clocks low. Only core_clk pulses, once per
-    // capture, at the shift rate.
-    #(PERIOD_NS / 2.0);
-    scan_en = 1'b0;
-    scan_in = {PORTS{1'b0}};
-    #(PERIOD_NS / 2.0);
-    $display("capture: %0d core_clk captures", captures);
-    repeat (captures) begin
+    // Core reset between patterns
+    // The clocks stand low for a period before and after each edge of
+    // core_rst_n, and core_clk alone pulses while it is low, so pclk flops
+    // keep the fill. The next load shifts out the state that it left.
+    if (reset_edges > 0) begin
       #(PERIOD_NS / 2.0);
-      core_clk = 1'b1;
+      scan_en = 1'b0;
+      scan_in = {PORTS{1'b0}};
       #(PERIOD_NS / 2.0);
-      core_clk = 1'b0;
+      core_rst_n = 1'b0;
+      $display("capture: core_rst_n low for %0d core_clk edges", reset_edges);
+      #(PERIOD_NS / 2.0);
+      capture_pulses(reset_edges);
+      #(PERIOD_NS);
+      core_rst_n = 1'b1;
+      #(PERIOD_NS / 2.0);
+      scan_en = 1'b1;
+      #(PERIOD_NS / 2.0);
+
+      // Second pattern
+      handle = $fopen(reset_unload_file, "w");
+      if (handle == 0) begin
+        $display("capture: FAIL cannot write %0s", reset_unload_file);
+        $finish;
+      end
+      run_pattern(1, 0);
     end
-    #(PERIOD_NS / 2.0);
-    scan_en = 1'b1;
-    #(PERIOD_NS / 2.0);
-
-    // Unload
-    $display("capture: unloading %0d cycles", unload_cycles);
-    for (cycle = 0; cycle < unload_cycles; cycle = cycle + 1)
-      shift_cycle({PORTS{1'b0}}, 1);
     $fclose(handle);
     $display("capture: unload written, %0d unknown bits", unknown_bits);
     $display("capture: DONE");

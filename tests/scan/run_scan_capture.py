@@ -19,6 +19,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.dont_write_bytecode = True
 sys.path.insert(0, HERE)
 import cell_models  # noqa: E402
+import reset_state  # noqa: E402
 
 BENCH = "rfdac_top_capture_tb"
 PORTS = 36
@@ -29,6 +30,7 @@ DELAY = 1
 MAP_IDENTITY = 0xFAC688
 LATCH_CHANNEL, LATCH_BIT = 3, 7
 GATE_CHANNEL = 6
+MISSED_REGISTER = "u_top_regs.map_active[0]"
 FLOP_NAME = re.compile(r"^(.*?)(\[(\d+)\])?\$_\w+$")
 
 results = []
@@ -54,15 +56,19 @@ class Chains:
             raise RuntimeError(f"{path}: chains at {sorted(self.chains)}, expected 0 to {PORTS - 1}")
         self.place = {}
         self.registers = {}
+        self.clock = {}
+        self.register_of = {}
         for port, chain in self.chains.items():
             if chain["scan_out"] != port:
                 raise RuntimeError(f"{path}: chain at scan_in[{port}] ends at scan_out[{chain['scan_out']}]")
             for position, flop in enumerate(chain["flops"], 1):
                 self.place[flop["name"]] = (port, position, flop["inversion"])
+                self.clock[flop["name"]] = flop["clock"]
                 match = FLOP_NAME.match(flop["name"])
                 if match:
                     key = match.group(1) + (f"[{match.group(3)}]" if match.group(2) else "")
                     self.registers[key] = flop["name"]
+                    self.register_of[flop["name"]] = key
         self.depth = max(chain["length"] for chain in self.chains.values())
 
     def flop(self, register):
@@ -198,6 +204,13 @@ def plant(netlist, out_dir, instance, cell):
     return copy
 
 
+def read_lines(path):
+    if not os.path.isfile(path):
+        return []
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
 def simulate(run, out, files, plusargs, time_limit):
     """Run the bench once; return the unload lines, status and time."""
     os.makedirs(out, exist_ok=True)
@@ -205,8 +218,9 @@ def simulate(run, out, files, plusargs, time_limit):
     with open(file_list, "w") as handle:
         handle.write("\n".join(os.path.abspath(name) for name in files) + "\n")
     unload = os.path.join(out, "unload.txt")
-    if os.path.exists(unload):
-        os.remove(unload)
+    for name in ("unload.txt", "reset_unload.txt", "second_unload.txt"):
+        if os.path.exists(os.path.join(out, name)):
+            os.remove(os.path.join(out, name))
     log_name = os.path.join(out, "sim.log")
     command = shlex.split(os.environ["SIMULATE"]) + [file_list, BENCH] + plusargs + [f"+unload={unload}"]
     print(f"capture: {run}: simulating, log in {log_name}", flush=True)
@@ -241,11 +255,7 @@ def simulate(run, out, files, plusargs, time_limit):
         problems.append(f"simulator status {status}")
     if not done:
         problems.append("no closing line in the log")
-    lines = []
-    if os.path.isfile(unload):
-        with open(unload) as handle:
-            lines = [line.strip() for line in handle if line.strip()]
-    return lines, problems, seconds
+    return read_lines(unload), problems, seconds
 
 
 def describe_flop(chains, name):
@@ -259,8 +269,11 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--channel-netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", default="sound,latch,gate,single-sound,single-latch,single-gate",
+    parser.add_argument("--runs", default="sound,latch,gate,single-sound,single-latch,single-gate,reset,reset-missed",
                         help="runs to make, in this order")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder for the reset prediction")
+    parser.add_argument("--reset-edges", type=int, default=4, metavar="EDGES",
+                        help="core_clk edges while core_rst_n is low between the two patterns of the reset runs")
     parser.add_argument("--jobs", type=int, default=1, help="simulations at a time")
     parser.add_argument("--seed", type=int, default=9)
     parser.add_argument("--latch-entry", type=int, metavar="ENTRY",
@@ -277,7 +290,7 @@ def main():
     try:
         if not os.environ.get("SIMULATE"):
             raise RuntimeError("no simulator given (SIMULATE)")
-        known = ("sound", "latch", "gate", "single-sound", "single-latch", "single-gate")
+        known = ("sound", "latch", "gate", "single-sound", "single-latch", "single-gate", "reset", "reset-missed")
         if any(run not in known for run in runs):
             raise RuntimeError(f"unknown run in {arguments.runs}")
         for path in (arguments.description, arguments.top_netlist, arguments.channel_netlist):
@@ -295,6 +308,41 @@ def main():
         for word in words:
             print(f"capture: u_align{word['channel']}: entry {word['entry']}, every entry {word['previous']:08x} "
                   f"after the load, {word['written']:08x} written by the first capture", flush=True)
+
+        # Predict the state that the core reset leaves
+        # Every core_clk flop must come out of the RTL's reset simulation at 0
+        # or 1. The fill before the reset is the complement, so that each of
+        # them must change, and the pclk flops, which get no edge, keep it.
+        reset_runs = [run for run in runs if run.startswith("reset")]
+        after_reset = {}
+        fill_values = {}
+        fill = os.path.join(out_root, "fill.txt")
+        if reset_runs:
+            print(f"capture: predicting the core reset of {arguments.reset_edges} core_clk edges from the RTL",
+                  flush=True)
+            registers = reset_state.predict(arguments.rtl, arguments.reset_edges,
+                                            os.path.join(out_root, "reset_state"), os.environ.get("YOSYS", "yosys"))
+            generator = random.Random(arguments.seed + 1)
+            for name in chains.place:
+                clock = chains.clock[name]
+                register = chains.register_of[name]
+                if clock == "core_clk":
+                    if registers.get(register) not in (0, 1):
+                        raise RuntimeError(f"the reset prediction gives no value for {register}")
+                    after_reset[name] = registers[register]
+                    fill_values[name] = 1 - registers[register]
+                elif clock == "pclk":
+                    fill_values[name] = generator.getrandbits(1)
+                    after_reset[name] = fill_values[name]
+                else:
+                    raise RuntimeError(f"{name} is on {clock}, which the reset runs do not predict")
+            with open(fill, "w") as handle:
+                for vector in chains.load_vectors(fill_values):
+                    handle.write("".join(str(bit) for bit in reversed(vector)) + "\n")
+            cleared = sum(1 for name in after_reset if chains.clock[name] == "core_clk")
+            ones = sum(1 for name in after_reset if chains.clock[name] == "core_clk" and after_reset[name])
+            print(f"capture: reset leaves {cleared} core_clk flops at their reset values ({ones} at 1), "
+                  f"{len(after_reset) - cleared} pclk flops keep the fill", flush=True)
         cells_dir = os.path.join(out_root, "cells")
         common = [arguments.channel_netlist] + cell_models.prepare(cells_dir) + physical_cells(cells_dir)
         common += [os.path.join(ROOT, "tb", "models", "fakeram7_256x32.v"), os.path.join(HERE, "capture_faults.v"),
@@ -317,6 +365,7 @@ def main():
                   [chains.flop(f"u_align{LATCH_CHANNEL}.out_data[{LATCH_BIT}]")]),
         "gate": (gate_instance, "capture_gate_enable_low",
                  [chains.flop(f"u_align{GATE_CHANNEL}.out_data[{index}]") for index in range(32)]),
+        "missed": (chains.flop(MISSED_REGISTER), "capture_flop_holds", [chains.flop(MISSED_REGISTER)]),
     }
 
     # Simulate every run
@@ -330,6 +379,10 @@ def main():
                 netlist = plant(arguments.top_netlist, out, faults[fault][0], faults[fault][1])
             plusargs = [f"+load={load}", f"+load_cycles={chains.depth}", f"+unload_cycles={chains.depth}",
                         f"+captures={captures}"]
+            if run.startswith("reset"):
+                plusargs += [f"+fill={fill}", f"+reset_edges={arguments.reset_edges}",
+                             f"+reset_unload={os.path.join(out, 'reset_unload.txt')}",
+                             f"+second_unload={os.path.join(out, 'second_unload.txt')}"]
             return simulate(run, out, [netlist] + common, plusargs, arguments.time_limit)
         except (OSError, RuntimeError) as error:
             return [], [str(error)], 0.0
@@ -341,19 +394,28 @@ def main():
     responses = {}
     for run in runs:
         lines, problems, seconds = outcomes[run]
-        if len(lines) != chains.depth:
-            problems.append(f"{len(lines)} unload cycles written, {chains.depth} expected")
-        elif any(len(line) != PORTS for line in lines):
-            problems.append("an unload line is not 36 bits")
+        files = {"unload": lines}
+        if run.startswith("reset"):
+            for name in ("reset_unload", "second_unload"):
+                files[name] = read_lines(os.path.join(out_root, run, f"{name}.txt"))
+        for name, written in files.items():
+            if len(written) != chains.depth:
+                problems.append(f"{len(written)} cycles in {name}, {chains.depth} expected")
+            elif any(len(line) != PORTS for line in written):
+                problems.append(f"a line of {name} is not 36 bits")
         report(f"{run} simulation", not problems, "; ".join(problems) or f"{seconds:.0f} s")
         if not problems:
             responses[run] = (lines, chains.read_flops(lines))
+            for name, written in files.items():
+                if name != "unload":
+                    responses[f"{run} {name}"] = (written, chains.read_flops(written))
 
-    for run in ("sound", "single-sound"):
-        if run not in responses:
+    judged = [("sound", "sound", 2), ("single-sound", "single-sound", 1),
+              ("reset", "reset first pattern", 2), ("reset second_unload", "reset second pattern", 2)]
+    for key, run, captures in judged:
+        if key not in responses:
             continue
-        lines, flops = responses[run]
-        captures = 1 if run.startswith("single") else 2
+        lines, flops = responses[key]
         unknown = [name for name, value in flops.items() if value not in (0, 1)]
         report(f"{run} no unknown flop in the unload", not unknown,
                f"{len(unknown)} of {len(flops)} unknown" + (f", such as {unknown[0]}" if unknown else ""))
@@ -386,7 +448,7 @@ def main():
     # Compare the faulty runs with the sound run of the same pattern
     for run in runs:
         fault = run.split("-")[-1]
-        if fault not in faults or run not in responses:
+        if fault not in faults or run not in responses or run.startswith("reset"):
             continue
         reference = "single-sound" if run.startswith("single") else "sound"
         if reference not in responses:
@@ -408,6 +470,41 @@ def main():
             report(f"{run} fault seen at a scan_out", bool(shown) and not (set(changed) - set(expected)),
                    f"{len(shown)} of {len(expected)} expected flops differ ({where})"
                    + (f", also {sorted(set(changed) - set(expected))[:3]}" if set(changed) - set(expected) else ""))
+
+    # Check the state that the core reset left
+    # The second load shifts it out. The prediction as if the reset did not
+    # act, every flop at its fill, must be refuted at every core_clk flop.
+    if "reset reset_unload" in responses:
+        lines, flops = responses["reset reset_unload"]
+        wrong = sorted(name for name in after_reset if flops.get(name) != after_reset[name])
+        report("reset state as predicted", not wrong,
+               f"{len(after_reset)} flops, {sum(1 for name in after_reset if chains.clock[name] == 'core_clk')} "
+               f"core_clk flops at their reset values and the pclk flops at the fill"
+               + (f", {len(wrong)} wrong such as {wrong[0]} at {describe_flop(chains, wrong[0])}" if wrong else ""))
+        kept = {name: fill_values[name] for name in after_reset}
+        refuted = [name for name in kept if flops.get(name) != kept[name]]
+        core = [name for name in after_reset if chains.clock[name] == "core_clk"]
+        print(f"capture: reset: {len(refuted)} flops differ from the prediction without the reset", flush=True)
+        report("reset prediction without the reset refuted at every core_clk flop", set(refuted) == set(core),
+               f"{len(refuted)} of {len(core)} core_clk flops differ from their fill")
+    if "reset-missed reset_unload" in responses:
+        if "reset reset_unload" not in responses:
+            report("reset-missed compared", False, "no reset run to compare with")
+        else:
+            planted = chains.flop(MISSED_REGISTER)
+            lines, flops = responses["reset-missed reset_unload"]
+            wrong = sorted(name for name in after_reset if flops.get(name) != after_reset[name])
+            differing = {key: sum(bit != good for line, good_line in
+                                  zip(responses[f"reset-missed{key}"][0], responses[f"reset{key}"][0])
+                                  for bit, good in zip(line, good_line))
+                         for key in ("", " reset_unload", " second_unload")}
+            print(f"capture: reset-missed: {differing['']}, {differing[' reset_unload']} and "
+                  f"{differing[' second_unload']} bits differ from the reset run in the three unloads", flush=True)
+            report("reset-missed flop seen at a scan_out", wrong == [planted] and differing[""] == 0
+                   and differing[" second_unload"] == 0,
+                   f"{len(wrong)} flops off the prediction"
+                   + (f" ({wrong[0]} at {describe_flop(chains, wrong[0])}, holding the fill "
+                      f"{fill_values[wrong[0]]})" if wrong else ""))
 
     print(f"capture: took {time.time() - start:.0f} s", flush=True)
     print(f"{results.count(True)} passed, {results.count(False)} failed", flush=True)
