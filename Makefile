@@ -97,11 +97,14 @@ $(CHANNEL_PLACE)/rfdac_channel.def: $(STAMPS)/place-channel
 # Channel views for the top
 # The abstract and one timing model a corner come from the placed partition.
 # The models' constraints are the functional ones without the input drivers,
-# which the model would count into every arc. The functional case analysis
-# stays: without it the reset's test bypass gives core_rst_n a setup time of
-# most of a period, which is false in the functional modes. scan_en and
-# test_mode then have no arcs, and the top holds both constant in every mode.
+# which the model would count into every arc, and without the case analysis
+# on scan_en, so that the top's capture mode times it into the partition.
+# test_mode stays held at 0: without it the reset's test bypass gives
+# core_rst_n a setup time of most of a period, which is false in the
+# functional modes. The reset's check is then raised to what flat timing
+# bounds (reset_arcs.py, see block_views.tcl).
 VIEW_CORNERS := ss tt ff
+VIEW_RESET_ARCS = python3 flow/top/reset_arcs.py --lib $(1) --measures $(1).reset --pins '$(2)'
 corner_name   = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 channel-views: $(CHANNEL_VIEWS)/rfdac_channel.lef \
@@ -109,10 +112,10 @@ channel-views: $(CHANNEL_VIEWS)/rfdac_channel.lef \
 
 $(CHANNEL_VIEWS)/rfdac_channel_views.sdc: constraints/rfdac_channel_func.sdc Makefile
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@
 
 CHANNEL_VIEW_INPUTS := $(CHANNEL_PLACE)/rfdac_channel.odb $(CHANNEL_VIEWS)/rfdac_channel_views.sdc \
-	flow/top/block_views.tcl tools/tools.mk
+	flow/top/block_views.tcl flow/top/reset_arcs.py tools/tools.mk
 CHANNEL_VIEW_SETTINGS := $(CHANNEL_VIEWS) $(VIEW_CORNERS) $(MACRO_LIBS)
 
 $(STAMPS)/channel-views: $(CHANNEL_PLACE)/rfdac_channel.def $(CHANNEL_VIEWS)/rfdac_channel_views.sdc FORCE
@@ -125,9 +128,10 @@ $(CHANNEL_VIEWS)/rfdac_channel.lef: $(STAMPS)/channel-views
 
 $(CHANNEL_VIEWS)/rfdac_channel_%.lib: $(STAMPS)/channel-views
 	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_PLACE)/rfdac_channel.odb VIEW_LIB=$@ VIEW_CORNER=$* \
-	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc \
+	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc VIEW_RESET_PINS=core_rst_n \
 	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS='$(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call layout,flow/top/block_views.tcl,$(CHANNEL_VIEWS)/rfdac_channel_$*.log)
+	$(call VIEW_RESET_ARCS,$@,core_rst_n)
 
 # Cell counts over the sizing parameter
 # Each count synthesizes a wrapper made in the build folder, so the RTL keeps its default.
@@ -165,14 +169,15 @@ GDS_ALLOW_EMPTY := fakeram7_.*
 # $(call channel_stage,SCRIPT,DATABASE,OUT)
 channel_stage = mkdir -p $(3) && \
 	FLOW_LEVEL=rfdac_channel FLOW_DB=$(2) FLOW_OUT=$(3) FLOW_SDC=constraints/rfdac_channel_func.sdc \
-	FLOW_SHIFT_SDC=constraints/rfdac_channel_shift.sdc SLOW_LIBS='$(KIT_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+	FLOW_SHIFT_SDC=constraints/rfdac_channel_shift.sdc FLOW_CAPTURE_SDC=constraints/rfdac_channel_capture.sdc \
+	SLOW_LIBS='$(KIT_LIBS)' FAST_LIBS='$(FAST_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
 	FLOW_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call layout_hooked,$(1),$(3)/$(notdir $(basename $(1))).log)
 
 cts-channel: $(CHANNEL_CTS)/rfdac_channel.odb
 
 CHANNEL_CTS_INPUTS := $(CHANNEL_PLACE)/rfdac_channel.odb constraints/rfdac_channel_func.sdc \
-	constraints/rfdac_channel_shift.sdc \
+	constraints/rfdac_channel_shift.sdc constraints/rfdac_channel_capture.sdc \
 	flow/route/cts.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
 CHANNEL_CTS_SETTINGS := $(CHANNEL_CTS) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 
@@ -185,7 +190,7 @@ $(CHANNEL_CTS)/rfdac_channel.odb: $(STAMPS)/cts-channel
 detail-route-channel: $(CHANNEL_ROUTING)/rfdac_channel.def
 
 CHANNEL_ROUTE_INPUTS := $(CHANNEL_CTS)/rfdac_channel.odb constraints/rfdac_channel_func.sdc \
-	constraints/rfdac_channel_shift.sdc \
+	constraints/rfdac_channel_shift.sdc constraints/rfdac_channel_capture.sdc \
 	flow/route/route.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
 CHANNEL_ROUTE_SETTINGS := $(CHANNEL_ROUTING) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 
@@ -201,7 +206,7 @@ $(CHANNEL_ROUTING)/rfdac_channel.def: $(STAMPS)/route-channel
 route-channel eco-channel: $(CHANNEL_ROUTE)/rfdac_channel.def
 
 CHANNEL_ECO_INPUTS := $(CHANNEL_ROUTING)/rfdac_channel.odb $(CHANNEL_ROUTING)/rfdac_channel.spef \
-	constraints/rfdac_channel_func.sdc constraints/rfdac_channel_shift.sdc \
+	constraints/rfdac_channel_func.sdc constraints/rfdac_channel_shift.sdc constraints/rfdac_channel_capture.sdc \
 	flow/route/eco.tcl flow/route/eco_steps.tcl $(STAGE_SCRIPTS) tools/tools.mk tools/layout_hooks.tcl
 CHANNEL_ECO_SETTINGS := $(CHANNEL_ROUTE) $(LAYOUT_DONT_USE) $(KIT_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
 
@@ -232,12 +237,14 @@ $(CHANNEL_ROUTED_VIEWS)/rfdac_channel.lef: $(CHANNEL_ROUTE)/rfdac_channel.def fl
 	$(call layout,flow/top/block_views.tcl,$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_lef.log)
 
 $(CHANNEL_ROUTED_VIEWS)/rfdac_channel_%.lib: $(CHANNEL_ROUTE)/rfdac_channel.def \
-	$(CHANNEL_VIEWS)/rfdac_channel_views.sdc flow/top/block_views.tcl
+	$(CHANNEL_VIEWS)/rfdac_channel_views.sdc flow/top/block_views.tcl flow/top/reset_arcs.py
 	mkdir -p $(@D)
 	VIEW_TOP=rfdac_channel VIEW_DB=$(CHANNEL_ROUTE)/rfdac_channel.odb VIEW_LIB=$@ VIEW_CORNER=$* \
 	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc VIEW_SPEF=$(CHANNEL_ROUTE)/rfdac_channel.spef \
+	VIEW_RESET_PINS=core_rst_n \
 	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS='$(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(call layout,flow/top/block_views.tcl,$(CHANNEL_ROUTED_VIEWS)/rfdac_channel_$*.log)
+	$(call VIEW_RESET_ARCS,$@,core_rst_n)
 
 # Top level
 
@@ -513,7 +520,11 @@ check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v \
 # them. The capture check loads a pattern through the description, pulses
 # core_clk twice so that an alignment entry written in the first capture is
 # read in the second, and unloads. It runs the sound top, copies with a
-# stuck latch and a stuck entry gate, and the same with one capture.
+# stuck latch and a stuck entry gate, and the same with one capture. The
+# reset runs assert core_rst_n between two such patterns with the clocks
+# stopped around its edges, and check the state that the second load shifts
+# out against a cycle simulation of the RTL's reset, the sound top and a copy
+# with one flop that the reset does not reach.
 .PHONY: scan-description check-scan-capture
 
 SCAN_DESCRIPTION := $(SCAN_OUT)/scan_description.json
@@ -565,6 +576,31 @@ check-flat-timing: $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTE)/rfdac_channel.def
 		--corner ss '$(KIT_LIBS) $(MACRO_LIBS)' --corner ff '$(FAST_LIBS) $(MACRO_LIBS)' \
 		--session '$(call layout,scripts/flat_timing.tcl,{log})' \
 		--out $(FLAT_TIMING_OUT)
+
+# Scan enable timing of each level
+# Each routed level is timed alone in capture, the top on the partition's
+# views, at SS and FF, for the worst slack at the scan flops' and clock
+# gates' enables and the tree's slew. check-flat-timing gives the same
+# figures across the hierarchy.
+.PHONY: report-scan-enable
+
+SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
+
+# $(call scan_enable,LEVEL,DATABASE,SPEF,SDC,CORNER,LIBS)
+scan_enable = SCAN_ENABLE_LEVEL=$(1) SCAN_ENABLE_DB=$(strip $(2)) SCAN_ENABLE_SPEF=$(strip $(3)) SCAN_ENABLE_SDC=$(strip $(4)) \
+	SCAN_ENABLE_CORNER=$(strip $(5)) SCAN_ENABLE_LIBS='$(strip $(6))' SCAN_ENABLE_OUT=$(SCAN_ENABLE_OUT)/$(1)_$(strip $(5)).txt \
+	$(call layout,scripts/scan_enable_level.tcl,$(SCAN_ENABLE_OUT)/$(1)_$(strip $(5)).log)
+
+report-scan-enable: private LAYOUT_THREADS = 4
+report-scan-enable: $(CHANNEL_ROUTE)/rfdac_channel.def $(TOP_ROUTE)/rfdac_top.def channel-views-routed
+	mkdir -p $(SCAN_ENABLE_OUT)
+	$(foreach corner,ss ff,$(call scan_enable,rfdac_channel,$(CHANNEL_ROUTE)/rfdac_channel.odb,\
+		$(CHANNEL_ROUTE)/rfdac_channel.spef,constraints/rfdac_channel_capture.sdc,$(corner),\
+		$(call kit_libs,$(call corner_name,$(corner))) $(MACRO_LIBS)) && \
+	$(call scan_enable,rfdac_top,$(TOP_ROUTE)/rfdac_top.odb,$(TOP_ROUTE)/rfdac_top.spef,\
+		constraints/rfdac_top_capture.sdc,$(corner),\
+		$(call kit_libs,$(call corner_name,$(corner))) $(TOP_CHANNEL_VIEWS)/rfdac_channel_$(corner).lib) && ) true
+	cat $(SCAN_ENABLE_OUT)/*.txt
 
 # Time borrowed by the alignment latches
 # A latch that borrows reads a setup slack of 0 at its data pin, so the
@@ -629,7 +665,10 @@ ci: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-c
 # the path works there and a control without the reset lengths, which must
 # fail (tests/formal). Two more jobs let pclk run slower and prove the core
 # reset's bound of three pclk edges: at three no access outlives the reset,
-# and at two one must. Three jobs run at a time, each within its own limit.
+# and at two one must. The witness holds the clocks to one pattern that the
+# interface allows and searches by bounded model checking, which ends in
+# seconds, where a free clock phase let its search run past its limit. Three
+# jobs run at a time, each within its own limit.
 .PHONY: check-bridge-mutant
 
 check-bridge-mutant:
@@ -645,7 +684,8 @@ check-bridge-mutant:
 .PHONY: signoff signoff-channel signoff-top
 
 SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-placement-top check-scan check-fourstate \
-	check-scan-capture check-mbist check-flat-timing equivalence check-ir check-bridge-mutant
+	check-scan-capture check-mbist check-flat-timing equivalence check-ir check-bridge-mutant \
+	handoff check-models report-scan-enable
 
 signoff:
 	@failed=""; \
@@ -679,19 +719,23 @@ HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_WORK      := $(BUILD)/rfdac_top/handoff
 HANDOFF_PARTITION := $(HANDOFF)/rfdac_channel
 HANDOFF_MODES     := func mbist shift capture
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDCS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+	$(HANDOFF)/rfdac_top_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS     := $(addprefix $(HANDOFF)/,rfdac_top.gds rfdac_top.lef rfdac_top.v rfdac_top_physical.v \
 	rfdac_top.spef pin_order.csv) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/rfdac_top_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/rfdac_top_$(mode).sdc) \
+	$(HANDOFF_SDCS) \
 	$(addprefix $(HANDOFF_PARTITION)/,rfdac_channel.lef rfdac_channel.v rfdac_channel.spef) \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_PARTITION)/rfdac_channel_$(corner).lib)
 HANDOFF_CHECK     := openroad -no_init -no_splash -exit
 HANDOFF_CHECK_ENV  = CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/check CHECK_DEF=$(TOP_ROUTE)/rfdac_top.def \
-	KIT_LEFS='$(KIT_LEFS)' KIT_LIBS='$(KIT_LIBS)' CHECK_MODES='$(HANDOFF_MODES)' CHECK_CORNERS='$(VIEW_CORNERS)'
+	KIT_LEFS='$(KIT_LEFS)' KIT_LIBS='$(KIT_LIBS)' CHECK_MODES='$(HANDOFF_MODES)' CHECK_CORNERS='$(VIEW_CORNERS)' \
+	CHECK_SDC_CORNERS='$(HANDOFF_SDC_CORNERS)'
 
 handoff: $(HANDOFF_WORK)/checked
 
-# Copy the routed files, the constraints and the partition's views
+# Copy the routed files and the partition's views
 $(HANDOFF)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -699,10 +743,6 @@ $(HANDOFF)/rfdac_top.gds: $(TOP_ROUTE)/rfdac_top.gds
 $(HANDOFF)/rfdac_top.spef: $(TOP_ROUTE)/rfdac_top.def
 	mkdir -p $(@D)
 	cp $(TOP_ROUTE)/rfdac_top.spef $@
-
-$(HANDOFF)/rfdac_top_%.sdc: constraints/rfdac_top_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
 $(HANDOFF_PARTITION)/rfdac_channel.lef: $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef
 	mkdir -p $(@D)
@@ -724,19 +764,123 @@ $(HANDOFF)/rfdac_top.lef $(HANDOFF)/rfdac_top.v $(HANDOFF)/rfdac_top_physical.v 
 	VIEW_PHYSICAL_NETLIST=$(HANDOFF)/rfdac_top_physical.v \
 	$(call layout,flow/handoff/views.tcl,$(HANDOFF_WORK)/views.log)
 
+# Write the plain constraints, one file a mode and corner
+# The project's files take each port budget against a register's clock
+# arrival from the sign-off helper, which an integrator's timer lacks. Each
+# session loads the routed top as the check below does, reads the project's
+# file with the helper and writes every budget as a figure against its
+# clock, which holds that corner's clock latency.
+HANDOFF_SDC_INPUTS := $(HANDOFF)/rfdac_top.v $(HANDOFF)/rfdac_top.spef $(HANDOFF_PARTITION)/rfdac_channel.lef \
+	flow/handoff/plain_sdc.tcl
+
+# $(call plain_sdc_rule,CORNER)
+define plain_sdc_rule
+$(HANDOFF)/rfdac_top_%_$(1).sdc: constraints/rfdac_top_%.sdc $(HANDOFF_PARTITION)/rfdac_channel_$(1).lib \
+	$(HANDOFF_SDC_INPUTS)
+	mkdir -p $(HANDOFF_WORK)/sdc
+	SDC_PROJECT=$$< SDC_CORNER=$(1) SDC_OUT=$$@ SDC_NETLIST=$(HANDOFF)/rfdac_top.v SDC_SPEF=$(HANDOFF)/rfdac_top.spef \
+	SDC_LEFS='$(KIT_LEFS) $(HANDOFF_PARTITION)/rfdac_channel.lef' \
+	SDC_LIBS='$(call kit_libs,$(call corner_name,$(1))) $(HANDOFF_PARTITION)/rfdac_channel_$(1).lib' \
+	$(HANDOFF_CHECK) flow/handoff/plain_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc/$$(notdir $$(basename $$@)).log
+endef
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call plain_sdc_rule,$(corner))))
+
+# Compare the plain constraints with the project's
+# Each plain file and the project's file of its mode are read in two
+# sessions, the first without the helper, and the worst setup and hold slack
+# at every port must agree within 1 ps.
+$(HANDOFF_WORK)/sdc_checked: $(HANDOFF_SDCS) $(foreach mode,$(HANDOFF_MODES),constraints/rfdac_top_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_PARTITION)/rfdac_channel_$(corner).lib) \
+	$(HANDOFF_SDC_INPUTS) scripts/check_handoff_sdc.py scripts/check_handoff_sdc.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	python3 scripts/check_handoff_sdc.py --views $(HANDOFF) --modes $(HANDOFF_MODES) \
+		$(foreach corner,$(HANDOFF_SDC_CORNERS),--corner $(corner) '$(call kit_libs,$(call corner_name,$(corner)))') \
+		--lefs '$(KIT_LEFS)' --openroad '$(HANDOFF_CHECK)' --jobs 3 --out $(HANDOFF_WORK)/sdc_compare \
+		2>&1 | tee $(HANDOFF_WORK)/check_sdc.log
+	touch $@
+
 # Write one timing model a corner
+# Each reset is bounded from its port without clock latency, but the model's
+# check at the reset port counts the top's own clock latency, which made the
+# model up to 441 ps looser than flat timing. Its checks are raised by that
+# latency and by the paths that case analysis stops.
+TOP_RESET_PINS := core_rst_n presetn trst_n
+
 $(HANDOFF_WORK)/rfdac_top_views.sdc: constraints/rfdac_top_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF)/rfdac_top_%.lib: $(TOP_ROUTE)/rfdac_top.def $(HANDOFF_WORK)/rfdac_top_views.sdc \
-	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl
+	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl flow/top/reset_arcs.py
 	mkdir -p $(@D)
 	VIEW_TOP=rfdac_top VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LIB=$@ VIEW_CORNER=$* \
 	VIEW_SDC=$(HANDOFF_WORK)/rfdac_top_views.sdc VIEW_SPEF=$(TOP_ROUTE)/rfdac_top.spef \
 	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS=$(TOP_CHANNEL_VIEWS)/rfdac_channel_$*.lib \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' \
 	$(call layout,flow/top/block_views.tcl,$(HANDOFF_WORK)/rfdac_top_$*.log)
+	python3 flow/top/reset_arcs.py --lib $@ --measures $@.reset --pins '$(TOP_RESET_PINS)'
+
+# Write the test modes' timing models
+# As the functional ones, each from its mode's constraints without the input
+# drivers, at SS and FF. The library is named after the mode and corner.
+TEST_MODEL_MODES   := shift capture mbist
+TEST_MODEL_CORNERS := ss ff
+TEST_MODELS        := $(foreach mode,$(TEST_MODEL_MODES),$(foreach corner,$(TEST_MODEL_CORNERS), \
+	$(HANDOFF)/rfdac_top_$(mode)_$(corner).lib))
+HANDOFF_VIEWS      += $(TEST_MODELS)
+
+$(HANDOFF_WORK)/rfdac_top_%_views.sdc: constraints/rfdac_top_%.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call test_model_rule,MODE)
+define test_model_rule
+$(HANDOFF)/rfdac_top_$(1)_%.lib: $(TOP_ROUTE)/rfdac_top.def $(HANDOFF_WORK)/rfdac_top_$(1)_views.sdc \
+	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl flow/top/reset_arcs.py
+	mkdir -p $$(@D)
+	VIEW_TOP=rfdac_top VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LIB=$$@ VIEW_CORNER=$(1)_$$* \
+	VIEW_SDC=$(HANDOFF_WORK)/rfdac_top_$(1)_views.sdc VIEW_SPEF=$(TOP_ROUTE)/rfdac_top.spef \
+	KIT_LIBS='$$(call kit_libs,$$(call corner_name,$$*))' MACRO_LIBS=$(TOP_CHANNEL_VIEWS)/rfdac_channel_$$*.lib \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' \
+	$$(call layout,flow/top/block_views.tcl,$(HANDOFF_WORK)/rfdac_top_$(1)_$$*.log)
+	python3 flow/top/reset_arcs.py --lib $$@ --measures $$@.reset --pins '$(TOP_RESET_PINS)'
+endef
+$(foreach mode,$(TEST_MODEL_MODES),$(eval $(call test_model_rule,$(mode))))
+
+# Compare the models with flat timing
+# The partition's views serve every mode of the top, and each top model its
+# own mode. Each is timed against the routed top with its partitions flat,
+# with the same constraints, and the worst slack through every pin is
+# compared, setup at SS and hold at FF. A model may be tighter than flat
+# timing and at most 5 ps looser. The check runs in make signoff, outside
+# CI, since it still finds pins beyond that (README, What stays open).
+.PHONY: check-models
+
+MODELS_OUT ?= $(HANDOFF_WORK)/models
+
+CHECK_MODELS_ARGUMENTS = \
+		--top-netlist $(TOP_ROUTE)/rfdac_top.v --top-spef $(TOP_ROUTE)/rfdac_top.spef \
+		--partition-netlist $(CHANNEL_ROUTE)/rfdac_channel.v --partition-spef $(CHANNEL_ROUTE)/rfdac_channel.spef \
+		--partition-view '$(TOP_CHANNEL_VIEWS)/rfdac_channel_{corner}.lib' \
+		--top-model func '$(HANDOFF)/rfdac_top_{corner}.lib' \
+		$(foreach mode,$(TEST_MODEL_MODES),--top-model $(mode) '$(HANDOFF)/rfdac_top_$(mode)_{corner}.lib') \
+		--corner ss '$(KIT_LIBS) $(MACRO_LIBS)' --corner ff '$(FAST_LIBS) $(MACRO_LIBS)' \
+		--session '$(call layout,scripts/model_timing.tcl,{log})' --jobs 3
+
+check-models: $(HANDOFF_WORK)/models_checked
+
+$(HANDOFF_WORK)/models_checked: private LAYOUT_THREADS = 1
+$(HANDOFF_WORK)/models_checked: $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTE)/rfdac_channel.def \
+	$(foreach corner,$(TEST_MODEL_CORNERS),$(TOP_CHANNEL_VIEWS)/rfdac_channel_$(corner).lib \
+	$(HANDOFF)/rfdac_top_$(corner).lib) $(TEST_MODELS) \
+	$(foreach mode,$(HANDOFF_MODES),constraints/rfdac_top_$(mode).sdc constraints/rfdac_channel_$(mode).sdc) \
+	scripts/check_models.py scripts/model_timing.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	python3 scripts/check_models.py $(CHECK_MODELS_ARGUMENTS) --out $(MODELS_OUT) \
+		2>&1 | tee $(HANDOFF_WORK)/check_models.log
+	touch $@
 
 # Write the code pin order from the routed DEF
 $(HANDOFF)/pin_order.csv: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_VIEWS)/rfdac_channel.lef flow/handoff/pin_order.tcl
@@ -749,7 +893,10 @@ $(HANDOFF)/pin_order.csv: $(TOP_ROUTE)/rfdac_top.def $(TOP_CHANNEL_VIEWS)/rfdac_
 # against the routed ports and cells, each mode's constraints, the SPEF and
 # each timing model against the netlist without physical cells, and the GDS
 # against the routed die and partition places.
-$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/check_handoff_gds.py
+$(HANDOFF_WORK)/checked: private HANDOFF_CHECK_ENV += \
+	CHECK_TEST_MODELS='$(patsubst rfdac_top_%,%,$(notdir $(basename $(TEST_MODELS))))'
+$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/sdc_checked \
+	scripts/check_handoff.tcl scripts/check_handoff_gds.py
 	rm -f $@
 	$(HANDOFF_CHECK_ENV) CHECK_STEP=layout $(HANDOFF_CHECK) scripts/check_handoff.tcl \
 		2>&1 | tee $(HANDOFF_WORK)/check_layout.log
@@ -764,8 +911,18 @@ $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/chec
 # Show the checks failing on damaged views
 # A copy of the abstract with one pin moved, of the netlist and of the slow
 # model with one port renamed, and of the placed top with two code pins
-# swapped, which the floorplan check must catch.
-check-handoff-negative: $(HANDOFF_WORK)/checked $(TOP_PLACE)/rfdac_top.def
+# swapped, which the floorplan check must catch, and of the slow model with
+# one setup check 10 ps smaller, which the model comparison must catch, and
+# of the slow functional constraints with the samples' input delay 5 ps
+# larger, which the comparison with the project's constraints must catch.
+# The damaged model's case reuses the comparison's arguments, written alone
+# here, since the comparison itself runs outside CI.
+$(MODELS_OUT)/arguments.json: private LAYOUT_THREADS = 1
+$(MODELS_OUT)/arguments.json: Makefile
+	python3 scripts/check_models.py $(CHECK_MODELS_ARGUMENTS) --out $(MODELS_OUT) --arguments-only
+
+check-handoff-negative: $(HANDOFF_WORK)/checked $(TOP_PLACE)/rfdac_top.def $(MODELS_OUT)/arguments.json
 	$(HANDOFF_CHECK_ENV) MACRO_LEFS=$(CHANNEL_LEF) CHECK_PARTITION_CHAINS=$(CHANNEL_PLACE)/scan_chains.txt \
 	python3 scripts/check_handoff_negative.py --views $(HANDOFF) --check-work $(HANDOFF_WORK)/check \
-		--placed-def $(TOP_PLACE)/rfdac_top.def --openroad '$(HANDOFF_CHECK)' --out $(HANDOFF_WORK)/negative
+		--placed-def $(TOP_PLACE)/rfdac_top.def --openroad '$(HANDOFF_CHECK)' --out $(HANDOFF_WORK)/negative \
+		--models $(MODELS_OUT)

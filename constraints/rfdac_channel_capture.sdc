@@ -10,8 +10,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Mode
 # Scan capture: one functional edge at the tester clock, reset held off.
+# test_mode is a static mode pin, set before the first pattern and held
+# through the whole test, so case analysis holds it. scan_en falls after the
+# last shift edge and rises after the capture edge, so it is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay
@@ -54,6 +56,8 @@ set_output_delay {*}$outside -min 0 [get_ports bist_fail[*]]
 # Scan port
 set_input_delay {*}$outside -max 4500 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_input_delay {*}$outside -max 4500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 4500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 

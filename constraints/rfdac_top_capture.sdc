@@ -12,8 +12,10 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk pclk tck}]
 
 # Mode
 # Scan capture: one edge of one clock at the tester rate, resets held off.
+# test_mode is a static mode pin, set before the first pattern and held
+# through the whole test, so case analysis holds it. scan_en falls after the
+# last shift edge and rises after the capture edge, so it is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Variation
 set_timing_derate -early 0.95 -cell_delay
@@ -67,6 +69,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb
 # pclk: scan inputs of the chains that start in the APB registers
 set_input_delay {*}$apb_outside -max 4000 [get_ports $apb_scan_inputs]
 set_input_delay {*}$apb_outside -min 0 [get_ports $apb_scan_inputs]
+
+# Scan enable
+# scan_en reaches the scan flops and clock gates of core_clk, in the
+# partitions and at the top, and the APB registers on pclk, so it has its
+# budget on both clocks.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # tck: TAP
 set_input_delay {*}$tap_outside -max 8000 [get_ports {tap_tms tap_tdi}]

@@ -50,8 +50,11 @@ if {$limits} {
 # Keep the layout where nothing needs repair
 if {![llength $violations]} {
     puts "eco: nothing to repair, the routed layout is kept unchanged"
+    # The copies take the time of writing, as the copy keeps the source's and
+    # make would find them older than the stage's inputs.
     foreach suffix {odb def v spef} {
         file copy -force [file rootname $::env(FLOW_DB)].$suffix $out/$design_top.$suffix
+        file mtime $out/$design_top.$suffix [clock seconds]
     }
     report_stage routed $block $out
     puts "route: wrote $out/$design_top.def"

@@ -35,14 +35,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The functional mode is timed at both corners, and scan shift at both for
 # hold. In shift the raw reset reaches the synchronizer's first stages from
 # the port, and their removal checks ask for delay that the functional mode,
-# which cuts that path for hold, never sees.
+# which cuts that path for hold, never sees. Capture is timed at both
+# corners for scan_en, which only that mode leaves free.
 proc read_constraints {} {
-    global shift_scenes
+    global test_scenes
     read_sdc -mode func $::env(FLOW_SDC)
     read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-    if {![info exists shift_scenes]} {
-        set shift_scenes {shift_ss shift_ff}
-        define_scene shift_ss -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-        define_scene shift_ff -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+    read_sdc -mode capture $::env(FLOW_CAPTURE_SDC)
+    if {![info exists test_scenes]} {
+        set test_scenes {shift_ss shift_ff capture_ss capture_ff}
+        foreach mode {shift capture} {
+            define_scene ${mode}_ss -mode $mode -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+            define_scene ${mode}_ff -mode $mode -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+        }
     }
 }

@@ -38,3 +38,98 @@ if {[info exists ::env(VIEW_LIB)]} {
     write_timing_model -library_name ${view_top}_$corner -cell_name $view_top $::env(VIEW_LIB)
     puts "views: wrote $::env(VIEW_LIB) at corner $corner"
 }
+
+# Measure the reset pins as flat timing bounds them
+# Each reset is bounded with set_max_delay -ignore_clock_latency. The model's
+# check at a reset pin still counts the block's own clock latency, and it
+# leaves out the paths that end where case analysis stops them, such as the
+# synchronizer's test bypass. For each reset this writes the latency of the
+# registers it reaches and the longest stopped path, over the clock and data
+# slews of the model's tables, and reset_arcs.py raises the checks by them.
+proc edge_arrivals {pin clock transition} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    set found {}
+    foreach edge {^ v} {
+        set head "($clock $edge) r "
+        set at [string first $head $text]
+        if {$at < 0} continue
+        set fields [split [lindex [split [string range $text [expr {$at + [string length $head]}] end] \n] 0]]
+        # fields: rise early:late, "f", fall early:late
+        lassign $fields rise - fall
+        set pair [expr {$transition eq "r" ? $rise : $fall}]
+        lassign [split $pair :] early late
+        if {[string is double -strict $early]} {
+            dict set found $edge $early
+        }
+    }
+    return $found
+}
+
+# Clock latency of a register clock pin
+# The active edge is the one that reaches the pin as a rise, since every
+# register here captures on its clock pin's rising edge; an inverted clock
+# brings the clock's falling edge. The edge's time at the clock's source is
+# taken off.
+proc early_latency {pin clock} {
+    set at_pin [edge_arrivals $pin $clock r]
+    if {[dict size $at_pin] != 1} {
+        error "views: no single rising arrival of $clock at [get_full_name $pin]"
+    }
+    set edge [lindex [dict keys $at_pin] 0]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    set at_source [dict merge [edge_arrivals $source $clock r] [edge_arrivals $source $clock f]]
+    if {![dict exists $at_source $edge]} {
+        error "views: no arrival of the $edge edge of $clock at its source"
+    }
+    expr {[dict get $at_pin $edge] - [dict get $at_source $edge]}
+}
+
+proc path_arrival {from to} {
+    with_output_to_variable text {report_checks -from $from -to $to -path_delay max -digits 4}
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $text -> arrival]} {
+        error "views: no arrival on the path from [get_full_name $from] to [get_full_name $to]"
+    }
+    return $arrival
+}
+
+if {[info exists ::env(VIEW_LIB)] && [info exists ::env(VIEW_RESET_PINS)]} {
+    set slews {0 5 10 20 40 80 160 320 640}
+    set file [open $::env(VIEW_LIB).reset w]
+    foreach reset $::env(VIEW_RESET_PINS) {
+        set port [get_ports $reset]
+        set clocked {}
+        set stopped {}
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set clock_pin [get_property $path endpoint_clock_pin]
+            if {$clock_pin eq ""} {
+                lappend stopped [get_property $path endpoint]
+            } else {
+                dict lappend clocked [get_name [get_property $path endpoint_clock]] $clock_pin
+            }
+        }
+        puts "views: $reset reaches [llength $stopped] stopped ends and registers of [dict keys $clocked]"
+        foreach slew $slews {
+            set_input_transition $slew $port
+            set longest 0.0
+            foreach end $stopped {
+                set longest [expr {max($longest, [path_arrival $port $end])}]
+            }
+            puts $file "stopped $reset $slew $longest"
+        }
+        set_input_transition 0 $port
+        dict for {clock pins} $clocked {
+            set source [get_property [get_clocks $clock] sources]
+            foreach slew $slews {
+                set_input_transition $slew $source
+                set latency 0.0
+                foreach pin $pins {
+                    set latency [expr {max($latency, [early_latency $pin $clock])}]
+                }
+                puts $file "latency $reset $clock $slew $latency"
+            }
+            set_input_transition 0 $source
+        }
+    }
+    close $file
+    puts "views: wrote $::env(VIEW_LIB).reset"
+}

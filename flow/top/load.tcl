@@ -62,23 +62,8 @@ if {[info procs layout_tool_settings] ne ""} {
 }
 
 # Read the functional constraints
-# The partitions' timing view checks core_rst_n against core_clk with a
-# setup of about -135 ps, since it counts the partition's own clock latency,
-# which the bound from the port ignores. Timed by the view alone, the top
-# brought the reset to u_ch7 after 814 ps, and flat timing missed the period
-# by 79 ps at that partition's reset mux (r012). The layout stages therefore
-# also bound the way to the partitions' core_rst_n pins; sign-off and flat
-# timing keep the plain bound from the port.
 proc read_func_constraints {} {
-    global out reset_partition_bound
-    set source [open $::env(FLOW_SDC)]
-    set text [read $source]
-    close $source
-    set file [open $out/func_layout.sdc w]
-    puts $file $text
-    puts $file "set_max_delay $reset_partition_bound -ignore_clock_latency -from \[get_ports core_rst_n\] -to \[get_pins u_ch*/core_rst_n\]"
-    close $file
-    read_sdc -mode func $out/func_layout.sdc
+    read_sdc -mode func $::env(FLOW_SDC)
 }
 
 # Read the constraints

@@ -87,8 +87,3 @@ set window_skipped_ports {core_clk pclk tck core_rst_n presetn trst_n test_mode 
 set eco_setup_margin 5
 set eco_hold_margin 5
 
-# Reset distribution
-# The layout stages bring core_rst_n to the partitions' pins within this
-# bound, which with the views' setup of about -135 ps leaves some 270 ps of
-# the period to the paths inside a partition (at most 170 ps as routed).
-set reset_partition_bound 500
