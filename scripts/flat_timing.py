@@ -85,6 +85,14 @@ def read_results(path):
                 "all_mean": float(words[8]), "all_worst": float(words[9])}
         elif key == "partition_constraint":
             results["constraints"].append(line.split(" ", 1)[1])
+        elif key == "scan_enable":
+            figures = dict(zip(words[4::2], words[5::2]))
+            results["scan_enable"] = line.split(" ", 1)[1]
+            try:
+                results["scan_enable_worst"] = min(float(value) for name, value in figures.items()
+                                                   if name.endswith(("_setup", "_hold")))
+            except ValueError:
+                results["scan_enable_worst"] = None
         elif key == "done":
             results["done"] = True
     return results
@@ -150,6 +158,8 @@ def judge(results, mode, corner):
     elif abs(window["worst"]) > WINDOW_PS:
         misses.append(f"{where}: code register {window['register']} is {window['worst']:+.1f} ps from the mean "
                       f"of the {window['count']} code registers, beyond {WINDOW_PS:.0f} ps")
+    if mode == "capture" and results.get("scan_enable_worst") is None:
+        misses.append(f"{where}: the scan enable tree was not timed")
     return misses
 
 
@@ -264,6 +274,10 @@ def main():
                          f"{window['all_worst']:>+17.1f}")
         else:
             lines.append(f"{mode:8} {corner:6} not measured")
+    lines += ["", "Scan enable in capture (worst slack at the scan flops, the clock gates and the tree's slew, ps)", ""]
+    for mode, corner, seconds, results in sessions:
+        if mode == "capture":
+            lines.append(results.get("scan_enable", f"capture {corner} not measured"))
     lines += ["", "Drivers annotated by each parasitics file", ""]
     for mode, corner, seconds, results in sessions:
         counts = ", ".join(f"{scope} {annotated}" for scope, (annotated, loaded, partial)

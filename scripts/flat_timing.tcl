@@ -349,5 +349,11 @@ result window [llength $values] [format "%.2f %.2f %.2f %+.2f" $average [tcl::ma
 puts [format "flat: %s at %s: %d code registers at %.1f to %.1f ps, mean %.1f ps, farthest %+.1f ps from it" \
     $mode $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $average $worst]
 
+# Time the scan enable tree in capture
+if {$mode eq "capture"} {
+    source [file join [file dirname [info script]] scan_enable_report.tcl]
+    scan_enable_report [get_ports scan_en] "flat capture $corner" $results
+}
+
 result done
 close $results
