@@ -40,6 +40,12 @@ routed layout, so that the views agree with each other.
        Liberty and the partition's model of the same corner alone, on the
        extracted wires, from the func constraints without
        ``set_driving_cell``
+   * - ``rfdac_top_shift_ss.lib``, ``rfdac_top_shift_ff.lib`` and the same
+       pair for ``capture`` and ``mbist``
+     - the timing model of the block in each test mode at SS and FF, which
+       times ``scan_in``, ``scan_out`` and, in ``capture``, ``scan_en``
+     - the timing model writer, as for the func models, from that mode's
+       constraints
    * - ``rfdac_top.v``
      - the routed netlist without taps, fill and decap cells and without
        supply connections, for simulation and timing
@@ -51,10 +57,12 @@ routed layout, so that the views agree with each other.
    * - ``rfdac_top.spef``
      - the parasitics of the top's own nets
      - the route stage's extraction, copied
-   * - ``rfdac_top_func.sdc``, ``rfdac_top_mbist.sdc``,
-       ``rfdac_top_shift.sdc``, ``rfdac_top_capture.sdc``
-     - the constraints of each mode, the files that sign-off reads
-     - copied from ``constraints/``
+   * - ``rfdac_top_func_ss.sdc``, ``rfdac_top_func_ff.sdc`` and the same
+       pair for ``mbist``, ``shift`` and ``capture``
+     - the constraints of each mode at SS and at FF, with every port budget
+       as a plain figure against its clock
+     - the plain constraint writer, from the mode's file in
+       ``constraints/`` on the routed top at that corner
    * - ``pin_order.csv``
      - the 768 code pins from west to east: name, bit, x, y, layer and
        width, in um
@@ -75,16 +83,28 @@ The platform's extraction rules describe one process corner, so the top and
 the partition each have one SPEF, and it serves the SS, TT and FF timing
 alike. No other extraction corner exists for this kit.
 
-The timing models describe the func mode. The case analysis of that mode
-stays in them, so ``test_mode`` and ``scan_en`` have no arcs and you must hold
-both at 0 outside scan. The model writer leaves out path exceptions that are
+The timing models without a mode in their name describe the func mode. The
+case analysis of that mode stays in them, so ``test_mode`` and ``scan_en``
+have no arcs and you must hold both at 0 outside scan. For scan and MBIST,
+use the model of that mode, which keeps that mode's case analysis. The model writer leaves out path exceptions that are
 given with ``-to``, such as the bounds and false hold paths between the
 clocks, so a path that one of them relaxes is timed in the model as an
-ordinary path. The model can therefore be tighter than the block, never
-looser. The SDC files source the sign-off command's SDC helper, which sets
-each port budget from the mean clock arrival at the port registers. Without
-that helper you set the same budgets with ``-clock`` and the latency of
-section Clocks.
+ordinary path. The model can therefore be tighter than the block.
+``make check-models`` holds every model to the layout: each is timed in its
+modes against the routed top with its partitions flat, with the same
+constraints, and the worst setup slack at SS and hold slack at FF through
+each port may be at most 5 ps larger by the model than flat. The check also
+fails on a port that is timed in one session only.
+
+The project's own SDC files take each port budget from the sign-off
+command's SDC helper, which counts it from the mean clock arrival at the port
+registers. The hand-off SDC files hold the helper's result instead, so your
+timer needs no helper. Each figure counts from its clock's edge at the port
+and includes that corner's clock arrival at the reference register, which a
+comment in the file gives. There is therefore one file for each mode and
+corner, and each file sets its clocks as propagated. Use the SS files with the
+SS models and the FF files with the FF models. No TT file is given, because
+sign-off times the modes at SS and FF only.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -98,18 +118,24 @@ tools and fails on the first view that does not read or does not match:
 - ``pin_order.csv`` against the routed DEF, row by row.
 - Each netlist, linked over the abstracts, against the routed DEF's ports and
   its count of logic and physical cells.
-- Each mode's SDC, the SPEF and each timing model against the netlist without
-  physical cells. A warning while reading, such as an object that a
-  constraint names and the netlist lacks, fails the check. Each model's pins
-  must equal the ports, and each partition model's pins those of its
-  abstract.
+- Each mode's SDC at each corner, the SPEF and each timing model against the
+  netlist without physical cells. A warning while reading, such as an object
+  that a constraint names and the netlist lacks, fails the check, and so does
+  an SDC that names the sign-off helper. Each model's pins must equal the
+  ports, and each partition model's pins those of its abstract.
 - The GDS against the routed DEF: one top cell, the die's extent, and a
   partition layout at each partition's place.
+- Each SDC against the project's file of its mode, each read in a session of
+  its own on the routed top with the partition's model of that corner. The
+  worst setup and hold slack at every port must agree within 1 ps, and a port
+  that is timed in one session only fails. On the layout of r012 the eight
+  files agreed with the project's within 0.002 ps at every port.
 
 ``make check-handoff-negative`` runs the same checks on damaged copies and
 passes only when each check fails on its damage: the abstract with one pin
 moved by a track, the netlist, the SS model and the func constraints with a
-port renamed, and the placed top with two code pins swapped, which the
+port renamed, the func constraints at SS with the samples' input delay 5 ps
+larger, and the placed top with two code pins swapped, which the
 floorplan check must catch.
 
 Pin order for the cell arrays
@@ -592,7 +618,9 @@ In every mode the paths between ``tck`` and ``core_clk`` are bounded to
 Each file reads the helper ``at_mean_arrival`` from the sign-off
 installation (``/opt/signoff/sdc.tcl``), which refers each port delay to the
 mean clock arrival at that clock's port registers. Your timing tool needs
-that file to read the constraints as they stand.
+that file to read the constraints as they stand. The hand-off SDC files give
+the same budgets as plain figures, one file for each mode and corner (section
+Views).
 
 The partition has its own four files of the same mode names, with
 ``core_clk`` alone (``constraints/rfdac_channel_*.sdc``). They are given for
@@ -695,7 +723,9 @@ You must drive the scan ports as follows.
      - 1
      - 0
      - ``core_rst_n``, ``presetn`` and ``trst_n`` low as static levels, with
-       at least one edge of ``core_clk`` and of ``pclk`` and two of ``tck``
+       four edges of ``core_clk`` and of ``pclk`` and two of ``tck``, and
+       every clock stopped around each reset edge (section Resets in test
+       mode below)
    * - shift
      - 1
      - 1
@@ -719,13 +749,125 @@ later, and the capture constraints time it so. A pattern may pulse its clock
 more than once, at the shift rate, as the alignment pattern below does.
 
 In test mode the reset synchronizers are bypassed, so a reset between patterns
-reaches every register directly, and one edge with ``scan_en`` low loads the
+reaches every register directly, and an edge with ``scan_en`` low loads the
 synchronous resets. The two ``tck`` edges clear the TAP's flops that have a
 synchronous reset, among them the acknowledge of the MBIST result, which a
 ``core_clk`` synchronizer in chain 33 samples. Without them that flop
 unloads unknown. Hold ``trst_n`` high and ``tck`` low during shift and
 capture. The TAP then stays in Test-Logic-Reset with IDCODE in its
 instruction register, and it is in no chain.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 each reset pin drives, through the bypass of its
+synchronizers, the synchronous reset of every flop that it clears and the
+enable of every clock gate in front of them. No constraint times these paths,
+because shift and capture hold the resets at 1 and func and mbist switch the
+bypass off. A reset edge is therefore safe only while the clocks of the flops
+that it reaches stand still. The table gives those clocks for each reset.
+
+.. list-table:: Clocks that a reset reaches in test mode
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Reset
+     - Flops that it clears
+     - Clocks to hold low
+   * - ``core_rst_n``
+     - every ``core_clk`` flop of the partitions and of the top, the
+       ``pclk`` half of the configuration bridge, and the TAP's receiver of
+       the MBIST result (``tck``)
+     - ``core_clk``, ``pclk``, ``tck``
+   * - ``presetn``
+     - the APB bank and the ``pclk`` half of the bridge, and the
+       ``core_clk`` half of the bridge
+     - ``core_clk``, ``pclk``
+   * - ``trst_n``
+     - the TAP, at once and without a clock edge except for its receiver of
+       the MBIST result, and the MBIST controller's start synchronizer and
+       start hold (``core_clk``)
+     - ``core_clk``, ``tck``
+
+Each reset also clears the asynchronous stages of its own synchronizers at
+once, and the plain stages after them sample those stages on the same
+clocks.
+
+You must keep these rules for every edge of a reset, falling or rising, while
+``test_mode`` is 1:
+
+- Hold every clock of the reset's row at its idle level, which is low, with
+  no edge of either direction from one tester period (10 ns) before the reset
+  edge until one tester period after it. Holding all three clocks low for
+  every reset is the simplest way to meet this.
+- Change ``scan_en`` only while the clocks are low, as in shift and capture.
+- Pulse the clocks only while the resets stand still. An edge with
+  ``scan_en`` low loads the reset values, and an edge with ``scan_en`` high
+  shifts the chains instead.
+
+The window covers the clock insertion delay, about 0.5 ns (section Clocks),
+and the bypass path itself. The bypass runs along the nets that the func
+constraints bound to one core period on each side of each synchronizer's
+output multiplexer, so it settles within about 2 ns of the pin. That figure
+is derived from those bounds and was not timed on its own. A tester that
+changes the resets only in cycles in which it pulses no clock, with one such
+cycle on each side, keeps the rule at any shift rate up to 100 MHz.
+
+While a reset is low and its clocks stand still, nothing in the chains
+changes, since only the asynchronous stages of the synchronizers and the TAP
+act without an edge. A clock edge with ``scan_en`` low then clears the flops
+of that clock. With ``core_rst_n`` alone low, one ``core_clk`` edge sets all
+but 14 of the ``core_clk`` scan flops to their reset values, and four edges
+set every one of them, because the plain stages of the synchronizers and the
+MBIST controller's start synchronizer must refill. The start synchronizer
+samples the TAP's start request, which stays 0 while ``tck`` stands still
+after ``trst_n``. Flops of a clock that does not pulse keep their value.
+
+After the release the design holds the reset values that the interface
+gives for each register (*Marcy-RFDAC interface*, section Resets at the
+ports), and the load of the next pattern shifts the whole state out at
+``scan_out``. You can compare that shift-out as a reset test, with the
+inversions of the scan description. The load sets every scan flop again, so
+the next pattern captures and unloads as it would without the reset.
+
+``make check-scan-capture`` follows these rules once on the routed netlists.
+Its run ``reset`` gives the alignment pattern and unloads it while shifting
+in a fill that holds every ``core_clk`` scan flop at the complement of its
+reset value. It then stops the clocks for a period, pulls ``core_rst_n`` low,
+waits a period, pulses ``core_clk`` four times with ``scan_en`` low, waits a
+period and releases the reset, and loads the same pattern again. The reset
+values come from a cycle simulation of the RTL with ``test_mode`` at 1,
+``core_rst_n`` low and every register unknown at the start, so that a value
+that comes out 0 or 1 is set by the reset alone. The run ``reset-missed``
+repeats this on a copy of the top netlist in which the flop of
+``u_top_regs.map_active[0]`` ignores its functional input, so the reset does
+not reach it.
+
+.. list-table:: Reset runs of make check-scan-capture on the routed netlists of r012
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - state shifted out by the second load, run ``reset``
+     - 36,258 ``core_clk`` flops at their reset values (479 of them at 1),
+       the 113 ``pclk`` flops at the fill, no flop unknown
+   * - the same state against the prediction that the reset did not act
+     - refuted at all 36,258 ``core_clk`` flops
+   * - first and second pattern, run ``reset``
+     - as predicted for the sound run, both times
+   * - run ``reset-missed``
+     - one flop off the prediction, ``u_top_regs.map_active[0]`` at
+       ``scan_out[33]`` in unload cycle 156, inverted, holding its fill of 1.
+       Both patterns unload as in run ``reset``
+
+The check fails when the RTL's reset leaves a ``core_clk`` scan flop
+unknown, when a flop of the shifted-out state differs from the prediction,
+or when the copy's missed flop is not the only one seen. Given the copy's
+netlist as the sound top, the run ``reset`` fails on that flop. The simulator
+runs without cell delays, so the run checks which flops each reset clears and
+what the next pattern sees, not the window's margin. The ``pclk`` half of the
+rule and ``presetn`` and ``trst_n`` are not simulated in this way.
 
 Alignment latches
 ~~~~~~~~~~~~~~~~~

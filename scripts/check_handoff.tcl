@@ -335,10 +335,22 @@ if {$step eq "layout"} {
 
     if {$::env(CHECK_TIMING)} {
 
-        # Read each mode's constraints
+        # Read each mode's constraints at each corner
+        # The files must read without the sign-off helper.
         foreach mode $::env(CHECK_MODES) {
-            load_view "SDC $mode" {
-                read_sdc -mode $mode $views/rfdac_top_$mode.sdc
+            foreach corner $::env(CHECK_SDC_CORNERS) {
+                set sdc $views/rfdac_top_${mode}_$corner.sdc
+                if {[file readable $sdc]} {
+                    set handle [open $sdc]
+                    set text [read $handle]
+                    close $handle
+                    if {[regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival} $text]} {
+                        mismatch "SDC ${mode}_$corner" "names the sign-off helper"
+                    }
+                }
+                load_view "SDC ${mode}_$corner" {
+                    read_sdc -mode ${mode}_$corner $sdc
+                }
             }
         }
 
@@ -351,6 +363,17 @@ if {$step eq "layout"} {
         foreach corner $::env(CHECK_CORNERS) {
             check_model rfdac_top $corner $views/rfdac_top_$corner.lib $signals
         }
+
+        # Compare the test modes' models likewise
+        # Each library is named after its mode and corner. The timer warns
+        # that a test mode's model lacks arcs of the functional one, such as
+        # the reset checks that case analysis removes in scan, so that one
+        # warning is left out for these models.
+        suppress_message STA 1111
+        foreach name [expr {[info exists ::env(CHECK_TEST_MODELS)] ? $::env(CHECK_TEST_MODELS) : ""}] {
+            check_model rfdac_top $name $views/rfdac_top_$name.lib $signals
+        }
+        unsuppress_message STA 1111
     }
 }
 

@@ -1,6 +1,7 @@
 """Hand-off checks on damaged copies of the views."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -15,6 +16,7 @@ parser.add_argument("--check-work", required=True, type=Path)
 parser.add_argument("--placed-def", required=True, type=Path)
 parser.add_argument("--openroad", required=True)
 parser.add_argument("--out", required=True, type=Path)
+parser.add_argument("--models", type=Path, help="the model comparison's folder, whose arguments the case reuses")
 args = parser.parse_args()
 
 
@@ -62,6 +64,39 @@ def rename_netlist_port(text):
 def rename_liberty_pin(text):
     """Rename the pin tap_tdo of the model."""
     return text.replace('pin("tap_tdo")', 'pin("tap_tdo_renamed")')
+
+
+def loosen_setup(text):
+    """Make every setup check of tap_tms 10 ps smaller."""
+    pin = re.search(r'pin\("tap_tms"\) \{', text)
+    if not pin:
+        return text
+    start = text.index("timing_type : setup_rising;", pin.end())
+    ends = [text.find(marker, start) for marker in ("timing()", "    pin(", "    bus(")]
+    end = min(index for index in ends if index >= 0)
+
+    def lower(match):
+        values = [f"{float(value) - 10:.2f}" for value in match.group(1).split(",")]
+        return '"' + ",".join(values) + '"'
+    return text[:start] + re.sub(r'"(-?[0-9.,-]+)"', lower, text[start:end]) + text[end:]
+
+
+def models_command(views):
+    """The model comparison of the functional mode, with the models of views."""
+    saved = json.loads((args.models / "arguments.json").read_text())
+    command = ["python3", "scripts/check_models.py"]
+    for key in ("top", "partition", "top_netlist", "top_spef", "partition_netlist", "partition_spef",
+                "partition_view", "top_sdc", "partition_sdc", "limit", "session", "jobs"):
+        command += ["--" + key.replace("_", "-"), str(saved[key])]
+    for name, libs in saved["corner"]:
+        command += ["--corner", name, libs]
+    return command + ["--top-model", "func", str(views / "rfdac_top_{corner}.lib"), "--modes", "func"]
+
+
+def raise_sample_delay(text):
+    """Add 5 ps to the samples' -max input delay."""
+    return re.sub(r"(set_input_delay -clock core_clk -max )(-?[0-9.]+)( \[get_ports \{smp_valid)",
+                  lambda match: f"{match.group(1)}{float(match.group(2)) + 5:.3f}{match.group(3)}", text, count=1)
 
 
 def swap_def_pins(text):
@@ -131,17 +166,41 @@ caught += run("slow model with tap_tdo renamed", openroad + ["scripts/check_hand
                "CHECK_MODES": "", "CHECK_CORNERS": "ss"},
               r"MISMATCH rfdac_top_ss.lib: pin tap_tdo is missing", folder / "check.log")
 
+# Loosen one setup check of the slow model
+# The model comparison must find tap_tms looser than flat timing.
+if args.models:
+    cases += 1
+    folder = args.out / "model"
+    views, target = copy_views(folder, "rfdac_top_ss.lib")
+    edit(target, loosen_setup)
+    caught += run("slow model with the setup of tap_tms 10 ps smaller",
+                  models_command(views) + ["--out", str(folder / "models")], {},
+                  r"models: miss: top model, func at ss: top/tap_tms: setup slack", folder / "check.log")
+
 # Damage the functional constraints
 cases += 1
 folder = args.out / "sdc"
-views, target = copy_views(folder, "rfdac_top_func.sdc")
+views, target = copy_views(folder, "rfdac_top_func_ss.sdc")
 edit(target, rename_netlist_port)
 copy_routed(folder)
 caught += run("functional constraints naming a port tap_tdo_renamed", openroad + ["scripts/check_handoff.tcl"],
               {"CHECK_VIEWS": str(views), "CHECK_WORK": str(folder / "check"), "CHECK_STEP": "netlist",
                "CHECK_NETLIST": str(views / "rfdac_top.v"), "CHECK_PHYSICAL": "0", "CHECK_TIMING": "1",
-               "CHECK_MODES": "func", "CHECK_CORNERS": "ss"},
-              r"MISMATCH SDC func: reading gives", folder / "check.log")
+               "CHECK_MODES": "func", "CHECK_CORNERS": "ss", "CHECK_SDC_CORNERS": "ss"},
+              r"MISMATCH SDC func_ss: reading gives", folder / "check.log")
+
+# Move one plain figure of the functional constraints
+# The comparison with the project's constraints must find the samples'
+# setup slack 5 ps smaller.
+cases += 1
+folder = args.out / "sdc_figure"
+views, target = copy_views(folder, "rfdac_top_func_ss.sdc")
+edit(target, raise_sample_delay)
+caught += run("functional constraints with the samples' input delay 5 ps larger",
+              ["python3", "scripts/check_handoff_sdc.py", "--views", str(views), "--modes", "func",
+               "--corner", "ss", os.environ["KIT_LIBS"], "--lefs", os.environ["KIT_LEFS"],
+               "--openroad", args.openroad, "--jobs", "2", "--out", str(folder / "compare")], {},
+              r"MISMATCH func ss: smp_\S+ setup: .* apart", folder / "check.log")
 
 # Swap two code pins of the placed top
 cases += 1
