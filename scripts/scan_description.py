@@ -15,7 +15,7 @@ TOP_CHAINS = 4
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_(R|L|SL)$")
 HEADER = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+) (\S+)$")
 STATEMENT_SKIP = ("input", "output", "inout", "wire", "reg", "module", "endmodule", "assign", "supply0",
                   "supply1", "tri")
