@@ -4,35 +4,35 @@ rfdac_channel,bench_cycles,4470
 rfdac_channel,bench_latency_cycles,16
 rfdac_channel,bench_workload_end_ns,3994.8
 rfdac_channel,bench_workload_start_ns,1282.8
-rfdac_channel,cell_area_um2,5013.55
+rfdac_channel,cell_area_um2,4996.06
 rfdac_channel,core_area_um2,12516.8
 rfdac_channel,die_area_um2,13034.1
 rfdac_channel,excepted_endpoints,16
-rfdac_channel,exceptions,15
-rfdac_channel,hold_slack_ns,0.0251
+rfdac_channel,exceptions,14
+rfdac_channel,hold_slack_ns,0.025348
 rfdac_channel,max_delays_ns,0.9042
 rfdac_channel,period_ns,0.9042
-rfdac_channel,power_mw,21.8382
-rfdac_channel,setup_slack_ns,0.029045
+rfdac_channel,power_mw,21.8765
+rfdac_channel,setup_slack_ns,0.038594
 rfdac_channel,synth_cells,33230
-rfdac_channel,timed_endpoints,36762
-rfdac_channel,wire_length_um,147637
+rfdac_channel,timed_endpoints,41127
+rfdac_channel,wire_length_um,146689
 rfdac_top,bench_code_pairs_per_cycle,1
 rfdac_top,bench_cycles,2000
 rfdac_top,bench_latency_cycles,19
 rfdac_top,bench_latency_spread_cycles,0
 rfdac_top,bench_window_end_ns,38289.8
 rfdac_top,bench_window_start_ns,36482.7
-rfdac_top,cell_area_um2,3209.09
+rfdac_top,cell_area_um2,3182.43
 rfdac_top,core_area_um2,158966
 rfdac_top,die_area_um2,160164
 rfdac_top,excepted_endpoints,1996
-rfdac_top,exceptions,39
-rfdac_top,hold_slack_ns,0.005362
+rfdac_top,exceptions,38
+rfdac_top,hold_slack_ns,0.005913
 rfdac_top,max_delays_ns,0.9042
 rfdac_top,period_ns,0.9042
-rfdac_top,power_mw,184.591
+rfdac_top,power_mw,184.844
 rfdac_top,setup_slack_ns,0
 rfdac_top,synth_cells,13144
-rfdac_top,timed_endpoints,37663
-rfdac_top,wire_length_um,317209
+rfdac_top,timed_endpoints,39458
+rfdac_top,wire_length_um,318409
