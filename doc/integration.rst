@@ -85,7 +85,11 @@ alike. No other extraction corner exists for this kit.
 
 The timing models without a mode in their name describe the func mode. The
 case analysis of that mode stays in them, so ``test_mode`` and ``scan_en``
-have no arcs and you must hold both at 0 outside scan. For scan and MBIST,
+have no arcs and you must hold both at 0 outside scan. The partition's views
+are written without the case analysis on ``scan_en``, since the top's capture
+mode times it into every partition. Each reset pin's check counts no clock
+latency of the block, as the constraints bound the reset without it, and
+covers the paths that end at the synchronizers' test bypass. For scan and MBIST,
 use the model of that mode, which keeps that mode's case analysis. The model writer leaves out path exceptions that are
 given with ``-to``, such as the bounds and false hold paths between the
 clocks, so a path that one of them relaxes is timed in the model as an
@@ -128,7 +132,7 @@ tools and fails on the first view that does not read or does not match:
 - Each SDC against the project's file of its mode, each read in a session of
   its own on the routed top with the partition's model of that corner. The
   worst setup and hold slack at every port must agree within 1 ps, and a port
-  that is timed in one session only fails. On the layout of r012 the eight
+  that is timed in one session only fails. On the layout of r013 the eight
   files agreed with the project's within 0.002 ps at every port.
 
 ``make check-handoff-negative`` runs the same checks on damaged copies and
@@ -560,10 +564,13 @@ the edge.
 ``scan_in[33:32]`` are timed on ``pclk`` because their chains start in the
 APB registers. Nothing samples ``scan_out`` outside shift, and its chains end
 in lockup latches, which change half a cycle after the edge, so it has only a
-short external delay in func and mbist. ``test_mode`` and ``scan_en`` are
-held constant by case analysis in every mode. Their changes between shift and
-capture are therefore not timed, so the 4 ns that the interface gives
-``scan_en`` is checked in no mode.
+short external delay in func and mbist. ``test_mode`` is held by case
+analysis in every mode, as it is set before the first pattern and stays set.
+``scan_en`` is held in func, mbist and shift, and timed in capture with its
+4 ns on ``core_clk`` and ``pclk``, since it falls after the last shift edge
+and rises after the capture edge. Its tree reaches every scan flop and clock
+gate with at least +29.8 ps of hold and +3,523.6 ps of setup across the
+levels, and a worst slew of 177.2 ps (run record r013).
 
 Sign-off drives every input from a ``BUFx2_ASAP7_75t_R`` and loads every
 output with 3 fF, and each ``code_*`` output with 5 fF. If the cell arrays and
@@ -571,10 +578,10 @@ the wires to them load a code pin more, the code outputs must be timed again
 with your load.
 
 The specification asks that the port registers' clock arrivals lie within
-30 ps of their mean. The 768 code output registers lie within 7.4 ps (r012,
+30 ps of their mean. The 768 code output registers lie within 9.7 ps (r013,
 flat timing), and the top's 264 ``core_clk`` port registers within 2.4 ps
 (r012, flow). Sign-off's own port skew check, which allows 45.2 ps, finds at
-most 13.0 ps at the top (at FF; 9.7 ps at SS, r012). The four lockup latches that end the top's
+most 19.1 ps at the top (r013). The four lockup latches that end the top's
 chains act on the falling edge of ``core_clk`` and are matched at that edge.
 
 Constraints by mode
@@ -605,8 +612,8 @@ analysis. Sign-off times all four at the slow and fast corners.
        ``trst_n`` at 1
    * - capture
      - ``constraints/rfdac_top_capture.sdc``
-     - ``test_mode`` 1, ``scan_en`` 0, ``core_rst_n``, ``presetn`` and
-       ``trst_n`` at 1
+     - ``test_mode`` 1, ``core_rst_n``, ``presetn`` and ``trst_n`` at 1;
+       ``scan_en`` is timed
 
 Each exception has its reason beside it in the file. In func and mbist every
 path from a reset pin, and every path between ``pclk`` and ``core_clk``, is
@@ -632,14 +639,14 @@ partition's ports have 400 ps of external delay in func and mbist, except
 capture. The macro has only a typical timing view, so these files derate it
 by 10% early and late, and the slack of the paths through it is an estimate.
 Timing the routed top flat with its eight partitions checks these budgets
-against the top's wires. It passes in every mode at SS and FF (r012), with
-setup across the boundary at SS of +46.6 ps out of the partitions and +64.2
+against the top's wires. It passes in every mode at SS and FF (r013), with
+setup across the boundary at SS of +49.6 ps out of the partitions and +65.7
 ps into them (``make check-flat-timing``). The partitions' timing views check
-``core_rst_n`` against ``core_clk`` with a negative setup that counts the
-partition's own clock latency, so timing by the views alone would let the
-reset reach a partition late. The block's layout stages therefore bring it
-from the pin to each partition within 500 ps, and flat timing checks the
-whole path against the period (+437.2 ps at SS, r012).
+``core_rst_n`` without the partition's own clock latency and cover the path
+that ends at the reset synchronizer's test bypass, so the top is timed into
+the partitions as flat timing times it. ``make check-models`` still finds
+the check at ``u_ch6`` and ``u_ch7`` 8.7 and 10.1 ps looser than flat timing
+(r013).
 
 Scan
 ----
@@ -843,7 +850,7 @@ repeats this on a copy of the top netlist in which the flop of
 ``u_top_regs.map_active[0]`` ignores its functional input, so the reset does
 not reach it.
 
-.. list-table:: Reset runs of make check-scan-capture on the routed netlists of r012
+.. list-table:: Reset runs of make check-scan-capture on the routed netlists of r013
    :header-rows: 1
    :widths: 20 80
 
@@ -858,7 +865,7 @@ not reach it.
      - as predicted for the sound run, both times
    * - run ``reset-missed``
      - one flop off the prediction, ``u_top_regs.map_active[0]`` at
-       ``scan_out[33]`` in unload cycle 156, inverted, holding its fill of 1.
+       ``scan_out[33]`` in unload cycle 162, inverted, holding its fill of 1.
        Both patterns unload as in run ``reset``
 
 The check fails when the RTL's reset leaves a ``core_clk`` scan flop
@@ -1274,22 +1281,30 @@ the stuck run's file each made the check fail.
 What is open
 ------------
 
-Nothing is open in sign-off. Release 1.0 (run record r012) gives SIGNOFF
-PASS at both levels with the release bars, every check of the project's
-own passes on the same build, and ``signoff/pending`` lists nothing. The items below are
-weaknesses that you should know of; none of them fails a check.
+Both levels pass sign-off on the release 1.1 candidate (run record r013),
+in whole runs made without the release bars, and ``signoff/pending`` lists
+nothing. One check of the project's own fails, ``make check-models``, and
+release 1.1 is not declared. The items below are what you should know of.
 
-.. list-table:: Known weaknesses
+.. list-table:: Known misses and weaknesses
    :header-rows: 1
    :widths: 34 46 20
 
    * - Item
      - Figure and cause
      - Source
+   * - models against flat timing
+     - The partition's view is 8.7 and 10.1 ps looser than flat timing at
+       ``core_rst_n`` of ``u_ch6`` and ``u_ch7`` (setup at SS), where the top
+       drives the pin with a slew of about 166 ps; the cause is not found.
+       The top's models are 5.2 to 7.9 ps looser in hold at FF at 11 input
+       ports in every mode, since a model lumps each port's net into one pin
+       capacitance and the input driver is slower into it than into the
+       routed net. Add that margin to the hold of those ports.
+     - r013
    * - the top's hold margin
-     - +5.4 ps, the thinnest margin over all modes and corners, against
-       +3.9 ps before the outline changed
-     - r009, r012
+     - +5.9 ps in sign-off, the thinnest margin over all modes and corners
+     - r013
    * - scan test of the alignment arrays
      - The two-capture pattern of ``make check-scan-capture`` tests the
        arrays' read select and sees a latch stuck in the entry that it
@@ -1299,20 +1314,15 @@ weaknesses that you should know of; none of them fails a check.
      - section Scan
    * - reset paths in test mode
      - The reset paths through the synchronizers' bypass are timed in no
-       mode, because the bypass is off in func and mbist and the resets are
-       held at 1 in shift and capture.
-     - specification, section Test
-   * - ``scan_en``
-     - Every mode holds ``scan_en`` and ``test_mode`` by case analysis, so
-       the 4 ns that the interface gives ``scan_en`` is checked in no mode.
-       Let it settle before the capture pulse.
-     - section Port budgets and loads
-   * - the reset into the partitions
-     - The partitions' views credit ``core_rst_n`` with the partition's own
-       clock latency. The block's layout stages bound the way to each
-       partition to 500 ps, and flat timing checks the whole path
-       (+437.2 ps at SS).
-     - r011, r012
+       mode. The tester's rule (section Resets in test mode) keeps them out
+       of every clocked path; the 2 ns it allows them is derived from the
+       func bounds, not timed, and only ``core_rst_n`` with ``core_clk`` is
+       simulated.
+     - r013
+   * - DRC sampling
+     - Sign-off's DRC runs its deck on windows that it chooses: 36 of the
+       partition's 153 and 332 of the top's 1,656.
+     - r013
    * - top mutant 21
      - It sets the bridge's ``outstanding_q`` when no command is taken, and
        survives the benches (29 of 30 caught). ``make check-bridge-mutant``
@@ -1321,9 +1331,10 @@ weaknesses that you should know of; none of them fails a check.
        proof.
      - r010
    * - the top's size
-     - 13,144 cells synthesized against the planned 30,000, of them 4,096
-       alignment latches. Nothing was added to reach a size.
-     - r012
+     - 13,144 cells in sign-off's count (13,152 by synthesis) against the
+       planned 30,000, of them 4,096 alignment latches. Nothing was added to
+       reach a size.
+     - r013
    * - estimates
      - The macro has only a typical timing view, so the slack of the paths
        through it is an estimate. The MBIST load takes 1.2 mW for each
