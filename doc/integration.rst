@@ -1281,9 +1281,8 @@ the stuck run's file each made the check fail.
 What is open
 ------------
 
-Both levels pass sign-off on the release 1.1 candidate (run record r013),
-in whole runs made without the release bars, and ``signoff/pending`` lists
-nothing. One check of the project's own fails, ``make check-models``, and
+Both levels pass sign-off with the release bars on the release 1.1
+candidate (run record r013), and ``signoff/pending`` lists nothing. One check of the project's own fails, ``make check-models``, and
 release 1.1 is not declared. The items below are what you should know of.
 
 .. list-table:: Known misses and weaknesses

@@ -134,10 +134,10 @@ given only once a run reaches global and detailed routing.
      - dies 13,034 and 160,164 um2
    * - :doc:`r013_release11`
      - both
-     - 56f0f4b, ff61b03
+     - 56f0f4b, ff61b03, fc956bb
      - release 1.1 candidate: scan_en timed in capture, reset checks of the
        models raised to flat timing, test-mode models, plain hand-off SDCs;
-       SIGNOFF PASS at both levels without the release bars; check-models
+       SIGNOFF PASS at both levels with the release bars; check-models
        fails (10.1 and 7.9 ps looser)
      - +38.6 (partition); 0 at the latches, +48.2 at flip-flops (top, flow)
      - 0, 0

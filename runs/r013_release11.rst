@@ -8,8 +8,9 @@ to GDS and ran every check of the project's own, in 17 minutes on a
 refuses to record figures in a run with the release bars
 (``SIGNOFF ERROR: CI and releases compare figures with the record``).
 The whole sign-off runs were then made on that build with ``--record``, and
-their figures are ``runs/signoff.csv`` of ff61b03. They were not repeated
-with the release bars, for lack of time. The scan capture run failed on a
+their figures are ``runs/signoff.csv`` of ff61b03. On the same build the
+whole runs were then repeated with the release bars on fc956bb, and both
+passed, the check ``record`` among them. The scan capture run failed on a
 clock inverter in a chain (fixed in 3fd6e62) and passed on the same build
 with the fix, and the IR check, which reads both whole runs, passed after
 them. ``make check-models`` failed, as below. Every other step passed:
@@ -21,12 +22,17 @@ hand-off views with their checks, and the scan enable report.
 
    SIGNOFF PASS rfdac_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rfdac_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   release bars, fc956bb:
+   SIGNOFF PASS rfdac_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rfdac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       21 of 21 items passed, 0 s
    ir_drop: PASS, every rail within 3% at 1.25 times the heavier load
    capture: 59 passed, 0 failed
    check_handoff_sdc: PASS, all 8 files within 1 ps of the project's at every port
    models: FAIL, 48 misses
 
-The whole partition run took 501 s and the top's 4,166 s, beside a CI run.
+The recording runs took 501 s (partition) and 4,166 s (top, beside a CI
+run), the release runs 562 s and 2,698 s.
 The layouts are the same, bit for bit, as those of the working build on
 which the tables below were measured (equal DEF files).
 

@@ -20,17 +20,18 @@ raises the timing models' reset checks to what flat timing bounds, adds the
 top's models of the test modes, writes the hand-off SDCs with plain
 figures, and follows the tester's rule for resets in test mode in the scan
 capture run (run record r013). `make signoff` rebuilt both levels from an
-empty build folder in a clean clone of 56f0f4b, and the whole sign-off runs
-on that build, made with `--record`, gave:
+empty build folder in a clean clone of 56f0f4b. On that build the whole
+sign-off runs were made with `--record` (ff61b03) and then with the release
+bars on fc956bb:
 
-    SIGNOFF PASS rfdac_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS rfdac_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rfdac_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfdac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The commits after 56f0f4b change only the scan description's reading of
 clock inverters (the scan capture run failed on it and passes with it, on
-the same build), the sign-off record and documents. The whole runs were not
-repeated with the release bars, so release 1.1 is not declared: that rerun
-is the first step of the next session.
+the same build), the sign-off record and documents. Release 1.1 is not
+declared, because one check fails and because the release runs were not
+made in one `make signoff` from an empty build on one commit.
 
 Every check of the project's own passes on that build but one: `make
 check-models` finds the partition's view up to 10.1 ps looser than flat
@@ -80,7 +81,7 @@ from a report, a review or a failing test, given in its commit message.
 | March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | ff61b03, r013 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, without the release bars | ff61b03, r013 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | fc956bb, r013 |
 
 ## What stays open
 
@@ -108,8 +109,8 @@ integrator):
   interface (`pclk` at its fastest); the proofs cover every phase.
 - Sign-off's DRC runs its deck on a sample of windows that it chooses: 36
   of the partition's 153 and 332 of the top's 1,656 (r013).
-- The whole sign-off runs of r013 were made with `--record`, not with the
-  release bars, since sign-off refuses both in one run.
+- Sign-off refuses `--record` with `--release` in one run, so r013 made
+  the recording runs and the release runs one after the other on one build.
 - CI took 50.5 minutes on ff61b03's parent 3fd6e62 while the sign-off runs
   shared the machine, against the 45 minutes it should keep to.
 - The top's hold margin is +5.9 ps in sign-off, the thinnest over all
