@@ -804,7 +804,9 @@ $(HANDOFF_WORK)/sdc_checked: $(HANDOFF_SDCS) $(foreach mode,$(HANDOFF_MODES),con
 # Each reset is bounded from its port without clock latency, but the model's
 # check at the reset port counts the top's own clock latency, which made the
 # model up to 441 ps looser than flat timing. Its checks are raised by that
-# latency and by the paths that case analysis stops.
+# latency and by the paths that case analysis stops. Each input's hold checks
+# are raised by how much slower its driving cell is into the model's lumped
+# pin than into the routed net (driver_arcs.py).
 TOP_RESET_PINS := core_rst_n presetn trst_n
 
 $(HANDOFF_WORK)/rfdac_top_views.sdc: constraints/rfdac_top_func.sdc
@@ -812,14 +814,16 @@ $(HANDOFF_WORK)/rfdac_top_views.sdc: constraints/rfdac_top_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF)/rfdac_top_%.lib: $(TOP_ROUTE)/rfdac_top.def $(HANDOFF_WORK)/rfdac_top_views.sdc \
-	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl flow/top/reset_arcs.py
+	constraints/rfdac_top_func.sdc $(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl \
+	flow/top/reset_arcs.py flow/top/driver_arcs.py
 	mkdir -p $(@D)
 	VIEW_TOP=rfdac_top VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LIB=$@ VIEW_CORNER=$* \
 	VIEW_SDC=$(HANDOFF_WORK)/rfdac_top_views.sdc VIEW_SPEF=$(TOP_ROUTE)/rfdac_top.spef \
 	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS=$(TOP_CHANNEL_VIEWS)/rfdac_channel_$*.lib \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' VIEW_DRIVER_SDC=constraints/rfdac_top_func.sdc \
 	$(call layout,flow/top/block_views.tcl,$(HANDOFF_WORK)/rfdac_top_$*.log)
 	python3 flow/top/reset_arcs.py --lib $@ --measures $@.reset --pins '$(TOP_RESET_PINS)'
+	python3 flow/top/driver_arcs.py --lib $@ --measures $@.drivers
 
 # Write the test modes' timing models
 # As the functional ones, each from its mode's constraints without the input
@@ -837,14 +841,16 @@ $(HANDOFF_WORK)/rfdac_top_%_views.sdc: constraints/rfdac_top_%.sdc
 # $(call test_model_rule,MODE)
 define test_model_rule
 $(HANDOFF)/rfdac_top_$(1)_%.lib: $(TOP_ROUTE)/rfdac_top.def $(HANDOFF_WORK)/rfdac_top_$(1)_views.sdc \
-	$(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl flow/top/reset_arcs.py
+	constraints/rfdac_top_$(1).sdc $(TOP_CHANNEL_VIEWS)/rfdac_channel_%.lib flow/top/block_views.tcl \
+	flow/top/reset_arcs.py flow/top/driver_arcs.py
 	mkdir -p $$(@D)
 	VIEW_TOP=rfdac_top VIEW_DB=$(TOP_ROUTE)/rfdac_top.odb VIEW_LIB=$$@ VIEW_CORNER=$(1)_$$* \
 	VIEW_SDC=$(HANDOFF_WORK)/rfdac_top_$(1)_views.sdc VIEW_SPEF=$(TOP_ROUTE)/rfdac_top.spef \
 	KIT_LIBS='$$(call kit_libs,$$(call corner_name,$$*))' MACRO_LIBS=$(TOP_CHANNEL_VIEWS)/rfdac_channel_$$*.lib \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RESET_PINS='$(TOP_RESET_PINS)' VIEW_DRIVER_SDC=constraints/rfdac_top_$(1).sdc \
 	$$(call layout,flow/top/block_views.tcl,$(HANDOFF_WORK)/rfdac_top_$(1)_$$*.log)
 	python3 flow/top/reset_arcs.py --lib $$@ --measures $$@.reset --pins '$(TOP_RESET_PINS)'
+	python3 flow/top/driver_arcs.py --lib $$@ --measures $$@.drivers
 endef
 $(foreach mode,$(TEST_MODEL_MODES),$(eval $(call test_model_rule,$(mode))))
 
@@ -854,7 +860,7 @@ $(foreach mode,$(TEST_MODEL_MODES),$(eval $(call test_model_rule,$(mode))))
 # with the same constraints, and the worst slack through every pin is
 # compared, setup at SS and hold at FF. A model may be tighter than flat
 # timing and at most 5 ps looser. The check runs in make signoff, outside
-# CI, since it still finds pins beyond that (README, What stays open).
+# CI, to keep CI within its time.
 .PHONY: check-models
 
 MODELS_OUT ?= $(HANDOFF_WORK)/models

@@ -133,3 +133,88 @@ if {[info exists ::env(VIEW_LIB)] && [info exists ::env(VIEW_RESET_PINS)]} {
     close $file
     puts "views: wrote $::env(VIEW_LIB).reset"
 }
+
+# Measure the input drivers into the routed nets and into the model's pins
+# The model lumps each input's net into one pin capacitance, and a driver
+# is slower into that than into the routed net, whose resistance shields
+# part of its capacitance. The model then gives a later arrival, and so
+# more hold slack, than the routed top does (up to 7.9 ps at FF, r013). For
+# each input with a timed path this writes the driver's delay into the
+# routed net and into the lumped capacitance, rising and falling, with the
+# driving cell of the mode's constraints, and driver_arcs.py raises the
+# input's hold checks by the difference.
+proc port_driver_delay {port edge} {
+    set name [get_full_name $port]
+    with_output_to_variable text {report_checks -${edge}_from $port -path_delay min -digits 4}
+    if {[string match "*No paths found*" $text]} {
+        return ""
+    }
+    foreach line [split $text \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 5 && [lindex $words 3] eq $name && [lindex $words 4] eq "(in)"} {
+            lassign $words delay
+            if {[string is double -strict $delay]} {
+                return $delay
+            }
+        }
+    }
+    error "views: no driver line of $name in its $edge path"
+}
+
+proc net_total_capacitance {port} {
+    with_output_to_variable text {report_net -digits 4 [get_nets -of_objects $port]}
+    if {![regexp -line {^\s*Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "views: no total capacitance of [get_full_name $port]"
+    }
+    expr {$high eq "" ? $low : $high}
+}
+
+if {[info exists ::env(VIEW_LIB)] && [info exists ::env(VIEW_DRIVER_SDC)]} {
+    set handle [open $::env(VIEW_DRIVER_SDC)]
+    set drivers [lsearch -all -inline -regexp [split [read $handle] \n] {^set_driving_cell }]
+    close $handle
+    if {![llength $drivers]} {
+        error "views: $::env(VIEW_DRIVER_SDC) sets no driving cell"
+    }
+    foreach line $drivers {
+        eval $line
+    }
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_sources} {
+            lappend ports $port
+        }
+    }
+    set routed_delays {}
+    foreach port $ports {
+        dict set routed_delays [get_full_name $port] [list [port_driver_delay $port rise] [port_driver_delay $port fall]]
+    }
+    foreach port $ports {
+        sta::set_pi_model [get_full_name $port] [net_total_capacitance $port] 0 0
+    }
+    set file [open $::env(VIEW_LIB).drivers w]
+    set timed 0
+    foreach port $ports {
+        set name [get_full_name $port]
+        lassign [dict get $routed_delays $name] routed_rise routed_fall
+        set lumped_rise [port_driver_delay $port rise]
+        set lumped_fall [port_driver_delay $port fall]
+        if {$routed_rise eq "" && $routed_fall eq ""} {
+            puts $file "untimed $name"
+            continue
+        }
+        if {$routed_rise eq "" || $routed_fall eq "" || $lumped_rise eq "" || $lumped_fall eq ""} {
+            error "views: $name has a timed path in one edge or session only"
+        }
+        puts $file "driver $name $routed_rise $routed_fall $lumped_rise $lumped_fall"
+        incr timed
+    }
+    close $file
+    puts "views: wrote $::env(VIEW_LIB).drivers, $timed timed inputs of [llength $ports]"
+}

@@ -139,12 +139,35 @@ def main():
                                       replace, body)
             if count == 0:
                 fail(f"no tables in the {kind.group(1)} check of {pin}")
+
+            # Bound the falling data edge too
+            # The stopped paths are bounded in both edges, but a reset's check
+            # from the model writer may hold the rising (releasing) edge
+            # alone, which left the falling edge through the test bypass
+            # unchecked (10.1 ps looser than flat timing at a partition pin,
+            # r013). The falling table then holds the stopped paths alone,
+            # since no register's recovery check sees that edge.
+            added = ""
+            if longest > 0 and not re.search(r"fall_constraint\(", new_body):
+                rise = re.search(r"rise_constraint\((\w+)\)\s*\{\s*values\(([^;]*)\);\s*\}", body)
+                if not rise:
+                    fail(f"no rising table in the {kind.group(1)} check of {pin}")
+
+                def stopped_only(table, floor=floor):
+                    name = table.group(2)
+                    return patch_table(table, lib_templates[name], lambda slew: float("-inf"), floor)
+
+                fall_text = re.sub(r"(rise_constraint)\((\w+)\)\s*\{\s*values\(([^;]*)\);\s*\}",
+                                   stopped_only, rise.group(0)).replace("rise_constraint", "fall_constraint", 1)
+                at = new_body.rindex("}")
+                new_body = new_body[:at].rstrip() + "\n        " + fall_text + "\n      " + new_body[at:]
+                added = ", falling table added from the stopped paths"
             parts.append(block[position:timing.start()])
             parts.append(new_body)
             position = timing_end
             checks += 1
             print(f"reset_arcs: {pin} against {clock}: raised by the clock latency "
-                  f"{clock_points[0][1]:.1f} ps at slew 0, stopped paths up to {longest:.1f} ps, {count} tables")
+                  f"{clock_points[0][1]:.1f} ps at slew 0, stopped paths up to {longest:.1f} ps, {count} tables{added}")
         parts.append(block[position:])
         if checks == 0 and (clocks or max(value for _, value in stopped_points) > 0):
             fail(f"{pin} reaches registers or stopped ends but its model has no setup check")
