@@ -8,7 +8,10 @@ case, with its severity, the fix in the design, and the test or check that
 covers it. Rows R1 to R11 and the row O1, a suspicion that was raised but not
 shown, come from the review of the first plan. Rows S1 to S5 come from the
 review of the changes that followed it. Row P1 comes from the formal probe of
-the configuration path behind ``make check-bridge-mutant``. The channel bench and the top bench
+the configuration path behind ``make check-bridge-mutant``. Row E1 and the
+suspicion O2 come from the review of release 1.2, the output mute made as a
+functional ECO on the routed release 1.1. Their tests run on the ECO's
+layouts and are listed as open until release 1.2 is built. The channel bench and the top bench
 exist, and every run named below passes on the RTL. Both levels are routed,
 and the partition is signed off (r008). The top's whole sign-off run is r009.
 R11 is met by the latch arrays of the alignment stage. Figures marked ci-flow
@@ -237,3 +240,30 @@ coverage of a test. The fixes are described in *Marcy-RFDAC specification* and
        job ``reset_3_pclk`` proves that no command reaches the core side
        after a release unless an access started after it (passes), and its
        job ``reset_2_pclk`` fails with a trace of such a command, as it must.
+   * - E1
+     - The mute's new flop joins one scan chain of the partition, and all
+       eight partitions are one layout, so 8 of the top's 36 chains grow from
+       1,085 to 1,086 flops and no longer invert. Had the ECO left the top's
+       scan description alone, the description script would stop on a chain
+       that differs from the released chain file, and a tester using the
+       release 1.1 description would shift one cycle short and expect the
+       wrong polarity on those chains, so every pattern would fail on good
+       parts.
+     - serious
+     - The ECO writes a new chain file for the partition. The top's scan
+       description, the scan table of *Marcy-RFDAC integration notes* and
+       every chain figure are rebuilt from the ECO netlists.
+     - ``make check-scan``, ``make check-scan-capture`` and the hand-off
+       checks on the ECO netlists, with the scan description's chain lengths
+       and polarities compared with the netlist (release 1.2)
+   * - O2
+     - Suspected, not shown. The router of an ECO can move the partition's
+       clock trunks and so its clock insertion delay, to which the top's tree
+       and the code registers' clock window are matched.
+     - moderate
+     - The ECO keeps the partition's clock tree as released and reroutes
+       only the nets that it touches. The record gives the insertion delay
+       before and after.
+     - The ECO run record (insertion delay at SS and FF before and after),
+       ``make check-flat-timing`` on the ECO netlists with the code
+       registers' clock window, and the ECO sign-off runs (release 1.2)
