@@ -453,9 +453,22 @@ $(TOP_ROUTE)/rfdac_top.png: $(TOP_ROUTE)/rfdac_top.def scripts/layout_picture.tc
 # configuration reads the bump list that the placed top writes. The routed
 # levels are held to no router violation and no negative slack that
 # signoff/pending doesn't list.
-.PHONY: ci ci-model ci-route ci-function
+# The function checks take about half an hour, mostly the top's mutants, and
+# read nothing that the later steps write, so they run in a second make
+# beside the routing and the netlist checks. Their log is shown at the end.
+.PHONY: ci ci-model ci-route ci-function ci-checks
 
-ci: ci-model ci-flow ci-route ci-function check-scan check-fourstate
+ci: ci-model ci-flow
+	@mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-checks || status=1; \
+	wait $$function || { status=1; echo "ci: ci-function failed"; }; \
+	echo "ci: ci-function log"; cat $(BUILD)/ci_function.log; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: every step passed"
+
+ci-checks: ci-route check-scan check-fourstate
 
 ci-model:
 	python3 model/test_model.py
@@ -656,7 +669,7 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 
 # The proofs, the MBIST and scan capture runs on the routed netlists and the
 # hand-off views close CI, after the flow has routed both levels.
-ci: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative
+ci-checks: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative
 
 # Proof that top mutant 21 is equivalent in the interface's use
 # Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
