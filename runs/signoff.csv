@@ -23,16 +23,16 @@ rfdac_top,bench_latency_cycles,19
 rfdac_top,bench_latency_spread_cycles,0
 rfdac_top,bench_window_end_ns,38289.8
 rfdac_top,bench_window_start_ns,36482.7
-rfdac_top,cell_area_um2,3182.43
+rfdac_top,cell_area_um2,3166.72
 rfdac_top,core_area_um2,158966
 rfdac_top,die_area_um2,160164
 rfdac_top,excepted_endpoints,1996
 rfdac_top,exceptions,38
-rfdac_top,hold_slack_ns,0.005913
+rfdac_top,hold_slack_ns,0.00622
 rfdac_top,max_delays_ns,0.9042
 rfdac_top,period_ns,0.9042
-rfdac_top,power_mw,184.844
+rfdac_top,power_mw,184.717
 rfdac_top,setup_slack_ns,0
 rfdac_top,synth_cells,13144
 rfdac_top,timed_endpoints,39458
-rfdac_top,wire_length_um,318409
+rfdac_top,wire_length_um,310502
