@@ -98,7 +98,11 @@ ordinary path. The model can therefore be tighter than the block.
 modes against the routed top with its partitions flat, with the same
 constraints, and the worst setup slack at SS and hold slack at FF through
 each port may be at most 5 ps larger by the model than flat. The check also
-fails on a port that is timed in one session only.
+fails on a port that is timed in one session only. A model gives each input
+its routed net as one pin capacitance, into which your driver is slower than
+into the routed net, so the top models' hold checks are raised by that
+difference for the constraints' driving cell (BUFx2). In release 1.1 no pin
+is more than 0.9 ps looser than flat timing (r014).
 
 The project's own SDC files take each port budget from the sign-off
 command's SDC helper, which counts it from the mean clock arrival at the port
@@ -132,7 +136,7 @@ tools and fails on the first view that does not read or does not match:
 - Each SDC against the project's file of its mode, each read in a session of
   its own on the routed top with the partition's model of that corner. The
   worst setup and hold slack at every port must agree within 1 ps, and a port
-  that is timed in one session only fails. On the layout of r013 the eight
+  that is timed in one session only fails. On the layout of r014 the eight
   files agreed with the project's within 0.002 ps at every port.
 
 ``make check-handoff-negative`` runs the same checks on damaged copies and
@@ -569,8 +573,8 @@ analysis in every mode, as it is set before the first pattern and stays set.
 ``scan_en`` is held in func, mbist and shift, and timed in capture with its
 4 ns on ``core_clk`` and ``pclk``, since it falls after the last shift edge
 and rises after the capture edge. Its tree reaches every scan flop and clock
-gate with at least +29.8 ps of hold and +3,523.6 ps of setup across the
-levels, and a worst slew of 177.2 ps (run record r013).
+gate with at least +21.4 ps of hold and +3,769.4 ps of setup across the
+levels, and a worst slew of 206.0 ps (run record r014).
 
 Sign-off drives every input from a ``BUFx2_ASAP7_75t_R`` and loads every
 output with 3 fF, and each ``code_*`` output with 5 fF. If the cell arrays and
@@ -578,10 +582,10 @@ the wires to them load a code pin more, the code outputs must be timed again
 with your load.
 
 The specification asks that the port registers' clock arrivals lie within
-30 ps of their mean. The 768 code output registers lie within 9.7 ps (r013,
+30 ps of their mean. The 768 code output registers lie within 10.0 ps (r014,
 flat timing), and the top's 264 ``core_clk`` port registers within 2.4 ps
 (r012, flow). Sign-off's own port skew check, which allows 45.2 ps, finds at
-most 19.1 ps at the top (r013). The four lockup latches that end the top's
+most 14.5 ps at the top (r014). The four lockup latches that end the top's
 chains act on the falling edge of ``core_clk`` and are matched at that edge.
 
 Constraints by mode
@@ -639,14 +643,13 @@ partition's ports have 400 ps of external delay in func and mbist, except
 capture. The macro has only a typical timing view, so these files derate it
 by 10% early and late, and the slack of the paths through it is an estimate.
 Timing the routed top flat with its eight partitions checks these budgets
-against the top's wires. It passes in every mode at SS and FF (r013), with
-setup across the boundary at SS of +49.6 ps out of the partitions and +65.7
+against the top's wires. It passes in every mode at SS and FF (r014), with
+setup across the boundary at SS of +64.3 ps out of the partitions and +69.4
 ps into them (``make check-flat-timing``). The partitions' timing views check
 ``core_rst_n`` without the partition's own clock latency and cover the path
 that ends at the reset synchronizer's test bypass, so the top is timed into
-the partitions as flat timing times it. ``make check-models`` still finds
-the check at ``u_ch6`` and ``u_ch7`` 8.7 and 10.1 ps looser than flat timing
-(r013).
+the partitions as flat timing times it. The check holds both edges of the
+reset, since the bypass passes the falling edge too.
 
 Scan
 ----
@@ -1281,9 +1284,9 @@ the stuck run's file each made the check fail.
 What is open
 ------------
 
-Both levels pass sign-off with the release bars on the release 1.1
-candidate (run record r013), and ``signoff/pending`` lists nothing. One check of the project's own fails, ``make check-models``, and
-release 1.1 is not declared. The items below are what you should know of.
+Both levels pass sign-off with the release bars in release 1.1 (run record
+r014), every check of the project's own passes, and ``signoff/pending`` lists
+nothing. The items below are what you should know of.
 
 .. list-table:: Known misses and weaknesses
    :header-rows: 1
@@ -1292,18 +1295,9 @@ release 1.1 is not declared. The items below are what you should know of.
    * - Item
      - Figure and cause
      - Source
-   * - models against flat timing
-     - The partition's view is 8.7 and 10.1 ps looser than flat timing at
-       ``core_rst_n`` of ``u_ch6`` and ``u_ch7`` (setup at SS), where the top
-       drives the pin with a slew of about 166 ps; the cause is not found.
-       The top's models are 5.2 to 7.9 ps looser in hold at FF at 11 input
-       ports in every mode, since a model lumps each port's net into one pin
-       capacitance and the input driver is slower into it than into the
-       routed net. Add that margin to the hold of those ports.
-     - r013
    * - the top's hold margin
-     - +5.9 ps in sign-off, the thinnest margin over all modes and corners
-     - r013
+     - +6.2 ps in sign-off, the thinnest margin over all modes and corners
+     - r014
    * - scan test of the alignment arrays
      - The two-capture pattern of ``make check-scan-capture`` tests the
        arrays' read select and sees a latch stuck in the entry that it
@@ -1321,7 +1315,7 @@ release 1.1 is not declared. The items below are what you should know of.
    * - DRC sampling
      - Sign-off's DRC runs its deck on windows that it chooses: 36 of the
        partition's 153 and 332 of the top's 1,656.
-     - r013
+     - r014
    * - top mutant 21
      - It sets the bridge's ``outstanding_q`` when no command is taken, and
        survives the benches (29 of 30 caught). ``make check-bridge-mutant``
@@ -1333,7 +1327,7 @@ release 1.1 is not declared. The items below are what you should know of.
      - 13,144 cells in sign-off's count (13,152 by synthesis) against the
        planned 30,000, of them 4,096 alignment latches. Nothing was added to
        reach a size.
-     - r013
+     - r014
    * - estimates
      - The macro has only a typical timing view, so the slack of the paths
        through it is an estimate. The MBIST load takes 1.2 mW for each

@@ -44,7 +44,7 @@ of the same flow (``make ci-route``).
    * - Cells
      - 33,238 per partition and 13,152 in the top's own logic, 279,056 in
        all, by synthesis (sign-off counts 33,230 and 13,144)
-     - r013
+     - r014
    * - Memories
      - 8 macros ``fakeram7_256x32`` per partition, 64 in all
      - requirement
@@ -58,8 +58,8 @@ of the same flow (``make ci-route``).
 
 The plan estimated 33,500 cells for a partition and 30,000 for the top.
 ``TAPS`` = 4 brings the partition nearest its estimate (32,783 cells in r001,
-33,238 in r013). The top's own logic synthesizes to 13,152 cells
-(r013), less than half of its estimate, and 4,096 of them are the latches
+33,238 in r014). The top's own logic synthesizes to 13,152 cells
+(r014), less than half of its estimate, and 4,096 of them are the latches
 of the alignment arrays. Its function is complete at that size, and nothing
 was added to reach the estimate.
 
