@@ -433,6 +433,11 @@ Addresses are word addresses on ``cfg_addr``.
      - INFO
      - R
      - bits [2:0] ``TAPS``
+   * - 0x003
+     - CONTROL
+     - R/W
+     - from release 1.2, bit 0 ``MUTE`` sets all 96 code outputs to 0 while
+       the data path runs on. Bits [31:1] read 0. Reset 0.
    * - 0x010 + 4k + j
      - COEF
      - R/W
@@ -455,6 +460,9 @@ INFO, when it addresses a coefficient of a tap at or above ``TAPS``, when it is
 a table access to the active bank, or when it is any table access while the
 registered ``bist_mode`` is 1. The check is made when the access reaches the
 partition, after its input register.
+
+CONTROL exists from release 1.2 on. In release 1.1 address 0x003 is unmapped,
+so an access to it ends in error.
 
 Configuration port protocol
 ===========================
@@ -487,7 +495,11 @@ The configuration master drives one access per cycle at most, holding
      - ``cfg_rvalid`` is 1 at the pins for this one cycle
 
 A write followed by a read of the same register in the next cycle returns the
-new value. After a SWAP at edge E+1 the first data-path read from the new
+new value. A write of CONTROL takes effect at edge E+1, and the output
+register loads 0 in all 96 code bits at every edge from E+2 on while ``MUTE``
+is 1. A write that clears ``MUTE`` acts alike, so the data path's codes are
+loaded again from edge E+2.
+After a SWAP at edge E+1 the first data-path read from the new
 active bank is clocked into its macro at edge E+2, and its trim word reaches
 the code outputs at edge E+4. After an APPLY at edge E+1 the first products
 built with the new coefficients are registered at edge E+2 and reach the code

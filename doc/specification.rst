@@ -474,6 +474,26 @@ register, against the limit of 24, a margin of 5 cycles. Every channel has the
 same stages, so the latency is equal on all channels. An alignment delay of d
 samples adds d sample periods (3d cycles at the nominal rate).
 
+Output mute (release 1.2)
+-------------------------
+
+From release 1.2 on, you can stop one channel's cell array without stopping
+its modulator, for transmit blanking, by setting ``MUTE`` in the partition's
+CONTROL register. Each of the 96 inputs of the output register in
+``rfdac_ch_output`` is the code bit ANDed with ``~MUTE``, so the register
+loads 0 while ``MUTE`` is 1. The gates sit after the edge-18 registers (the
+selector's thermometer and sign and the trim register), so the paths into
+those registers keep their logic. Two of these paths are known timing risks,
+the selector's rotation into the thermometer register and the calibration
+read from the macro into the trim register, and the mute adds no gate to
+either. Nothing before the output register sees ``MUTE``, so the pointers,
+the lookup, the overload flags and MBIST run as before, and the latency stays
+19 cycles.
+
+Release 1.2 is built as a functional ECO on the routed partition of release
+1.1. The ``MUTE`` flop (``u_regs.mute_q``) is placed beside the output
+registers at the south edge and drives the 96 gates through its own buffers.
+
 Top level
 =========
 
