@@ -945,3 +945,272 @@ check-handoff-negative: $(HANDOFF_WORK)/checked $(TOP_PLACE)/rfdac_top.def $(MOD
 	python3 scripts/check_handoff_negative.py --views $(HANDOFF) --check-work $(HANDOFF_WORK)/check \
 		--placed-def $(TOP_PLACE)/rfdac_top.def --openroad '$(HANDOFF_CHECK)' --out $(HANDOFF_WORK)/negative \
 		--models $(MODELS_OUT)
+
+# Release 1.2 sources
+# The release's changes to the RTL, model and bench are patches in eco/, so
+# the released files stay as they are. The patches are applied in a fixed
+# order to a fresh copy, with no fuzz, and a reject or a patch outside the
+# order fails the target. The copy is made again when a patch or a copied
+# file changes.
+.PHONY: eco-source eco-lint
+
+ECO_SOURCE       := $(BUILD)/eco/source
+ECO_PATCH_ORDER  := rtl model tb
+ECO_PATCHES      := $(foreach name,$(ECO_PATCH_ORDER),$(wildcard eco/$(name).patch))
+ECO_SOURCE_FILES := $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | sort)
+
+eco-source: $(ECO_SOURCE)/patches.txt
+
+$(STAMPS)/eco-source: FORCE
+	@$(call stamp,$(ECO_SOURCE_FILES) $(wildcard eco/*.patch),$(ECO_PATCH_ORDER))
+
+# Copy the released files and apply the patches
+$(ECO_SOURCE)/patches.txt: $(STAMPS)/eco-source
+	@unordered='$(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))'; \
+	if [ -n "$$unordered" ]; then echo "eco-source: $$unordered not in the order $(ECO_PATCH_ORDER)"; exit 1; fi; \
+	if [ ! -f eco/rtl.patch ]; then echo "eco-source: no eco/rtl.patch"; exit 1; fi
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	@echo "eco-source: copying $(words $(ECO_SOURCE_FILES)) files of rtl, model, tb and tests"
+	@cp --parents $(ECO_SOURCE_FILES) $(ECO_SOURCE)
+	$(foreach patch,$(ECO_PATCHES),echo "eco-source: applying $(patch)" && \
+		patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(patch)) < /dev/null && ) true
+	sha256sum $(ECO_PATCHES) > $@
+
+# Parse the patched partition
+# The simulator elaborates the partition alone, with the bench's models of the
+# clock gate cell and the memory macro, so that a broken patch fails before
+# synthesis.
+ECO_CHANNEL_FILES := $(addprefix $(ECO_SOURCE)/,$(CHANNEL_FILES))
+ECO_LINT          := $(BUILD)/eco/lint
+ECO_LINT_FILES    := $(abspath $(ECO_CHANNEL_FILES) \
+	$(addprefix $(ECO_SOURCE)/tb/models/,ICGx1_ASAP7_75t_R.v fakeram7_256x32.v))
+
+eco-lint: $(ECO_LINT)/rfdac_channel.log
+
+$(ECO_LINT)/rfdac_channel.log: $(ECO_SOURCE)/patches.txt
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_LINT_FILES) > $(@D)/rfdac_channel.f
+	@echo "eco-lint: elaborating the patched rfdac_channel"
+	SIM_THREADS=1 $(SIMULATE) $(@D)/rfdac_channel.f rfdac_channel 2>&1 | tee $@
+	@echo "eco-lint: rfdac_channel elaborated"
+
+# Release 1.2 benches
+# The patched benches run on the patched RTL from the root of the patched
+# copy, where they find their vectors. Each run passes when the simulator
+# exits 0 and its last line is BENCH PASS. Every run goes on after another
+# fails, and the target fails if any did. The top's latches take the kit's
+# sequential cell models, which also hold the clock gate. ECO_BENCH_SOURCE
+# runs the benches on another copy, such as one with a broken RTL change.
+.PHONY: eco-bench-channel eco-bench-top
+
+ECO_BENCH         ?= $(BUILD)/eco/bench
+ECO_BENCH_SOURCE  ?= $(ECO_SOURCE)
+ECO_BENCH_JOBS    ?= 3
+ECO_BENCH_LIMIT_S := 600
+ECO_CHANNEL_RUNS  ?= +test=workload,+test=reset,+test=config,+test=table,+test=bist,\
+	+test=bist_stuck +stuck_ram=u_ram_b2 +stuck_bit=5,+test=overload,+test=rounding,+test=mute,+test=mute_reset
+ECO_TOP_RUNS      ?= +test=workload,+test=reset_core,+test=reset_apb,+test=reset_tap,+test=bridge,+test=mapdelay,\
+	+test=mbist,+test=mbist_fault +stuck_ram=u_ch5.u_lut.u_ram_a1 +stuck_bit=3,+test=tap,\
+	+test=mbist_fault +stuck_ram=u_lut.u_ram +stuck_bit=30,+test=mute
+ECO_KIT_SEQUENTIAL = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+
+bench_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+ECO_CHANNEL_BENCH_FILES := $(addprefix $(abspath $(ECO_BENCH_SOURCE))/,$(CHANNEL_FILES) \
+	$(call bench_files,designs/rfdac_channel.json) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_256x32.v)
+ECO_TOP_BENCH_FILES      = $(addprefix $(abspath $(ECO_BENCH_SOURCE))/,$(TOP_FILES) \
+	$(call bench_files,designs/rfdac_top.json) tb/models/fakeram7_256x32.v) $(ECO_KIT_SEQUENTIAL)
+
+# $(call eco_bench,OUT,TOP,RUNS) with the runs separated by commas
+eco_bench = out=$(abspath $(1)); IFS=',' read -ra runs <<< '$(strip $(3))'; runs=("$${runs[@]\# }"); \
+	cd $(ECO_BENCH_SOURCE); \
+	for index in $${!runs[@]}; do \
+		while [ $$(jobs -rp | wc -l) -ge $(ECO_BENCH_JOBS) ]; do wait -n || true; done; \
+		echo "eco-bench: $(2) run $$index started: $${runs[$$index]}"; \
+		( SIM_THREADS=1 timeout $(ECO_BENCH_LIMIT_S) $(abspath $(SIMULATE)) $$out/files.f $(2) $${runs[$$index]} \
+			> $$out/run$$index.log 2>&1; echo $$? > $$out/run$$index.status; \
+			echo "eco-bench: $(2) run $$index ended: $$(tail -n 1 $$out/run$$index.log)" ) & \
+	done; \
+	wait; \
+	for index in $${!runs[@]}; do \
+		log=$$out/run$$index.log; result=FAIL; \
+		if [ "$$(cat $$out/run$$index.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && \
+			! grep -q 'BENCH FAIL' $$log; then result=PASS; fi; \
+		echo "$$result $${runs[$$index]} $$log"; \
+	done > $$out/results.txt; \
+	cat $$out/results.txt; \
+	if grep -q '^FAIL' $$out/results.txt; then echo "eco-bench: $(2) failed"; exit 1; fi; \
+	echo "eco-bench: every run of $(2) passed"
+
+eco-bench-channel: $(ECO_BENCH)/rfdac_channel/passed
+
+$(ECO_BENCH)/rfdac_channel/passed: $(ECO_SOURCE)/patches.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_CHANNEL_BENCH_FILES) > $(@D)/files.f
+	@$(call eco_bench,$(@D),rfdac_channel_tb,$(ECO_CHANNEL_RUNS))
+	touch $@
+
+eco-bench-top: $(ECO_BENCH)/rfdac_top/passed
+
+$(ECO_BENCH)/rfdac_top/passed: $(ECO_SOURCE)/patches.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_BENCH_FILES) > $(@D)/files.f
+	@$(call eco_bench,$(@D),rfdac_top_tb,$(ECO_TOP_RUNS))
+	touch $@
+
+# Release 1.2 layout
+# The functional ECO starts from release 1.1's routed databases. The patched
+# partition is synthesized as the released one is, its changed cones are
+# copied into the routed partition, and the partition gets the post-route
+# repair, its GDS and its views. The top keeps its own database, is timed
+# again on the new views, and its GDS is merged with the new partition's.
+.PHONY: eco eco-synth-channel eco-patch-channel eco-channel-views eco-time-top signoff-eco handoff-eco
+
+ECO                := $(BUILD)/eco
+ECO_CHANNEL        := $(ECO)/rfdac_channel
+ECO_CHANNEL_SYNTH  := $(ECO_CHANNEL)/synth
+ECO_CHANNEL_EDIT   := $(ECO_CHANNEL)/edit
+ECO_CHANNEL_ROUTE  := $(ECO_CHANNEL)/eco
+ECO_CHANNEL_VIEWS  := $(ECO_CHANNEL)/views_routed
+ECO_TOP_ROUTE      := $(ECO)/rfdac_top/eco
+ECO_HANDOFF        := $(ECO)/handoff
+ECO_THREADS        := 4
+
+eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views $(ECO_TOP_ROUTE)/rfdac_top.gds
+
+# Synthesize the patched partition
+eco-synth-channel: $(ECO_CHANNEL_SYNTH)/rfdac_channel.v
+
+$(ECO_CHANNEL_SYNTH)/rfdac_channel.v: $(ECO_SOURCE)/patches.txt constraints/rfdac_channel_func.sdc \
+	tools/synth.tcl tools/tools.mk
+	$(call synthesize,rfdac_channel,$(addprefix $(ECO_SOURCE)/,$(CHANNEL_FILES)),constraints/rfdac_channel_func.sdc,$(ECO_CHANNEL_SYNTH),,,$(MACRO_LIBS))
+
+# Find the changed cones
+# The released and patched netlists are simulated side by side to find the
+# registers whose next state changed, and each changed cone is mapped onto
+# the routed netlist, reusing its nets of the same function.
+$(ECO_CHANNEL)/patch.tcl: $(ECO_CHANNEL_SYNTH)/rfdac_channel.v $(CHANNEL_SYNTH)/rfdac_channel.v \
+	$(CHANNEL_ROUTE)/rfdac_channel.v flow/eco/cones.py
+	mkdir -p $(@D)
+	python3 flow/eco/cones.py --released $(CHANNEL_SYNTH)/rfdac_channel.v \
+		--released-registers $(CHANNEL_SYNTH)/registers.txt --patched $(ECO_CHANNEL_SYNTH)/rfdac_channel.v \
+		--patched-registers $(ECO_CHANNEL_SYNTH)/registers.txt --layout $(CHANNEL_ROUTE)/rfdac_channel.v \
+		$(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) --out $@ 2>&1 | tee $(ECO_CHANNEL)/cones.log
+
+# Patch, place, stitch, buffer and route the partition
+eco-patch-channel: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def
+
+$(ECO_CHANNEL_EDIT)/rfdac_channel.def: private LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_CHANNEL_EDIT)/rfdac_channel.def: $(ECO_CHANNEL)/patch.tcl $(CHANNEL_ROUTE)/rfdac_channel.def \
+	$(CHANNEL_PLACE)/scan_chains.txt flow/eco/channel.tcl flow/eco/settings.tcl $(STAGE_SCRIPTS) \
+	constraints/rfdac_channel_shift.sdc constraints/rfdac_channel_capture.sdc tools/layout_hooks.tcl
+	export FLOW_SPEF=$(CHANNEL_ROUTE)/rfdac_channel.spef FLOW_CHAINS=$(CHANNEL_PLACE)/scan_chains.txt \
+		ECO_PATCH=$(ECO_CHANNEL)/patch.tcl; \
+	$(call channel_stage,flow/eco/channel.tcl,$(CHANNEL_ROUTE)/rfdac_channel.odb,$(ECO_CHANNEL_EDIT))
+
+# Repair after the route
+# As the released post-route ECO, with every released cell held.
+$(ECO_CHANNEL_ROUTE)/rfdac_channel.def: private LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_CHANNEL_ROUTE)/rfdac_channel.def: $(ECO_CHANNEL_EDIT)/rfdac_channel.def flow/eco/repair.tcl \
+	flow/route/eco_steps.tcl
+	export FLOW_SPEF=$(ECO_CHANNEL_EDIT)/rfdac_channel.spef ECO_RELEASED_CELLS=$(ECO_CHANNEL_EDIT)/released_cells.txt; \
+	$(call channel_stage,flow/eco/repair.tcl,$(ECO_CHANNEL_EDIT)/rfdac_channel.odb,$(ECO_CHANNEL_ROUTE))
+	cp $(ECO_CHANNEL_EDIT)/scan_chains.txt $(ECO_CHANNEL_ROUTE)/scan_chains.txt
+
+$(ECO_CHANNEL_ROUTE)/rfdac_channel.v $(ECO_CHANNEL_ROUTE)/scan_chains.txt: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def ;
+
+$(ECO_CHANNEL_ROUTE)/rfdac_channel.gds: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def flow/route/merge_gds.py
+	klayout -zz -r flow/route/merge_gds.py -rd design_def=$< -rd out_gds=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files='$(KIT_LEFS) $(MACRO_LEFS)' \
+		-rd cell_gds='$(KIT_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_CHANNEL_ROUTE)/merge_gds.log
+
+# Write the partition's views
+# As the released routed views, one session a corner.
+eco-channel-views: $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_CHANNEL_VIEWS)/rfdac_channel_$(corner).lib)
+
+$(ECO_CHANNEL_VIEWS)/rfdac_channel.lef: private LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_CHANNEL_VIEWS)/rfdac_channel.lef: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def flow/top/block_views.tcl
+	mkdir -p $(@D)
+	VIEW_TOP=rfdac_channel VIEW_DB=$(ECO_CHANNEL_ROUTE)/rfdac_channel.odb VIEW_LEF=$@ \
+	KIT_LIBS= MACRO_LIBS= PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(ECO_CHANNEL_VIEWS)/rfdac_channel_lef.log)
+
+$(ECO_CHANNEL_VIEWS)/rfdac_channel_%.lib: private LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_CHANNEL_VIEWS)/rfdac_channel_%.lib: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def \
+	$(CHANNEL_VIEWS)/rfdac_channel_views.sdc flow/top/block_views.tcl flow/top/reset_arcs.py
+	mkdir -p $(@D)
+	VIEW_TOP=rfdac_channel VIEW_DB=$(ECO_CHANNEL_ROUTE)/rfdac_channel.odb VIEW_LIB=$@ VIEW_CORNER=$* \
+	VIEW_SDC=$(CHANNEL_VIEWS)/rfdac_channel_views.sdc VIEW_SPEF=$(ECO_CHANNEL_ROUTE)/rfdac_channel.spef \
+	VIEW_RESET_PINS=core_rst_n \
+	KIT_LIBS='$(call kit_libs,$(call corner_name,$*))' MACRO_LIBS='$(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout,flow/top/block_views.tcl,$(ECO_CHANNEL_VIEWS)/rfdac_channel_$*.log)
+	$(call VIEW_RESET_ARCS,$@,core_rst_n)
+
+# Time the top on the new views and merge its GDS
+# The top's database, netlist and parasitics are copied unchanged. The copy
+# of the DEF is compared with release 1.1's here, because sign-off's frozen
+# check takes no start that equals the final layout.
+eco-time-top: $(ECO_TOP_ROUTE)/rfdac_top.gds
+
+$(ECO_TOP_ROUTE)/rfdac_top.def: private TOP_CHANNEL_VIEWS = $(ECO_CHANNEL_VIEWS)
+$(ECO_TOP_ROUTE)/rfdac_top.def: private TOP_LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_TOP_ROUTE)/rfdac_top.def: $(TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef \
+	$(ECO_CHANNEL_VIEWS)/rfdac_channel_ss.lib $(ECO_CHANNEL_VIEWS)/rfdac_channel_ff.lib flow/eco/top.tcl \
+	$(TOP_SDCS) $(TOP_STAGE_SCRIPTS)
+	export FLOW_SPEF=$(TOP_ROUTE)/rfdac_top.spef; \
+	$(call top_stage,flow/eco/top.tcl,FLOW_DB=$(TOP_ROUTE)/rfdac_top.odb,$(ECO_TOP_ROUTE))
+	cmp $(TOP_ROUTE)/rfdac_top.def $@
+	@echo "eco-time-top: the top's DEF is release 1.1's"
+
+$(ECO_TOP_ROUTE)/rfdac_top.v: $(ECO_TOP_ROUTE)/rfdac_top.def ;
+
+$(ECO_TOP_ROUTE)/rfdac_top.gds: $(ECO_TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds \
+	$(ECO_CHANNEL_VIEWS)/rfdac_channel.lef flow/top/merge_gds.py
+	klayout -zz -r flow/top/merge_gds.py -rd design_def=$< -rd out_gds=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files='$(KIT_LEFS) $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef' \
+		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(ECO_CHANNEL_ROUTE)/rfdac_channel.gds' \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_TOP_ROUTE)/merge_gds.log
+
+# Describe the patched designs for sign-off
+# Each names the patched RTL and bench and the patched bench's runs.
+$(ECO)/designs/rfdac_channel.json: designs/rfdac_channel.json $(ECO_SOURCE)/patches.txt flow/eco/design.py
+	mkdir -p $(@D)
+	python3 flow/eco/design.py --design $< --source $(ECO_SOURCE) --runs '$(ECO_CHANNEL_RUNS)' --out $@
+
+$(ECO)/designs/rfdac_top.json: designs/rfdac_top.json $(ECO_SOURCE)/patches.txt flow/eco/design.py
+	mkdir -p $(@D)
+	python3 flow/eco/design.py --design $< --source $(ECO_SOURCE) --runs '$(ECO_TOP_RUNS)' --out $@
+
+# Sign off both levels
+# The partition first, since the top's levels check reads its run.
+signoff-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views $(ECO_TOP_ROUTE)/rfdac_top.gds \
+	$(ECO)/designs/rfdac_channel.json $(ECO)/designs/rfdac_top.json
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel_eco.toml $(SIGNOFF_RUN_FLAGS) \
+		--out $(BUILD)/signoff/rfdac_channel_eco
+	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top_eco.toml $(SIGNOFF_RUN_FLAGS) \
+		--out $(BUILD)/signoff/rfdac_top_eco
+
+# Write release 1.2's hand-off views
+# The hand-off rules run again on the ECO's layouts, which this make brings
+# up to date first. They read them through links in a folder of their own,
+# where no rule of the ECO reaches, and with the released stages' stamps
+# held, so that the rules that built release 1.1's layouts never rebuild
+# the ECO's.
+ECO_HANDOFF_INPUTS := $(ECO)/handoff_inputs
+
+handoff-eco: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views
+	mkdir -p $(ECO_HANDOFF_INPUTS)/rfdac_top $(ECO_HANDOFF_INPUTS)/rfdac_channel $(ECO_HANDOFF_INPUTS)/views
+	$(foreach suffix,odb def v spef gds, \
+		ln -sf $(abspath $(ECO_TOP_ROUTE)/rfdac_top.$(suffix)) $(ECO_HANDOFF_INPUTS)/rfdac_top/ && \
+		ln -sf $(abspath $(ECO_CHANNEL_ROUTE)/rfdac_channel.$(suffix)) $(ECO_HANDOFF_INPUTS)/rfdac_channel/ && ) true
+	$(foreach view,rfdac_channel.lef $(foreach corner,$(VIEW_CORNERS),rfdac_channel_$(corner).lib), \
+		ln -sf $(abspath $(ECO_CHANNEL_VIEWS)/$(view)) $(ECO_HANDOFF_INPUTS)/views/ && ) true
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO)/rfdac_top/handoff \
+		TOP_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_top CHANNEL_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_channel \
+		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views LAYOUT_THREADS=$(ECO_THREADS) \
+		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel

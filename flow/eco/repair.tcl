@@ -1,0 +1,24 @@
+# Post-route repair of the functional ECO
+
+source flow/route/load.tcl
+source flow/route/report.tcl
+
+# Repair with the released cells held
+# Every cell of the released layout is left as it is, so that the repair can
+# only add cells and size the ECO's own.
+proc eco_repair {} {
+    global eco_setup_margin eco_hold_margin slew_margin cap_margin block
+    set released [open $::env(ECO_RELEASED_CELLS)]
+    set held [get_cells [split [string trim [read $released]] \n]]
+    close $released
+    set_dont_touch $held
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    unset_dont_touch $held
+}
+
+source flow/route/eco_steps.tcl
+if {[info exists left]} {
+    report_clock_window $out/routed_clock_window.txt
+}
