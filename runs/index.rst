@@ -145,3 +145,16 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r014_release11`
+     - both
+     - 418527a, 8a90f8f
+     - release 1.1: the falling reset edge in the views and the input
+       drivers' lumping in the top models fixed, so every model is within
+       0.9 ps of flat timing; the top laid out again; make signoff from an
+       empty build with --record, then with --release
+     - +38.6 (partition); 0 at the latches, +56.8 at flip-flops (top, flow)
+     - 0, 0
+     - +25.3 (partition), +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2

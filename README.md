@@ -12,31 +12,24 @@ IEEE 1149.1 TAP and a March C- MBIST controller for all 64 macros.
 
 ![Top level as routed](runs/rfdac_top_small.png)
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 is built from the scripts of commit ff61b03 with the RTL
-unchanged since its freeze. It times `scan_en` in capture at both levels,
-raises the timing models' reset checks to what flat timing bounds, adds the
+Release 1.1 is commit 8a90f8f, built from the committed scripts with the
+RTL unchanged since its freeze (run record r014). It times `scan_en` in
+capture at both levels, holds the timing models to flat timing, adds the
 top's models of the test modes, writes the hand-off SDCs with plain
 figures, and follows the tester's rule for resets in test mode in the scan
-capture run (run record r013). `make signoff` rebuilt both levels from an
-empty build folder in a clean clone of 56f0f4b. On that build the whole
-sign-off runs were made with `--record` (ff61b03) and then with the release
-bars on fc956bb:
+capture run. In a clean clone of 8a90f8f with an empty build folder, `make
+signoff SIGNOFF_RUN_FLAGS=--release` rebuilt both levels to GDS and gave
 
     SIGNOFF PASS rfdac_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rfdac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 56f0f4b change only the scan description's reading of
-clock inverters (the scan capture run failed on it and passes with it, on
-the same build), the sign-off record and documents. Release 1.1 is not
-declared, because one check fails and because the release runs were not
-made in one `make signoff` from an empty build on one commit.
-
-Every check of the project's own passes on that build but one: `make
-check-models` finds the partition's view up to 10.1 ps looser than flat
-timing at two pins and the top's models up to 7.9 ps looser in hold at 11
-input ports, against its limit of 5 ps (What stays open).
+and every check of the project's own passed, `make check-models` among
+them. `make handoff` then built and checked the hand-off views. The
+sign-off figures that the release bars compare were recorded by the same
+`make signoff` with `--record` on its parent 418527a, from an empty build
+folder too, since sign-off refuses both flags in one run.
 
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
@@ -44,12 +37,14 @@ that commit.
 | change from 1.0 | what it gives |
 |---|---|
 | capture mode times `scan_en` (4 ns on `core_clk`, and on `pclk` at the top); `test_mode` stays a static mode pin | the scan enable tree is timed at both levels and across them (`make report-scan-enable`, flat timing) |
-| the partition's views keep `scan_en` free; reset checks count no clock latency and cover the stopped bypass paths (`flow/top/reset_arcs.py`) | the top is timed into the partitions as flat timing times it; the 500 ps reset bound of the top's layout stages is gone |
+| the partition's views keep `scan_en` free; reset checks count no clock latency, cover the stopped bypass paths and both edges (`flow/top/reset_arcs.py`) | the top is timed into the partitions as flat timing times it; the 500 ps reset bound of the top's layout stages is gone |
+| the top models' input hold checks allow for the driver's lumped load (`flow/top/driver_arcs.py`) | no model is looser than flat timing by more than 0.9 ps |
 | top models of shift, capture and mbist at SS and FF | timing views for the chip's scan and MBIST timing |
 | hand-off SDCs per mode at SS and FF with plain figures | read back without the sign-off helper, equal to the project's SDC at every port within 1 ps |
 | `make check-models` | every model compared pin by pin with flat timing |
 | the tester's rule for resets in test mode, simulated once | the reset bypass is kept out of every clocked path |
 | the configuration path's witness on fixed clocks, by bounded model checking | decides in about 15 s of its 180 s limit, idle or loaded |
+| the top laid out again on the new views | hold +6.2 ps (was +5.4 ps in 1.0), port-register skew 14.5 ps |
 
 **RTL freeze** is at commit cbff323. From then on an RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
@@ -58,30 +53,30 @@ from a report, a review or a failing test, given in its commit message.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, partition | 904.2 ps | setup +38.6 ps, hold +25.3 ps, all modes and corners (sign-off) | ff61b03, r013 |
-| core clock at SS, top | 904.2 ps | setup 0 at the borrowing alignment latches, up to 142.6 ps borrowed and +215.0 ps on the paths from the latches (`make report-latches`); hold +5.9 ps (sign-off); +48.2 ps at flip-flops and ports (flow) | ff61b03, r013 |
-| flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; the 768 code registers within 9.7 ps of their mean | ff61b03, r013 |
-| `scan_en` in capture | 4 ns budget | at least +3,523.6 ps setup and +29.8 ps hold at every scan flop and clock gate across the levels, slew 177.2 ps | ff61b03, r013 |
-| timing models against flat timing | at most 5 ps looser | missed: 10.1 ps (partition view, `core_rst_n`), 7.9 ps (top models, hold at FF) | ff61b03, r013 |
-| hand-off SDCs against the project's | 1 ps at every port | 0.002 ps | ff61b03, r013 |
-| port-register skew, top | 45.2 ps (sign-off), 30 ps (specification) | 19.1 ps (sign-off) | ff61b03, r013 |
-| code pairs per cycle | at least 1.0 | 1.0 at both levels | ff61b03, r013 |
-| latency | at most 24 cycles, equal on all channels | 19 cycles, spread 0 | ff61b03, r013 |
-| partition outline | at most 13,100 um2 (goal) | 81.270 x 160.380 um, 13,034 um2 | ff61b03, r013 |
-| top outline | at most 161,000 um2 bounding box (goal) | 717.336 x 223.276 um, 160,164 um2 | ff61b03, r013 |
-| partition utilization | 63% | 63.0% as routed (floorplan check) | ff61b03, r013 |
+| core clock at SS, partition | 904.2 ps | setup +38.6 ps, hold +25.3 ps, all modes and corners (sign-off) | 8a90f8f, r014 |
+| core clock at SS, top | 904.2 ps | setup 0 at the borrowing alignment latches, up to 154.4 ps borrowed and +212.0 ps on the paths from the latches (`make report-latches`); hold +6.2 ps (sign-off); +56.8 ps at flip-flops and ports (flow) | 8a90f8f, r014 |
+| flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; the 768 code registers within 10.0 ps of their mean | 8a90f8f, r014 |
+| `scan_en` in capture | 4 ns budget | at least +3,769.4 ps setup and +21.4 ps hold at every scan flop, clock gate and partition pin across the levels, slew 206.0 ps | 8a90f8f, r014 |
+| timing models against flat timing | at most 5 ps looser | at most 0.9 ps looser (partition view), 0.3 ps (top models), in every mode at SS and FF | 8a90f8f, r014 |
+| hand-off SDCs against the project's | 1 ps at every port | 0.002 ps | 8a90f8f, r014 |
+| port-register skew, top | 45.2 ps (sign-off), 30 ps (specification) | 14.5 ps (sign-off) | 8a90f8f, r014 |
+| code pairs per cycle | at least 1.0 | 1.0 at both levels | 8a90f8f, r014 |
+| latency | at most 24 cycles, equal on all channels | 19 cycles, spread 0 | 8a90f8f, r014 |
+| partition outline | at most 13,100 um2 (goal) | 81.270 x 160.380 um, 13,034 um2 | 8a90f8f, r014 |
+| top outline | at most 161,000 um2 bounding box (goal) | 717.336 x 223.276 um, 160,164 um2 | 8a90f8f, r014 |
+| partition utilization | 63% | 63.0% as routed (floorplan check) | 8a90f8f, r014 |
 | channels between partitions | at most 10 um | 8.154 um | cb24749, r012 |
-| partition cells | about 33,500 (TAPS 1 to 4) | 33,230 at TAPS 4 (sign-off's count; synthesis counts 33,238) | ff61b03, r013 |
-| top cells | about 30,000 | 13,144 (sign-off's count), of them 4,096 alignment latches; nothing was added to reach a size | ff61b03, r013 |
+| partition cells | about 33,500 (TAPS 1 to 4) | 33,230 at TAPS 4 (sign-off's count; synthesis counts 33,238) | 8a90f8f, r014 |
+| top cells | about 30,000 | 13,144 (sign-off's count), of them 4,096 alignment latches; nothing was added to reach a size | 8a90f8f, r014 |
 | SLVT share | at most 28% of cells | 1.8% partition, 13.0% top, of logic cells | cb24749, r012 |
-| scan chains | 4 per partition within 2%, 4 at the top none longer | partition 4 x 1,085; top 412 to 413 | ff61b03, r013 |
-| static IR drop, sign-off | 0.4% in a partition, 2.0% at the top | partition 0.165% VDD, 0.166% VSS; top 1.321% VDD, 1.028% VSS | ff61b03, r013 |
-| static IR drop at 1.25 x heavier load | 3% per rail | 1.487% VDD, 1.120% VSS (MBIST on all macros, the heavier load) | ff61b03, r013 |
-| power (TT, workload) | none | partition 21.9 mW, top 184.8 mW with its eight partitions | ff61b03, r013 |
-| March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | ff61b03, r013 |
+| scan chains | 4 per partition within 2%, 4 at the top none longer | partition 4 x 1,085; top 412 to 413 | 8a90f8f, r014 |
+| static IR drop, sign-off | 0.4% in a partition, 2.0% at the top | partition 0.166%; top 1.321% (worst rail) | 8a90f8f, r014 |
+| static IR drop at 1.25 x heavier load | 3% per rail | 1.487% VDD, 1.180% VSS (MBIST on all macros, the heavier load) | 8a90f8f, r014 |
+| power (TT, workload) | none | partition 21.9 mW, top 184.7 mW with its eight partitions | 8a90f8f, r014 |
+| March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | 8a90f8f, r014 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | fc956bb, r013 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | 8a90f8f, r014 |
 
 ## What stays open
 
@@ -89,16 +84,6 @@ from a report, a review or a failing test, given in its commit message.
 stay listed (the integration notes, section What is open, give them to the
 integrator):
 
-- `make check-models` fails (r013). The partition's view is 8.7 and 10.1 ps
-  looser than flat timing at `core_rst_n` of `u_ch6` and `u_ch7` (setup at
-  SS, func and mbist), where the top drives the pin with a slew of about
-  166 ps; the cause is not found. The top's models are 5.2 to 7.9 ps looser
-  in hold at FF at 11 input ports (`apb_pwdata`, `apb_psel`, `apb_penable`,
-  `smp_data[30]`, `scan_in[15]`), in every mode: the model lumps the
-  port's net into one pin capacitance, so the input driver is slower into
-  it than into the routed net, and the data arrives later than in the
-  layout. Every other pin is within 5 ps, most within 1 ps, and the reset
-  pins are tighter than flat timing.
 - The bypass paths of the reset synchronizers are timed in no mode. The
   tester's rule for resets in test mode keeps them out of every clocked
   path, the scan capture run follows it for `core_rst_n` with `core_clk`,
@@ -108,13 +93,14 @@ integrator):
 - The configuration path's witness runs on one clock pattern of the
   interface (`pclk` at its fastest); the proofs cover every phase.
 - Sign-off's DRC runs its deck on a sample of windows that it chooses: 36
-  of the partition's 153 and 332 of the top's 1,656 (r013).
-- Sign-off refuses `--record` with `--release` in one run, so r013 made
-  the recording runs and the release runs one after the other on one build.
+  of the partition's 153 and 332 of the top's 1,656 (r013, the same in r014).
+- Sign-off refuses `--record` with `--release` in one run, so the figures
+  that the release run compares were recorded by a `make signoff` of its
+  own, from an empty build on the parent commit (r014).
 - CI took 50.5 minutes on ff61b03's parent 3fd6e62 while the sign-off runs
   shared the machine, against the 45 minutes it should keep to.
-- The top's hold margin is +5.9 ps in sign-off, the thinnest over all
-  modes and corners (r013).
+- The top's hold margin is +6.2 ps in sign-off, the thinnest over all
+  modes and corners (r014).
 - The two-capture scan pattern tests the alignment arrays' read select and
   sees a stuck latch, but runs at a delay of 1 only, does not catch an entry
   gate that opens when it should not, and has no fault coverage figure, since
