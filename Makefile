@@ -1067,7 +1067,7 @@ $(ECO_BENCH)/rfdac_top/passed: $(ECO_SOURCE)/patches.txt
 # copied into the routed partition, and the partition gets the post-route
 # repair, its GDS and its views. The top keeps its own database, is timed
 # again on the new views, and its GDS is merged with the new partition's.
-.PHONY: eco eco-synth-channel eco-patch-channel eco-channel-views eco-time-top signoff-eco handoff-eco
+.PHONY: picture-eco eco eco-synth-channel eco-patch-channel eco-channel-views eco-time-top signoff-eco handoff-eco
 
 ECO                := $(BUILD)/eco
 ECO_CHANNEL        := $(ECO)/rfdac_channel
@@ -1176,6 +1176,13 @@ $(ECO_TOP_ROUTE)/rfdac_top.gds: $(ECO_TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_ROU
 		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(ECO_CHANNEL_ROUTE)/rfdac_channel.gds' \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_TOP_ROUTE)/merge_gds.log
 
+# Draw the ECO partition with its new cells marked
+picture-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel_eco.svg
+
+$(ECO_CHANNEL_ROUTE)/rfdac_channel_eco.svg: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		--mark 'eco_*' --mark 'u_regs.mute_q*' --title 'rfdac_channel, release 1.2:' --out $@
+
 # Describe the patched designs for sign-off
 # Each names the patched RTL and bench and the patched bench's runs.
 $(ECO)/designs/rfdac_channel.json: designs/rfdac_channel.json $(ECO_SOURCE)/patches.txt flow/eco/design.py
@@ -1187,11 +1194,27 @@ $(ECO)/designs/rfdac_top.json: designs/rfdac_top.json $(ECO_SOURCE)/patches.txt 
 	python3 flow/eco/design.py --design $< --source $(ECO_SOURCE) --runs '$(ECO_TOP_RUNS)' --out $@
 
 # Sign off both levels
-# The partition first, since the top's levels check reads its run.
-signoff-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views $(ECO_TOP_ROUTE)/rfdac_top.gds \
-	$(ECO)/designs/rfdac_channel.json $(ECO)/designs/rfdac_top.json
+# The partition first, since the top's levels check reads its run, and then
+# the project's own checks, whose IR drop check reads both runs. Every step
+# runs even after a failure, and the target fails if any did.
+.PHONY: signoff-eco-channel signoff-eco-top
+
+SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco
+
+signoff-eco:
+	@failed=""; \
+	for step in $(SIGNOFF_ECO_STEPS); do \
+		echo "signoff-eco: make $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco: every step passed"
+
+signoff-eco-channel: $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views $(ECO)/designs/rfdac_channel.json
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel_eco.toml $(SIGNOFF_RUN_FLAGS) \
 		--out $(BUILD)/signoff/rfdac_channel_eco
+
+signoff-eco-top: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO)/designs/rfdac_top.json
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top_eco.toml $(SIGNOFF_RUN_FLAGS) \
 		--out $(BUILD)/signoff/rfdac_top_eco
 
@@ -1214,3 +1237,82 @@ handoff-eco: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO_CHANNEL_ROUTE)/rfdac_channel.g
 		TOP_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_top CHANNEL_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_channel \
 		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views LAYOUT_THREADS=$(ECO_THREADS) \
 		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
+
+# Checks of release 1.2
+# The project's own checks run again on the ECO's layouts. A second make
+# runs each released rule on links in folders of their own, one for each
+# stage that the rule names, with the linked netlists and layouts held, so
+# that no layout rule runs there. The partition's files are the ECO's, with
+# its own chain file. The top's are its routed files, which are release
+# 1.1's, with release 1.1's chain file, since its netlist did not change.
+# Scan shift and the four-state simulation run on the routed netlists too,
+# and the proofs take the patched RTL. The released four-state and scan
+# capture rules read the RTL of the repository, so those two scripts are run
+# here with the patched RTL. Every check runs after another fails, and the
+# target fails if any did.
+.PHONY: check-eco check-eco-fourstate check-eco-scan-capture
+
+ECO_CHECKS              := $(ECO)/checks
+ECO_CHECK_INPUTS        := $(ECO_CHECKS)/inputs
+ECO_CHECK_CHANNEL_ROUTE := $(ECO_CHECK_INPUTS)/channel_route
+ECO_CHECK_CHANNEL_PLACE := $(ECO_CHECK_INPUTS)/channel_place
+ECO_CHECK_TOP_ROUTE     := $(ECO_CHECK_INPUTS)/top_route
+ECO_CHECK_TOP_PLACE     := $(ECO_CHECK_INPUTS)/top_place
+ECO_CHECK_SYNTH         := $(ECO_CHECK_INPUTS)/channel_synth
+ECO_IR_CHANNEL_RUN      ?= $(BUILD)/signoff/rfdac_channel_eco
+ECO_IR_TOP_RUN          ?= $(BUILD)/signoff/rfdac_top_eco
+ECO_CHECK_RTL           := $(call design_files,designs/rfdac_channel.json)
+ECO_CHECK_STEPS         := check-scan scan-description check-eco-scan-capture check-mbist check-eco-fourstate \
+	equivalence check-flat-timing check-ir
+ECO_CHECK_HELD          := $(addprefix $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.,def v) \
+	$(addprefix $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.,def v) $(ECO_CHECK_CHANNEL_PLACE)/scan_chains.txt \
+	$(addprefix $(ECO_CHECK_TOP_ROUTE)/rfdac_top.,def v) $(addprefix $(ECO_CHECK_TOP_PLACE)/rfdac_top.,def v) \
+	$(ECO_CHECK_TOP_PLACE)/scan_chains.txt $(ECO_CHECK_SYNTH)/rfdac_channel.v
+ECO_CHECK_OVERRIDES     = \
+	CHANNEL_PLACE=$(ECO_CHECK_CHANNEL_PLACE) CHANNEL_ROUTE=$(ECO_CHECK_CHANNEL_ROUTE) \
+	CHANNEL_SYNTH=$(ECO_CHECK_SYNTH) TOP_PLACE=$(ECO_CHECK_TOP_PLACE) TOP_ROUTE=$(ECO_CHECK_TOP_ROUTE) \
+	CHANNEL_FILES='$(ECO_CHANNEL_FILES)' TOP_FILES='$(addprefix $(ECO_SOURCE)/,$(TOP_FILES))' \
+	SCAN_OUT=$(ECO_CHECKS)/scan MBIST_OUT=$(ECO_CHECKS)/mbist EQUIV_OUT=$(ECO_CHECKS)/equivalence \
+	FLAT_TIMING_OUT=$(ECO_CHECKS)/flat_timing IR_OUT=$(ECO_CHECKS)/ir_drop \
+	IR_CHANNEL_RUN=$(ECO_IR_CHANNEL_RUN) IR_TOP_RUN=$(ECO_IR_TOP_RUN) $(addprefix -o ,$(ECO_CHECK_HELD))
+
+# The shift and four-state benches have no models of the fill, decap and tap
+# cells, which the routed netlists hold, so they read copies without them.
+# $(call eco_check_logic,NETLIST,COPY)
+eco_check_logic = grep -v -E '^ *(DECAP|FILLER|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +[^ ]+ *\( *\); *$$' $(1) > $(2)
+
+check-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def $(ECO_TOP_ROUTE)/rfdac_top.def \
+	$(ECO_CHANNEL_SYNTH)/rfdac_channel.v $(ECO_SOURCE)/patches.txt $(TOP_PLACE)/rfdac_top.def
+	rm -rf $(ECO_CHECKS)
+	mkdir -p $(ECO_CHECK_CHANNEL_ROUTE) $(ECO_CHECK_CHANNEL_PLACE) $(ECO_CHECK_TOP_ROUTE) $(ECO_CHECK_TOP_PLACE) \
+		$(ECO_CHECK_SYNTH)
+	ln -s $(abspath $(addprefix $(ECO_CHANNEL_ROUTE)/rfdac_channel.,odb def v spef)) $(ECO_CHECK_CHANNEL_ROUTE)/
+	ln -s $(abspath $(ECO_CHANNEL_ROUTE)/repair.log) $(ECO_CHECK_CHANNEL_ROUTE)/eco.log
+	ln -s $(abspath $(addprefix $(ECO_CHANNEL_ROUTE)/,rfdac_channel.def scan_chains.txt)) $(ECO_CHECK_CHANNEL_PLACE)/
+	ln -s $(abspath $(addprefix $(ECO_TOP_ROUTE)/rfdac_top.,odb def v spef)) $(ECO_CHECK_TOP_ROUTE)/
+	ln -s $(abspath $(ECO_TOP_ROUTE)/top.log) $(ECO_CHECK_TOP_ROUTE)/eco.log
+	ln -s $(abspath $(ECO_TOP_ROUTE)/rfdac_top.def) $(ECO_CHECK_TOP_PLACE)/
+	$(call eco_check_logic,$(ECO_CHANNEL_ROUTE)/rfdac_channel.v,$(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v)
+	$(call eco_check_logic,$(ECO_TOP_ROUTE)/rfdac_top.v,$(ECO_CHECK_TOP_PLACE)/rfdac_top.v)
+	ln -s $(abspath $(TOP_PLACE)/scan_chains.txt $(TOP_PLACE)/power_sources.toml) $(ECO_CHECK_TOP_PLACE)/
+	ln -s $(abspath $(ECO_CHANNEL_SYNTH)/rfdac_channel.v $(ECO_CHANNEL_SYNTH)/stages) $(ECO_CHECK_SYNTH)/
+	@failed=""; \
+	for step in $(ECO_CHECK_STEPS); do \
+		echo "check-eco: make $$step"; \
+		$(MAKE) --no-print-directory $(ECO_CHECK_OVERRIDES) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-eco: failed:$$failed"; exit 1; fi; \
+	echo "check-eco: every check passed"
+
+# Simulate from an unknown state with the patched RTL
+check-eco-fourstate: $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v $(ECO_CHECK_TOP_PLACE)/rfdac_top.v
+	$(SIM_CHECK_ENV) python3 tests/fourstate/run_fourstate.py \
+		--channel-netlist $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v \
+		--top-netlist $(ECO_CHECK_TOP_PLACE)/rfdac_top.v \
+		$(foreach file,$(ECO_CHECK_RTL),--override $(file)=$(ECO_SOURCE)/$(file)) --out $(ECO_CHECKS)/fourstate
+
+# Simulate scan capture with the patched RTL's reset
+check-eco-scan-capture: $(ECO_CHECKS)/scan/scan_description.json
+	$(SIM_CHECK_ENV) python3 tests/scan/run_scan_capture.py --description $< \
+		--top-netlist $(ECO_CHECK_TOP_ROUTE)/rfdac_top.v \
+		--channel-netlist $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.v --rtl $(ECO_SOURCE)/rtl --out $(ECO_CHECKS)/scan/capture

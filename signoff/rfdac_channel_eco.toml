@@ -102,7 +102,7 @@ reason = "lockup latch at the end of each scan chain"
 
 # Power from the workload's window of sustained traffic
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=$build/eco/source/tests/cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

@@ -141,7 +141,7 @@ reason = "the alignment buffers hold their sample history in latch arrays outsid
 
 # Power from the workload's window of sustained traffic
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=$build/eco/source/tests/cases"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
