@@ -236,15 +236,21 @@ foreach flop $new_registers {
         for {set head $nearest_line} {![string match "chain *" [lindex $chain_lines $head]]} {incr head -1} {}
         set next_pin [[$block findInst [lindex [lindex $chain_lines $head] 5]] findITerm D]
     }
+    # Take over the next member's scan input net
+    # That net may come from a hold buffer after the nearest member, which
+    # would be left without a load if the new register took the member's
+    # output directly.
+    set scan_net [$next_pin getNet]
     $next_pin disconnect
     $next_pin connect [[$flop findITerm QN] getNet]
-    [$flop findITerm SI] connect $previous
+    [$flop findITerm SI] connect $scan_net
     touch $previous
+    touch $scan_net
     touch [[$flop findITerm QN] getNet]
     set chain_lines [linsert $chain_lines [expr {$nearest_line + 1}] "  [$flop getName]"]
     for {set head $nearest_line} {![string match "chain *" [lindex $chain_lines $head]]} {incr head -1} {}
     set header [lindex $chain_lines $head]
-    lset chain_lines $head [lreplace $header 4 4 [expr {[lindex $header 4] + 1}]]
+    lset chain_lines $head [join [lreplace $header 4 4 [expr {[lindex $header 4] + 1}]] " "]
     puts "eco: [$flop getName] stitched after [$nearest getName] in [lrange $header 0 1]"
 }
 set chain_file [open $out/scan_chains.txt w]
