@@ -1315,4 +1315,4 @@ check-eco-fourstate: $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v $(ECO_CHECK_TOP_
 check-eco-scan-capture: $(ECO_CHECKS)/scan/scan_description.json
 	$(SIM_CHECK_ENV) python3 tests/scan/run_scan_capture.py --description $< \
 		--top-netlist $(ECO_CHECK_TOP_ROUTE)/rfdac_top.v \
-		--channel-netlist $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.v --rtl $(ECO_SOURCE)/rtl --out $(ECO_CHECKS)/scan/capture
+		--channel-netlist $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.v --rtl $(abspath $(ECO_SOURCE)/rtl) --out $(ECO_CHECKS)/scan/capture
