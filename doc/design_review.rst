@@ -10,8 +10,8 @@ shown, come from the review of the first plan. Rows S1 to S5 come from the
 review of the changes that followed it. Row P1 comes from the formal probe of
 the configuration path behind ``make check-bridge-mutant``. Row E1 and the
 suspicion O2 come from the review of release 1.2, the output mute made as a
-functional ECO on the routed release 1.1. Their tests run on the ECO's
-layouts and are listed as open until release 1.2 is built. The channel bench and the top bench
+functional ECO on the routed release 1.1. Their tests ran on the ECO's
+layouts of run record r015 and passed. The channel bench and the top bench
 exist, and every run named below passes on the RTL. Both levels are routed,
 and the partition is signed off (r008). The top's whole sign-off run is r009.
 R11 is met by the latch arrays of the alignment stage. Figures marked ci-flow

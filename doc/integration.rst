@@ -697,7 +697,31 @@ Test.
      - one at the end of each
      - top
 
-In all there are 36,371 scan flops and 38 lockup latches. The scan flop has
+Release 1.2 adds the ``MUTE`` flop to chain 1 of every partition, so the
+chains of bits 1, 5, 9, 13, 17, 21, 25 and 29 hold 1,086 flops and do not
+invert, and the longest load takes 1,086 cycles (10.86 us at 100 MHz). Its
+scan description is written by ``make check-eco`` from the ECO netlists to
+``build/eco/checks/scan/scan_description.txt`` and ``.json``, and a tester
+must use that description with release 1.2 (run record r015).
+
+.. list-table:: Scan chains of release 1.2 where they differ (r015)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Bits
+     - Flops
+     - Polarity
+     - Flops from
+   * - 1, 5, 9, 13, 17, 21, 25, 29
+     - 1,086 each
+     - non-inverting
+     - chain 1 of ``u_ch0`` to ``u_ch7``
+   * - the other 24 of 0 to 31
+     - 1,085 each
+     - inverting
+     - ``u_ch0`` to ``u_ch7``
+
+In all there are 36,371 scan flops (36,379 in release 1.2) and 38 lockup latches. The scan flop has
 only an inverted output, so every flop inverts the bit that it passes on, and
 a chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``.
 The lockup latches are open while their clock is low. They add half a cycle of

@@ -158,3 +158,15 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r015_release12_eco`
+     - both
+     - 27bfe3a, 10109b9
+     - release 1.2: CONTROL and the output mute as a functional ECO on
+       release 1.1's routed partition; 120 cells added, none moved; SIGNOFF
+       PASS of both ECO configurations, frozen passing
+     - +38.5 (partition); 0 at the latches (top)
+     - 0, 0
+     - +25.1 (partition), +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2

@@ -31,6 +31,45 @@ sign-off figures that the release bars compare were recorded by the same
 `make signoff` with `--record` on its parent 418527a, from an empty build
 folder too, since sign-off refuses both flags in one run.
 
+## Release 1.2
+
+Release 1.2 adds a per-channel output mute for transmit blanking, as a
+functional ECO on release 1.1's routed partition (run record r015). The
+partition's outline, pins, macros and placed cells and the top's own
+netlist and layout stay as in release 1.1.
+
+| change from 1.1 | what it gives |
+|---|---|
+| partition register CONTROL at 0x003, bit 0 `MUTE`, R/W, reset 0 by the core reset, written through CFG_DATA (broadcast reaches all eight partitions on one cycle) | the output register loads 0 in all 96 code bits from edge E+2 after a write that takes effect at E+1, for setting and clearing alike; the data path runs on, so the first code after the clear is the unmuted one; latency stays 19 cycles |
+| 120 cells added to the partition, 106 swept from the old cones, none moved or resized, 246 nets routed again | timing, clock insertion delay (204.9 ps at SS) and utilization (63%) as in release 1.1 |
+| the new scan flop in chain 1 of every partition | 8 of the top's 36 chains have 1,086 flops and no longer invert; use release 1.2's scan description |
+
+The release's RTL, model and bench changes are the patches in `eco/`,
+applied by `make eco-source` to a copy, so `rtl/`, `model/` and `tb/` stay
+those of release 1.1. To build the releases from a clean checkout:
+
+- release 1.1: `make signoff` (or the single stages, as below);
+- release 1.2: `make eco` after release 1.1's layouts exist, then `make
+  signoff-eco` for both ECO sign-off runs and the project's checks on the
+  ECO layouts (`make check-eco`), and `make handoff-eco` for its views.
+
+CI does not run the ECO stage, to keep within its time; `make signoff-eco`
+runs it. CI runs its function checks beside the routing and netlist checks
+and passed on 10109b9 in 41.2 minutes, with a sign-off run sharing the
+machine (36.5 minutes on 9ce5492).
+
+On the layouts that `make eco` built from release 1.1's release build
+(scripts of 27bfe3a), both ECO configurations give, with the release bars,
+
+    SIGNOFF PASS rfdac_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfdac_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with `frozen` passing at both levels, and `make check-eco` (scan shift,
+scan description, scan capture, MBIST, four-state, equivalence, flat
+timing and IR on the ECO layouts) and `make handoff-eco` pass. Release 1.2
+is commit 10109b9 with the records that follow it. The ECO was run on an
+existing release 1.1 build, not from an empty build folder.
+
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
 
@@ -77,6 +116,7 @@ from a report, a review or a failing test, given in its commit message.
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | 8a90f8f, r014 |
+| release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized; the top's DEF unchanged byte for byte | 10109b9, r015 |
 
 ## What stays open
 
@@ -97,8 +137,13 @@ integrator):
 - Sign-off refuses `--record` with `--release` in one run, so the figures
   that the release run compares were recorded by a `make signoff` of its
   own, from an empty build on the parent commit (r014).
-- CI took 50.5 minutes on ff61b03's parent 3fd6e62 while the sign-off runs
-  shared the machine, against the 45 minutes it should keep to.
+- Release 1.2's top `[frozen]` table keeps ports, netlist, logic and the
+  clock tree only: sign-off refuses a start that equals the final layout,
+  and the top's DEF is release 1.1's unchanged, so the start is its routed
+  netlist. The ECO stage compares the DEF with release 1.1's byte for byte
+  in its place (r015).
+- `make check-models` was not run on release 1.2's models, and CI does not
+  run the ECO stage (`make signoff-eco` does).
 - The top's hold margin is +6.2 ps in sign-off, the thinnest over all
   modes and corners (r014).
 - The two-capture scan pattern tests the alignment arrays' read select and
