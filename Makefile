@@ -110,9 +110,13 @@ corner_name   = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 channel-views: $(CHANNEL_VIEWS)/rfdac_channel.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(CHANNEL_VIEWS)/rfdac_channel_$(corner).lib)
 
+# The file is written again only when its content changes, so that an edit
+# elsewhere in this Makefile does not rebuild the views and the stages after
+# them.
 $(CHANNEL_VIEWS)/rfdac_channel_views.sdc: constraints/rfdac_channel_func.sdc Makefile
 	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*scan_en' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 CHANNEL_VIEW_INPUTS := $(CHANNEL_PLACE)/rfdac_channel.odb $(CHANNEL_VIEWS)/rfdac_channel_views.sdc \
 	flow/top/block_views.tcl flow/top/reset_arcs.py tools/tools.mk
@@ -472,6 +476,7 @@ ci-checks: ci-route check-scan check-fourstate
 
 ci-model:
 	python3 model/test_model.py
+	python3 tests/route/test_check_route.py
 
 ci-route: route-channel gds-channel channel-views-routed route-top check-floorplan-channel-routed
 	python3 scripts/check_route.py --level rfdac_channel --log $(CHANNEL_ROUTING)/route.log --log $(CHANNEL_ROUTE)/eco.log
@@ -518,7 +523,8 @@ $(MBIST_OUT)/rfdac_mbist.svf: tests/mbist/write_svf.py
 	python3 tests/mbist/write_svf.py --out $@
 
 $(MBIST_OUT)/rfdac_mbist_stuck.svf: tests/mbist/write_svf.py Makefile
-	python3 tests/mbist/write_svf.py --failing $(MBIST_FAULT_MACRO) --out $@
+	python3 tests/mbist/write_svf.py --failing $(MBIST_FAULT_MACRO) --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 check-mbist: $(TOP_ROUTE)/rfdac_top.v $(CHANNEL_ROUTE)/rfdac_channel.v \
 		$(MBIST_OUT)/rfdac_mbist.svf $(MBIST_OUT)/rfdac_mbist_stuck.svf
@@ -669,7 +675,8 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 
 # The proofs, the MBIST and scan capture runs on the routed netlists and the
 # hand-off views close CI, after the flow has routed both levels.
-ci-checks: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative
+ci-checks: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative \
+	ci-eco
 
 # Proof that top mutant 21 is equivalent in the interface's use
 # Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
@@ -1199,7 +1206,7 @@ $(ECO)/designs/rfdac_top.json: designs/rfdac_top.json $(ECO_SOURCE)/patches.txt 
 # runs even after a failure, and the target fails if any did.
 .PHONY: signoff-eco-channel signoff-eco-top
 
-SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco
+SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco check-models-eco
 
 signoff-eco:
 	@failed=""; \
@@ -1236,6 +1243,32 @@ handoff-eco: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO_CHANNEL_ROUTE)/rfdac_channel.g
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO)/rfdac_top/handoff \
 		TOP_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_top CHANNEL_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_channel \
 		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views LAYOUT_THREADS=$(ECO_THREADS) \
+		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
+
+# Release 1.2's ECO stage in CI
+# CI routes release 1.1 at both levels, so it builds release 1.2 from there
+# as make eco does, and holds the ECO's logs to the released route checks:
+# no router or antenna violation and no negative slack in any mode. The top
+# keeps release 1.1's route and is timed again on the new views. The ECO's
+# sign-off runs and checks run in make signoff-eco only.
+.PHONY: ci-eco
+
+ci-eco: eco
+	python3 scripts/check_route.py --level rfdac_channel --log $(ECO_CHANNEL_EDIT)/channel.log \
+		--log $(ECO_CHANNEL_ROUTE)/repair.log
+	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTING)/route.log --log $(ECO_TOP_ROUTE)/top.log
+
+# Compare release 1.2's models with flat timing
+# The released comparison runs again on the same links as the hand-off:
+# the ECO partition's views against the routed top with the ECO partitions
+# flat, and release 1.2's top models against the same, with the same bar of
+# 5 ps looser.
+.PHONY: check-models-eco
+
+check-models-eco: handoff-eco
+	$(MAKE) --no-print-directory check-models HANDOFF=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO)/rfdac_top/handoff \
+		TOP_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_top CHANNEL_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_channel \
+		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views \
 		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
 
 # Checks of release 1.2

@@ -91,8 +91,8 @@ def main():
             worst = min(setup, flop_setup[scene])
             results.append((f"setup_{scene}", setup >= 0.0 and worst >= 0.0,
                             f"setup WNS {setup:.1f} ps, at flip-flops and ports {flop_setup[scene]:.1f} ps"))
-            continue
-        results.append((f"setup_{scene}", setup >= 0.0, f"setup WNS {setup:.1f} ps"))
+        else:
+            results.append((f"setup_{scene}", setup >= 0.0, f"setup WNS {setup:.1f} ps"))
         results.append((f"hold_{scene}", hold >= 0.0, f"hold WNS {hold:.1f} ps"))
 
     # print every item, honouring the pending list

@@ -182,6 +182,8 @@ The tools and which one runs each step are described in `tools/README.rst`.
 | `make check-scan check-fourstate equivalence` | the project's own simulations and proofs |
 | `make check-bridge-mutant` | the proofs on the configuration path: the invariants under which top mutant 21 acts as the design, and the core reset's bound of three `pclk` edges |
 | `make pictures pictures-routed` | layout pictures of the placed and routed levels |
+| `make eco` | release 1.2: the functional ECO on release 1.1's routed partition, its views, and the top timed again on them with its GDS merged |
+| `make signoff-eco` | release 1.2: both ECO sign-off runs, the project's checks on the ECO layouts (`make check-eco`) and the models against flat timing (`make check-models-eco`, which builds `make handoff-eco` first) |
 
 Build outputs go to `build/`. Nothing in it is committed.
 
