@@ -698,14 +698,16 @@ check-bridge-mutant:
 # Sign-off
 # Rebuilds both levels to GDS from the committed files, runs the whole
 # sign-off at the partition and then at the top, whose levels check reads the
-# partition's run, and then the project's own checks. It runs outside CI.
-# With SIGNOFF_RUN_FLAGS=--release both whole runs apply the release bars.
-# Every step runs even after a failure, and the target fails if any did.
+# partition's run, and then the project's own checks. Release 1.2's ECO then
+# runs on those layouts, with its own sign-off runs and checks. It runs
+# outside CI. With SIGNOFF_RUN_FLAGS=--release every whole run applies the
+# release bars. Every step runs even after a failure, and the target fails
+# if any did.
 .PHONY: signoff signoff-channel signoff-top
 
 SIGNOFF_STEPS := signoff-channel signoff-top check-floorplan ci-route check-placement-top check-scan check-fourstate \
 	check-scan-capture check-mbist check-flat-timing equivalence check-ir check-bridge-mutant \
-	handoff check-models report-scan-enable
+	handoff check-models report-scan-enable signoff-eco
 
 signoff:
 	@failed=""; \

@@ -171,7 +171,7 @@ The tools and which one runs each step are described in `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-checks, both levels from synthesis through routing, the post-route ECO and GDS, with the floorplan checks (the partition's utilization as routed among them) and the route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift and capture, four-state, equivalence, MBIST on the routed netlists, the top's placement check, the configuration path proofs, and the hand-off views with their checks |
-| `make signoff` | both levels to GDS, the whole sign-off run at the partition and then the top, and every check of the project's own; it runs outside CI |
+| `make signoff` | both levels to GDS, the whole sign-off run at the partition and then the top, and every check of the project's own, then release 1.2's ECO on those layouts with `make signoff-eco`; it runs outside CI |
 | `make route-channel route-top gds-channel gds-top` | clock trees, routing, the post-route ECO and GDS |
 | `make handoff` | the hand-off views in `build/handoff`, each read back and compared with the routed layout: the merged GDS, the LEF abstract, Liberty models at SS, TT and FF and models of the shift, capture and mbist modes at SS and FF (`make check-models` compares each with flat timing), netlists with and without physical cells, SPEF, the SDC of each mode, the code pin order, and the partition's views; `make check-handoff-negative` shows the checks failing on damaged copies |
 | `make scan-description check-scan-capture` | the 36 scan chains as the top's ports see them, and a two-capture pattern that sees a stuck alignment latch at a `scan_out` |
