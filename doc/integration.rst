@@ -114,6 +114,21 @@ corner, and each file sets its clocks as propagated. Use the SS files with the
 SS models and the FF files with the FF models. No TT file is given, because
 sign-off times the modes at SS and FF only.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the partition register CONTROL and its output mute
+(interface, section Partition registers) as a functional ECO on release 1.1's routed
+partition. ``make handoff-eco`` writes its views into ``build/eco/handoff``
+with the same files and the same checks as above. Against release 1.1 these
+views change: the partition's netlist, SPEF and timing models at SS, TT and
+FF, the top's merged GDS, and the top's timing models of every mode and
+corner, which hold the partition's models. The abstracts of both levels,
+the top's netlists, SPEF and SDC files and ``pin_order.csv`` are unchanged,
+byte for byte. Use release 1.2's scan description (section Scan).
+``make check-models-eco`` holds release 1.2's models to flat timing as
+``make check-models`` does, and no pin is more than 0.94 ps looser (r016).
+
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1309,8 +1324,9 @@ What is open
 ------------
 
 Both levels pass sign-off with the release bars in release 1.1 (run record
-r014), every check of the project's own passes, and ``signoff/pending`` lists
-nothing. The items below are what you should know of.
+r014) and in release 1.2 (r015), every check of the project's own passes at
+both releases, both were rebuilt from an empty build folder in one run
+(r016), and ``signoff/pending`` lists nothing. The items below are what you should know of.
 
 .. list-table:: Known misses and weaknesses
    :header-rows: 1

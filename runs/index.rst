@@ -170,3 +170,16 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r016_releases_from_empty`
+     - both
+     - b1a0057
+     - releases 1.1 and 1.2 from an empty build on one commit: make signoff
+       with the ECO included, SIGNOFF PASS of all four configurations with
+       the release bars, every project check passed, layouts byte for byte
+       those of r014 and r015
+     - +38.6 (partition 1.1), +38.5 (1.2); 0 at the latches (top)
+     - 0, 0
+     - +25.3 (partition 1.1), +25.1 (1.2); +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2

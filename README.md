@@ -48,15 +48,21 @@ The release's RTL, model and bench changes are the patches in `eco/`,
 applied by `make eco-source` to a copy, so `rtl/`, `model/` and `tb/` stay
 those of release 1.1. To build the releases from a clean checkout:
 
-- release 1.1: `make signoff` (or the single stages, as below);
-- release 1.2: `make eco` after release 1.1's layouts exist, then `make
-  signoff-eco` for both ECO sign-off runs and the project's checks on the
-  ECO layouts (`make check-eco`), and `make handoff-eco` for its views.
+- both: `make signoff` builds release 1.1, signs it off and runs its
+  checks, and then builds release 1.2 from its routed databases and signs
+  that off too;
+- release 1.1 alone: the single stages below, `make signoff-channel
+  signoff-top` for its sign-off runs and `make handoff` for its views;
+- release 1.2 alone, once release 1.1's layouts exist: `make eco`, then
+  `make signoff-eco` for both ECO sign-off runs, the project's checks on
+  the ECO layouts (`make check-eco`) and the models against flat timing
+  (`make check-models-eco`), and `make handoff-eco` for its views.
 
-CI does not run the ECO stage, to keep within its time; `make signoff-eco`
-runs it. CI runs its function checks beside the routing and netlist checks
-and passed on 10109b9 in 41.2 minutes, with a sign-off run sharing the
-machine (36.5 minutes on 9ce5492).
+CI builds release 1.2's ECO stage from the release 1.1 layouts that it
+routes and holds it to the route checks (`make ci-eco`); the ECO's sign-off
+runs and checks are in `make signoff` only. CI runs its function checks
+beside the routing and netlist checks and passed on 694881f in 37.5
+minutes, with the run of r016 sharing the machine.
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
@@ -67,8 +73,15 @@ On the layouts that `make eco` built from release 1.1's release build
 with `frozen` passing at both levels, and `make check-eco` (scan shift,
 scan description, scan capture, MBIST, four-state, equivalence, flat
 timing and IR on the ECO layouts) and `make handoff-eco` pass. Release 1.2
-is commit 10109b9 with the records that follow it. The ECO was run on an
-existing release 1.1 build, not from an empty build folder.
+is commit 10109b9 with the records that follow it.
+
+Both releases were then built from an empty build folder in one run
+(r016): in a clean clone of b1a0057, `make signoff
+SIGNOFF_RUN_FLAGS=--release` gave SIGNOFF PASS in all four configurations
+with the figures above, every check of the project's own passed at both
+releases, `make check-models-eco` among them (no release 1.2 model looser
+than flat timing by more than 0.94 ps), and every layout and hand-off view
+came out byte for byte as in r014 and r015.
 
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
@@ -140,10 +153,12 @@ integrator):
 - Release 1.2's top `[frozen]` table keeps ports, netlist, logic and the
   clock tree only: sign-off refuses a start that equals the final layout,
   and the top's DEF is release 1.1's unchanged, so the start is its routed
-  netlist. The ECO stage compares the DEF with release 1.1's byte for byte
-  in its place (r015).
-- `make check-models` was not run on release 1.2's models, and CI does not
-  run the ECO stage (`make signoff-eco` does).
+  netlist. Release 1.1's routed database cannot serve as the start either,
+  since sign-off's reader takes an older database schema (tried with
+  signoff 1.6d, r016). The ECO stage compares the DEF with release 1.1's
+  byte for byte in their place (r015).
+- CI runs release 1.2's ECO stage but not its sign-off runs or checks,
+  which `make signoff` runs.
 - The top's hold margin is +6.2 ps in sign-off, the thinnest over all
   modes and corners (r014).
 - The two-capture scan pattern tests the alignment arrays' read select and
