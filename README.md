@@ -109,7 +109,7 @@ from a report, a review or a failing test, given in its commit message.
 | core clock at SS, top | 904.2 ps | setup 0 at the borrowing alignment latches, up to 154.4 ps borrowed and +212.0 ps on the paths from the latches (`make report-latches`); hold +6.2 ps (sign-off); +56.8 ps at flip-flops and ports (flow) | 8a90f8f, r014 |
 | flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; the 768 code registers within 10.0 ps of their mean | 8a90f8f, r014 |
 | `scan_en` in capture | 4 ns budget | at least +3,769.4 ps setup and +21.4 ps hold at every scan flop, clock gate and partition pin across the levels, slew 206.0 ps | 8a90f8f, r014 |
-| timing models against flat timing | at most 5 ps looser | at most 0.9 ps looser (partition view), 0.3 ps (top models), in every mode at SS and FF | 8a90f8f, r014 |
+| timing models against flat timing | at most 5 ps looser | at most 0.9 ps looser (partition view), 0.3 ps (top models), in every mode at SS and FF; release 1.2's models the same (0.94 and 0.32 ps) | 8a90f8f, r014; b1a0057, r016 |
 | hand-off SDCs against the project's | 1 ps at every port | 0.002 ps | 8a90f8f, r014 |
 | port-register skew, top | 45.2 ps (sign-off), 30 ps (specification) | 14.5 ps (sign-off) | 8a90f8f, r014 |
 | code pairs per cycle | at least 1.0 | 1.0 at both levels | 8a90f8f, r014 |
@@ -128,7 +128,7 @@ from a report, a review or a failing test, given in its commit message.
 | March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | 8a90f8f, r014 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | 8a90f8f, r014 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; both releases rebuilt from an empty build folder by one `make signoff` with the same figures | 8a90f8f, r014; 10109b9, r015; b1a0057, r016 |
 | release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized; the top's DEF unchanged byte for byte | 10109b9, r015 |
 
 ## What stays open
