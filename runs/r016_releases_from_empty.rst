@@ -74,8 +74,9 @@ CI
 CI now builds release 1.2 from the release 1.1 layouts that it routes
 (``make ci-eco``: the ECO stage and the released route checks on its logs).
 A clean clone of 694881f with an empty home folder passed ``.ci/run`` in
-37.5 minutes, while this run shared the machine. The ECO stage took about
-4 minutes of it.
+37.5 minutes, while this run shared the machine, and a clean clone of
+f2e0bb2 passed in 31.0 minutes on its own. The ECO stage takes about 4
+minutes of it.
 
 The route check that CI applies had skipped the hold item of every timing
 scene whose setup figure is joined by the flip-flops' own figure, which is

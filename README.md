@@ -61,8 +61,9 @@ those of release 1.1. To build the releases from a clean checkout:
 CI builds release 1.2's ECO stage from the release 1.1 layouts that it
 routes and holds it to the route checks (`make ci-eco`); the ECO's sign-off
 runs and checks are in `make signoff` only. CI runs its function checks
-beside the routing and netlist checks and passed on 694881f in 37.5
-minutes, with the run of r016 sharing the machine.
+beside the routing and netlist checks and passed on f2e0bb2 in 31.0
+minutes (37.5 minutes on 694881f, with the run of r016 sharing the
+machine).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
