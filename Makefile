@@ -1161,8 +1161,9 @@ $(ECO_CHANNEL_VIEWS)/rfdac_channel_%.lib: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def
 
 # Time the top on the new views and merge its GDS
 # The top's database, netlist and parasitics are copied unchanged. The copy
-# of the DEF is compared with release 1.1's here, because sign-off's frozen
-# check takes no start that equals the final layout.
+# of the DEF is compared with release 1.1's here byte for byte; sign-off's
+# frozen check compares it item by item with release 1.1's DEF read into a
+# database of its own ($(ECO_TOP_START) below).
 eco-time-top: $(ECO_TOP_ROUTE)/rfdac_top.gds
 
 $(ECO_TOP_ROUTE)/rfdac_top.def: private TOP_CHANNEL_VIEWS = $(ECO_CHANNEL_VIEWS)
@@ -1176,6 +1177,17 @@ $(ECO_TOP_ROUTE)/rfdac_top.def: $(TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_VIEWS)/
 	@echo "eco-time-top: the top's DEF is release 1.1's"
 
 $(ECO_TOP_ROUTE)/rfdac_top.v: $(ECO_TOP_ROUTE)/rfdac_top.def ;
+
+# Start of the top's frozen check
+# Release 1.1's routed DEF, read into the database format that sign-off
+# reads (scripts/def_to_odb.tcl says why).
+ECO_TOP_START := $(ECO)/rfdac_top/start/rfdac_top.odb
+
+$(ECO_TOP_START): $(TOP_ROUTE)/rfdac_top.def $(CHANNEL_ROUTED_VIEWS)/rfdac_channel.lef scripts/def_to_odb.tcl
+	mkdir -p $(@D)
+	KIT_LEFS='$(KIT_LEFS)' MACRO_LEFS=$(CHANNEL_ROUTED_VIEWS)/rfdac_channel.lef START_DEF=$< START_ODB=$@ \
+	openroad -no_init -no_splash -exit scripts/def_to_odb.tcl 2>&1 | tee $(@D)/start.log
+	test -s $@
 
 $(ECO_TOP_ROUTE)/rfdac_top.gds: $(ECO_TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds \
 	$(ECO_CHANNEL_VIEWS)/rfdac_channel.lef flow/top/merge_gds.py
@@ -1223,7 +1235,7 @@ signoff-eco-channel: $(ECO_CHANNEL_ROUTE)/rfdac_channel.gds eco-channel-views $(
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_channel_eco.toml $(SIGNOFF_RUN_FLAGS) \
 		--out $(BUILD)/signoff/rfdac_channel_eco
 
-signoff-eco-top: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO)/designs/rfdac_top.json
+signoff-eco-top: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO)/designs/rfdac_top.json $(ECO_TOP_START)
 	signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) signoff/rfdac_top_eco.toml $(SIGNOFF_RUN_FLAGS) \
 		--out $(BUILD)/signoff/rfdac_top_eco
 

@@ -147,13 +147,16 @@ to_ns = "window_end_ns"
 
 # Release 1.1's routed top, unchanged
 # The top's DEF is release 1.1's, copied byte for byte, and sign-off takes
-# no start that equals the final layout. The start is therefore the routed
-# netlist, which holds ports, netlist, logic and clock_tree alone; placement,
-# base_layers, pins, pin_order and outline need a DEF and are left out.
+# no start that equals the final layout, nor the layout tool's own database,
+# whose schema is newer than its reader's. The start is release 1.1's routed
+# DEF read into the database format that sign-off reads
+# (scripts/def_to_odb.tcl), so every item is compared with release 1.1,
+# the wires and vias of every layer among them.
 [frozen]
-start = "$build/rfdac_top/eco/rfdac_top.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
-reason = "release 1.2 changes only the partition. The top's own netlist and layout are release 1.1's: its DEF is copied unchanged, which sign-off refuses as a start, so the routed netlist is the start and the items that need a DEF (placement, base_layers, pins, pin_order, outline) are left out"
+start = "$build/eco/rfdac_top/start/rfdac_top.odb"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 changes only the partition; the top's own netlist and layout are release 1.1's"
 
 [[goal]]
 figure = "cells_added"
@@ -165,4 +168,12 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 max = 0
