@@ -183,3 +183,17 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r017_frozen_top`
+     - both
+     - 8ec72ba
+     - the top's frozen table in full (start: release 1.1's routed DEF
+       read into sign-off's database format, 26 of 26 items); releases 1.1
+       and 1.2 from an empty build on a replaced machine, SIGNOFF PASS of
+       all four configurations with the release bars, every project check
+       passed
+     - +38.6 (partition 1.1), +38.5 (1.2); 0 at the latches (top)
+     - 0, 0
+     - +25.3 (partition 1.1), +25.1 (1.2); +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2

@@ -63,7 +63,7 @@ routes and holds it to the route checks (`make ci-eco`); the ECO's sign-off
 runs and checks are in `make signoff` only. CI runs its function checks
 beside the routing and netlist checks and passed on f2e0bb2 in 31.0
 minutes (37.5 minutes on 694881f, with the run of r016 sharing the
-machine).
+machine, and 36 minutes on 8ec72ba beside the run of r017).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
@@ -71,7 +71,8 @@ On the layouts that `make eco` built from release 1.1's release build
     SIGNOFF PASS rfdac_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rfdac_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-with `frozen` passing at both levels, and `make check-eco` (scan shift,
+with `frozen` passing at both levels (at the top with every item since
+8ec72ba, r017), and `make check-eco` (scan shift,
 scan description, scan capture, MBIST, four-state, equivalence, flat
 timing and IR on the ECO layouts) and `make handoff-eco` pass. Release 1.2
 is commit 10109b9 with the records that follow it.
@@ -83,6 +84,13 @@ with the figures above, every check of the project's own passed at both
 releases, `make check-models-eco` among them (no release 1.2 model looser
 than flat timing by more than 0.94 ps), and every layout and hand-off view
 came out byte for byte as in r014 and r015.
+
+Since 8ec72ba the top's frozen check starts from release 1.1's routed DEF,
+read into the database format that sign-off reads, and keeps every item,
+the wires of M1 to M9 among them (r017). On a replaced machine with empty
+tool caches, `make signoff SIGNOFF_RUN_FLAGS=--release` in a clean clone
+of 8ec72ba then gave SIGNOFF PASS in all four configurations again, with
+every recorded figure equal (r017, 159 minutes).
 
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
@@ -129,8 +137,8 @@ from a report, a review or a failing test, given in its commit message.
 | March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | 8a90f8f, r014 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; both releases rebuilt from an empty build folder by one `make signoff` with the same figures | 8a90f8f, r014; 10109b9, r015; b1a0057, r016 |
-| release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized; the top's DEF unchanged byte for byte | 10109b9, r015 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; both releases rebuilt from an empty build folder by one `make signoff` with the same figures | 8a90f8f, r014; 10109b9, r015; b1a0057, r016; 8ec72ba, r017 |
+| release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized (10109b9, r015); at the top every frozen item unchanged against release 1.1's routed layout, the wires of M1 to M9 among them, 0 cells added, removed, resized or moved and 0 nets rerouted (sign-off) | 10109b9, r015; 8ec72ba, r017 |
 
 ## What stays open
 
@@ -151,13 +159,6 @@ integrator):
 - Sign-off refuses `--record` with `--release` in one run, so the figures
   that the release run compares were recorded by a `make signoff` of its
   own, from an empty build on the parent commit (r014).
-- Release 1.2's top `[frozen]` table keeps ports, netlist, logic and the
-  clock tree only: sign-off refuses a start that equals the final layout,
-  and the top's DEF is release 1.1's unchanged, so the start is its routed
-  netlist. Release 1.1's routed database cannot serve as the start either,
-  since sign-off's reader takes an older database schema (tried with
-  signoff 1.6d, r016). The ECO stage compares the DEF with release 1.1's
-  byte for byte in their place (r015).
 - CI runs release 1.2's ECO stage but not its sign-off runs or checks,
   which `make signoff` runs.
 - The top's hold margin is +6.2 ps in sign-off, the thinnest over all
