@@ -736,8 +736,14 @@ def chain_faults(builder, cells, cell_of_site, node_readers, clocks):
                 marked.add((driver["inputs"]["CLK"], value))
             clock_sites.append(driver["inputs"]["CLK"])
 
-    # Mark the scan enable buffers that feed only scan enable pins
-    se_sites = {record["inputs"]["SE"] for record in scan_records}
+    # Mark the scan enable tree
+    # The scan enable of a clock gate in front of scan flops at 0 stops their
+    # shift clock whenever its functional enable is low, so it counts with the
+    # scan flops' own. The alignment arrays' gates clock latches only.
+    gates = [cell_of_site[site] for site in seen if cell_of_site[site]["kind"] == "ICG"]
+    for record in gates:
+        marked.add((record["inputs"]["SE"], 0))
+    se_sites = {record["inputs"]["SE"] for record in scan_records + gates}
     changed = True
     while changed:
         changed = False

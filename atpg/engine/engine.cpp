@@ -162,8 +162,15 @@ void Engine::structuralClasses() {
         if (!(c.reach[node] & (REACH_STATE | REACH_PO))) return CLASS_UU;
         return CLASS_NONE;
     };
+    // Give a class the tied or unused class of any member, since its members are equivalent
     structural.assign(heads.size(), CLASS_NONE);
-    for (size_t h = 0; h < heads.size(); h++) structural[h] = ownClass(heads[h]);
+    ownStructural.assign(c.faults.size(), CLASS_NONE);
+    for (size_t f = 0; f < c.faults.size(); f++) {
+        uint8_t own = ownClass(int(f));
+        ownStructural[f] = own;
+        uint8_t& head = structural[headIndex[f]];
+        if (own == CLASS_TI || (own == CLASS_UU && head == CLASS_NONE)) head = own;
+    }
 
     // A class whose members are all detected by the chain test needs no simulation
     std::vector<int> members(heads.size(), 0), chained(heads.size(), 0);
@@ -943,6 +950,13 @@ int Engine::classify(bool graded) {
     for (size_t f = 0; f < c.faults.size(); f++) {
         faultClass[f] = c.faults[f].chain ? CLASS_DC : headClass[headIndex[f]];
         if (faultClass[f] == CLASS_NONE) missing++;
+
+        // Keep tied and unused for the faults whose own site is so
+        // A member of such a class is untestable because it is equivalent to
+        // that fault, which makes it blocked rather than tied or unused.
+        if (faultClass[f] == CLASS_TI || faultClass[f] == CLASS_UU) {
+            if (ownStructural[f] != faultClass[f]) faultClass[f] = CLASS_BL;
+        }
     }
     if (redundantDetected) say("warning: %ld faults proved redundant were detected by the phase model", redundantDetected);
     if (missing) {

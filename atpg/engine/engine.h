@@ -103,6 +103,7 @@ private:
     std::vector<int> finalPattern, finalCell;
     std::vector<uint8_t> headClass;        // final result ignoring the chain mark
     std::vector<uint8_t> faultClass;
+    std::vector<uint8_t> ownStructural;
 
     std::vector<Pattern> patterns;
     std::vector<StepList> stepLists;
