@@ -477,6 +477,7 @@ ci-checks: ci-route check-scan check-fourstate
 ci-model:
 	python3 model/test_model.py
 	python3 tests/route/test_check_route.py
+	python3 atpg/engine/tests/run_tests.py --engine $(ATPG_ENGINE)
 
 ci-route: route-channel gds-channel channel-views-routed route-top check-floorplan-channel-routed
 	python3 scripts/check_route.py --level rfdac_channel --log $(CHANNEL_ROUTING)/route.log --log $(CHANNEL_ROUTE)/eco.log
@@ -676,7 +677,7 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 # The proofs, the MBIST and scan capture runs on the routed netlists and the
 # hand-off views close CI, after the flow has routed both levels.
 ci-checks: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative \
-	ci-eco
+	ci-eco check-atpg-partition
 
 # Proof that top mutant 21 is equivalent in the interface's use
 # Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
@@ -1220,7 +1221,7 @@ $(ECO)/designs/rfdac_top.json: designs/rfdac_top.json $(ECO_SOURCE)/patches.txt 
 # runs even after a failure, and the target fails if any did.
 .PHONY: signoff-eco-channel signoff-eco-top
 
-SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco check-models-eco
+SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco atpg check-atpg check-models-eco
 
 signoff-eco:
 	@failed=""; \
@@ -1258,6 +1259,7 @@ handoff-eco: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO_CHANNEL_ROUTE)/rfdac_channel.g
 		TOP_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_top CHANNEL_ROUTE=$(ECO_HANDOFF_INPUTS)/rfdac_channel \
 		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views LAYOUT_THREADS=$(ECO_THREADS) \
 		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
+	$(MAKE) --no-print-directory handoff-atpg
 
 # Release 1.2's ECO stage in CI
 # CI routes release 1.1 at both levels, so it builds release 1.2 from there
@@ -1363,3 +1365,110 @@ check-eco-scan-capture: $(ECO_CHECKS)/scan/scan_description.json
 	$(SIM_CHECK_ENV) python3 tests/scan/run_scan_capture.py --description $< \
 		--top-netlist $(ECO_CHECK_TOP_ROUTE)/rfdac_top.v \
 		--channel-netlist $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.v --rtl $(abspath $(ECO_SOURCE)/rtl) --out $(ECO_CHECKS)/scan/capture
+
+# Stuck-at patterns of release 1.3
+# The pattern generator reads release 1.2's routed netlists flat, with the
+# scan description traced through them, and writes the patterns, the fault
+# report and the STIL file of the tester. Its core is compiled here. The
+# seed and thread count are fixed, so that a run repeats exactly. The
+# partition's own run is the one CI makes.
+.PHONY: atpg atpg-partition check-atpg check-atpg-partition
+
+ATPG             := $(BUILD)/atpg
+ATPG_ENGINE      := $(ATPG)/bin/atpg
+ATPG_THREADS     := 8
+ATPG_SEED        := 1
+ATPG_SIM_JOBS    := 3
+ATPG_LIBERTY     := $(addprefix $(LIB_DIR)/asap7sc7p5t_,INVBUF_RVT_TT_nldm_220122.lib.gz \
+	SIMPLE_RVT_TT_nldm_211120.lib.gz AO_RVT_TT_nldm_211120.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
+	SEQ_RVT_TT_nldm_220123.lib)
+ATPG_DESCRIPTION := $(ATPG)/scan/scan_description.json
+ATPG_NETLISTS    := $(ECO_TOP_ROUTE)/rfdac_top.v $(ECO_CHANNEL_ROUTE)/rfdac_channel.v
+ATPG_SCRIPTS     := atpg/circuit.py atpg/run_atpg.py atpg/stil_write.py
+atpg_inputs       = --channel-netlist $(ECO_CHANNEL_ROUTE)/rfdac_channel.v --description $(ATPG_DESCRIPTION) \
+	--liberty $(ATPG_LIBERTY) --engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) --seed $(ATPG_SEED)
+atpg_netlists     = --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v --channel-netlist $(ECO_CHANNEL_ROUTE)/rfdac_channel.v
+
+atpg: $(ATPG)/top/patterns.stil
+atpg-partition: $(ATPG)/partition/patterns.stil
+ci-model: $(ATPG_ENGINE)
+
+# Compile the generator's core
+$(ATPG_ENGINE): $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$^)
+
+# Trace the chains of release 1.2
+$(ATPG_DESCRIPTION): $(ATPG_NETLISTS) $(TOP_PLACE)/scan_chains.txt $(ECO_CHANNEL_ROUTE)/scan_chains.txt \
+	scripts/scan_description.py
+	python3 scripts/scan_description.py --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v \
+		--top-chains $(TOP_PLACE)/scan_chains.txt --channel-netlist $(ECO_CHANNEL_ROUTE)/rfdac_channel.v \
+		--channel-chains $(ECO_CHANNEL_ROUTE)/scan_chains.txt --out $(@D)
+
+# Generate the patterns of each level
+$(STAMPS)/atpg-%: FORCE $(ATPG_DESCRIPTION) $(ATPG_ENGINE)
+	@$(call stamp,$(ATPG_NETLISTS) $(ATPG_DESCRIPTION) $(ATPG_ENGINE) $(ATPG_SCRIPTS),$* $(ATPG_THREADS) $(ATPG_SEED))
+
+$(ATPG)/top/patterns.txt: $(STAMPS)/atpg-top
+	python3 atpg/run_atpg.py --level top --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v $(atpg_inputs) --out $(@D)
+
+$(ATPG)/partition/patterns.txt: $(STAMPS)/atpg-partition
+	python3 atpg/run_atpg.py --level partition $(atpg_inputs) --out $(@D)
+
+$(ATPG)/top/patterns.stil: $(ATPG)/top/patterns.txt
+	python3 atpg/stil_write.py --level top --patterns $< --description $(ATPG_DESCRIPTION) \
+		--netlist $(ECO_TOP_ROUTE)/rfdac_top.v --out $@
+
+$(ATPG)/partition/patterns.stil: $(ATPG)/partition/patterns.txt
+	python3 atpg/stil_write.py --level partition --patterns $< --description $(ATPG_DESCRIPTION) \
+		--netlist $(ECO_CHANNEL_ROUTE)/rfdac_channel.v --out $@
+
+# Check the patterns
+# The generator's self-test compares it with an exhaustive analysis of a
+# small circuit. Every pattern is then simulated on the routed netlists with
+# its load forced into the flops, a sample is shifted through the ports from
+# the test setup on, and faults planted in copies of the netlists must fail
+# at the pattern and flop that the generator names. Each check is also run
+# on a damaged input and must fail there. Every check runs after another
+# fails, and the target fails if any did.
+ATPG_FORCED_JOBS := 4
+ATPG_SIM_THREADS := 2
+# $(call atpg_checks,LEVEL)
+atpg_checks = failed=""; \
+	$(MAKE) --no-print-directory check-atpg-small || failed="$$failed small"; \
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_forced.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
+		--jobs $(ATPG_FORCED_JOBS) --threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/forced || failed="$$failed forced"; \
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_serial.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
+		--jobs 3 --threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/serial || failed="$$failed serial"; \
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_negative.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
+		--threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/negative || failed="$$failed negative"; \
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_planted.py --level $(1) --faults $(ATPG)/$(1)/faults.txt \
+		--cells $(ATPG)/$(1)/scan_cells.txt --patterns-file $(ATPG)/$(1)/patterns.txt \
+		--stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) --jobs $(ATPG_FORCED_JOBS) \
+		--out $(ATPG)/$(1)/planted || failed="$$failed planted"; \
+	if [ -n "$$failed" ]; then echo "check-atpg: $(1): failed:$$failed"; exit 1; fi; \
+	echo "check-atpg: $(1): every check passed"
+
+check-atpg: $(ATPG)/top/patterns.stil $(ATPG_ENGINE)
+	@$(call atpg_checks,top)
+
+check-atpg-partition: $(ATPG)/partition/patterns.stil $(ATPG_ENGINE)
+	@$(call atpg_checks,partition)
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_planted.py --level partition --faults $(ATPG)/partition/faults.txt \
+		--cells $(ATPG)/partition/scan_cells.txt --patterns-file $(ATPG)/partition/patterns.txt \
+		--stil $(ATPG)/partition/patterns.stil $(atpg_netlists) --jobs $(ATPG_FORCED_JOBS) \
+		--out $(ATPG)/partition/planted_negative --negative
+
+# Add release 1.3's patterns to the hand-off
+.PHONY: handoff-atpg
+
+handoff-atpg: $(ATPG)/top/patterns.stil
+	mkdir -p $(ECO_HANDOFF)/test
+	cp $(ATPG)/top/patterns.stil $(ECO_HANDOFF)/test/rfdac_top_stuck_at.stil
+	cp $(ATPG)/top/fault_report.txt $(ECO_HANDOFF)/test/rfdac_top_fault_report.txt
+	cp $(ATPG_DESCRIPTION) $(ATPG)/scan/scan_description.txt $(ECO_HANDOFF)/test/
+
+.PHONY: check-atpg-small
+check-atpg-small: $(ATPG_ENGINE)
+	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small
+	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small_negative --negative
