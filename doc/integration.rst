@@ -916,7 +916,8 @@ or when the copy's missed flop is not the only one seen. Given the copy's
 netlist as the sound top, the run ``reset`` fails on that flop. The simulator
 runs without cell delays, so the run checks which flops each reset clears and
 what the next pattern sees, not the window's margin. The ``pclk`` half of the
-rule and ``presetn`` and ``trst_n`` are not simulated in this way.
+rule and ``presetn`` and ``trst_n`` are simulated by the stuck-at patterns'
+serial run from the test setup on (section Stuck-at patterns).
 
 Alignment latches
 ~~~~~~~~~~~~~~~~~
@@ -1035,12 +1036,228 @@ prediction is missed, a planted fault is not seen at a ``scan_out`` bit in
 the two-capture runs, or a single capture sees one, since that would
 contradict the weakness stated above.
 
-Three gaps remain. The pattern uses a delay of 1, so the read pointer's
-subtraction is tested for that delay only. Other delays need a pattern with
-d + 1 captures and valid samples from the ports, which was not simulated. An
-entry gate that opens when it should not writes D into a second entry, which
-this pattern does not read. The project also has no pattern generator, so no
-fault coverage figure is given for the block.
+This hand-built pattern uses a delay of 1 and reads only the entry that it
+writes. The stuck-at patterns below write and read the arrays at random
+delays and pointers, and their fault simulation gives the coverage of the
+arrays.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a stuck-at pattern set for release 1.2's layouts, generated
+by the project's own pattern generator (``atpg/README.rst``) from the routed
+netlists of the top and its eight partitions. ``make handoff-eco`` puts it
+into release 1.2's hand-off folder, ``build/eco/handoff/test``:
+
+.. list-table:: Test files of release 1.3
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Content
+   * - ``rfdac_top_stuck_at.stil``
+     - the patterns in STIL (IEEE 1450-1999), 220 MB
+   * - ``rfdac_top_fault_report.txt``
+     - the fault counts by group and class, the coverage, the undetected
+       faults by module and every undetected fault
+   * - ``scan_description.json`` and ``.txt``
+     - release 1.2's scan description, which the STIL file's scan structures
+       follow
+
+The STIL file holds the 36 chains as scan structures, one tester cycle of
+10 ns (inputs change at 0 ns, ``core_clk`` and ``pclk`` pulse high from 5 ns
+to 9.5 ns, outputs are strobed at 4 ns), a ``test_setup`` macro, the
+procedures and the patterns. In a scan cell list a ``!`` marks an inversion
+between the previous element of the chain and that cell. Apply the file as
+follows:
+
+1. ``test_setup`` keeps the tester's rule for resets in test mode for all
+   three resets (section Resets in test mode): the resets fall with every
+   clock still, ``tck`` pulses twice and ``core_clk`` and ``pclk`` four
+   times while they are low, and they rise with every clock still.
+2. The chain test shifts 0011 through every chain and compares the unload.
+3. Each pattern loads its chains with ``load_unload`` (1,086 shift cycles,
+   which unload the previous pattern at the same time), then calls one
+   capture procedure, and the last ``load_unload`` unloads the last pattern.
+
+.. list-table:: Capture procedures
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Procedure
+     - What it does, after a cycle that lowers ``scan_en`` with the clocks still
+   * - ``capture_core_clk_1`` to ``_3``
+     - applies the free inputs, then pulses ``core_clk`` once, twice or three
+       times; the outputs are strobed in the cycle of the last pulse, before
+       its rising edge
+   * - ``capture_pclk_1`` and ``_2``
+     - the same with ``pclk``
+   * - ``reset_1`` to ``reset_3``
+     - holds ``core_rst_n`` (1) or ``presetn`` (2) low through one pulse of
+       its clock, or applies the protocol's full reset between load and
+       unload (3), each reset edge in a cycle of its own with every clock
+       still
+
+Every capture keeps the scan protocol: ``test_mode`` at 1, ``scan_en`` at 0,
+``tck`` still, and one of ``core_clk`` and ``pclk`` pulsing. In ``reset_1``
+and ``reset_2`` a reset is held low through the capture, under the tester's
+rule; every other capture has the resets high, and ``reset_3`` is the
+protocol's reset between patterns placed between a load and its unload. Without the reset
+patterns the partition's own run reaches 96.56% test coverage instead of
+98.28%.
+
+A scan-out or output bit that the generator cannot predict is an ``X`` and
+must not be compared. The unknown values come from the macros, whose
+content the shift leaves unknown, the first stages of the synchronizers, and
+the flops that they reach. Shorter chains are padded with ``X`` at the end
+of their scan-out data.
+
+.. list-table:: Pattern set of release 1.3 (r018)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - patterns
+     - 2,422: 1,641 single capture on ``core_clk``, 68 on ``pclk``, 427
+       with two pulses (3 of them on ``pclk``), 197 macro patterns with
+       three pulses, 89 reset patterns
+   * - masked unload bits
+     - 978,776 of 88,109,938 (1.1%)
+   * - masked output bits
+     - 12,619 of 1,957,387
+   * - tester cycles and test time at 100 MHz
+     - 2,638,413 cycles (2,632,464 of them shift cycles), 26.4 ms
+   * - generation
+     - 55 s for the generator's core on 8 threads, 3.2 minutes with the
+       circuit file and the STIL file
+
+There are no transition-fault (at-speed) patterns, because capture runs at
+the tester rate of 100 MHz (specification, section Test). The memories'
+at-speed test is the MBIST.
+
+Coverage
+^^^^^^^^
+
+The fault list holds a stuck-at 0 and a stuck-at 1 fault on every input and
+output pin of every logic and sequential cell of the routed top with its
+eight partitions (fill, tap and decap cells have no such pins, and the
+macros' arrays are the MBIST's). Test coverage counts the detected faults
+over all faults less the tied, unused and redundant ones; fault coverage
+counts them over all faults. The figures are for uncollapsed faults; the
+fault report also gives them after equivalence collapsing.
+
+.. list-table:: Stuck-at coverage of release 1.2's layouts (r018)
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - Group
+     - Faults
+     - Detected
+     - Test coverage
+     - Fault coverage
+     - Collapsed test coverage
+   * - whole block
+     - 2,370,264
+     - 2,250,581
+     - 98.15%
+     - 94.95%
+     - 97.98%
+   * - the eight partitions
+     - 2,220,672
+     - 2,115,445
+     - 98.29%
+     - 95.26%
+     - 98.14%
+   * - the top's own logic
+     - 149,592
+     - 135,136
+     - 96.02%
+     - 90.34%
+     - 95.14%
+
+The detected faults include those that the chain test detects by
+implication (389,275 in the block): the scan inputs, the scan flops'
+outputs, the buffers, inverters and lockup latches between them, the scan
+flops' clock pins and the clock tree above them, and the scan enable pins of
+the scan flops and of the clock gates in front of them stuck at 0. The
+redundant faults (76,740) are proved untestable with every
+input and state free; most sit on cells whose inputs synthesis tied to one
+net, such as ``A2`` and ``A3`` of an ``AO32``.
+
+.. list-table:: Undetected faults of partition u_ch0 and of the top's own logic (r018)
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Class
+     - Partition
+     - Top
+     - Where and why
+   * - in the macros' shadow
+     - 3,121
+     - 0
+     - the table's write path and the read data paths of ``u_lut`` and
+       ``u_regs``, which only a functional write and read of a macro reach
+   * - blocked
+     - 1,321
+     - 1,092
+     - no single-capture test exists with the alignment latches and macros
+       unknown (``u_lut``, ``u_regs``, the alignment arrays' clock gates)
+   * - in the ``tck`` domain
+     - 0
+     - 4,444
+     - the TAP, which stands in Test-Logic-Reset in every pattern
+   * - aborted
+     - 144
+     - 68
+     - the search gave no verdict within 256 backtracks
+   * - tied and unused
+     - 32
+     - 240
+     - held by ``test_mode`` or a tie cell, or driving nothing
+
+The top's own logic misses 98%. Its largest class is
+the TAP's: ``tck`` stands still in every pattern, so its 4,444 faults stay
+undetected. Two fixes were fault-simulated. Taking the TAP's 160 flops into
+a chain with ``tck`` as a capture clock (a test point, on a patched copy of
+the netlist) raises the top's test coverage to 99.13% and the block's to
+98.34%. A TAP pattern through the test setup, fault-simulated with ``tck``
+pulsing, would test the same faults without a design change; the generator
+does not yet simulate one.
+
+The partitions meet the plan, but their largest class, the macros' shadow
+(3,121 faults in each, 1.1%), would need a test point: a registered bypass
+of each macro in test mode, where a scan flop per read data bit captures the
+write data and drives the read data, and one scan flop captures the parity
+of the address, enable and write pins (2,112 scan flops in all). On a
+patched copy of the netlist it raises each partition to 99.83% and the
+block to 99.60%.
+
+Of the top's blocked faults (1,092, 0.73% of its faults), 832 sit at the
+alignment arrays: 256 on the entry gates' scan enable stuck at 0 and clock
+stuck at 1, which leave an entry holding an unknown word rather than a wrong
+one, and
+about 50 a channel on the read select, whose tests need a known latch word
+that the search does not model. The rest are in the MBIST controller (45)
+and the synchronizers of ``trst_n`` (36) and elsewhere. Eight times as many
+alignment patterns left the count unchanged. No test point for this class
+was fault-simulated.
+
+Checks of the patterns
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-atpg`` reads the STIL file back with a reader of its own and
+simulates it on the routed netlists with the kit's cell models: every
+pattern with its load forced into the flops, comparing every flop and
+output bit, and 32 patterns (the first, every capture and reset procedure,
+and random ones at a fixed seed) shifted through the top's ports from the
+test setup on. The serial run thereby simulates the ``pclk``, ``presetn``
+and ``trst_n`` parts of the reset rule. It also plants ten detected faults,
+drawn at a fixed seed, and one redundant fault in copies of the netlists:
+each detected one must fail the forced-load simulation at the pattern and
+flop that the generator names, and the redundant one must pass every
+pattern. The generator itself is compared with an exhaustive analysis of a
+small circuit (``tests/cases/atpg_small``).
 
 MBIST
 -----
@@ -1326,7 +1543,8 @@ What is open
 Both levels pass sign-off with the release bars in release 1.1 (run record
 r014) and in release 1.2 (r015), every check of the project's own passes at
 both releases, both were rebuilt from an empty build folder in one run
-(r016), and ``signoff/pending`` lists nothing. The items below are what you should know of.
+(r016), release 1.3 adds the stuck-at patterns for release 1.2 (r018), and
+``signoff/pending`` lists nothing. The items below are what you should know of.
 
 .. list-table:: Known misses and weaknesses
    :header-rows: 1
@@ -1338,19 +1556,25 @@ both releases, both were rebuilt from an empty build folder in one run
    * - the top's hold margin
      - +6.2 ps in sign-off, the thinnest margin over all modes and corners
      - r014
-   * - scan test of the alignment arrays
-     - The two-capture pattern of ``make check-scan-capture`` tests the
-       arrays' read select and sees a latch stuck in the entry that it
-       writes. It is run at a delay of 1 only, an entry gate that opens
-       when it should not is not caught, and no fault coverage figure
-       exists, since the project has no pattern generator.
-     - section Scan
+   * - stuck-at coverage of the top's own logic
+     - 96.02% test coverage against 98%. ``tck`` stands still in every
+       pattern, so the TAP's 4,444 faults stay undetected; a TAP pattern
+       through the test setup is not simulated by the generator. 1,092
+       faults, most at the alignment arrays' clock gates, stay blocked.
+     - section Scan, r018
+   * - chain test and reset patterns
+     - The chain test's faults count as detected by implication and are
+       not fault-simulated; a 0011 flush can miss a scan enable pin stuck
+       at 0 for some held input values (the generator's self-test). The
+       reset patterns hold a reset low through one capture under the
+       tester's rule; without them a partition reaches 96.56%.
+     - section Scan, r018
    * - reset paths in test mode
      - The reset paths through the synchronizers' bypass are timed in no
        mode. The tester's rule (section Resets in test mode) keeps them out
        of every clocked path; the 2 ns it allows them is derived from the
-       func bounds, not timed, and only ``core_rst_n`` with ``core_clk`` is
-       simulated.
+       func bounds, not timed. The stuck-at patterns' serial run simulates
+       the rule for all three resets without cell delays.
      - r013
    * - DRC sampling
      - Sign-off's DRC runs its deck on windows that it chooses: 36 of the

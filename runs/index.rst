@@ -197,3 +197,17 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r018_stuck_at_patterns`
+     - both
+     - 7f1dacd
+     - release 1.3: stuck-at patterns for release 1.2's layouts, 2,422
+       patterns through the 36 chains; test coverage 98.15% (block), 98.29%
+       (partitions), 96.02% (top's own logic, missed: the TAP); every pattern
+       simulated on the routed netlists with no mismatch; release 1.2's ECO
+       stages rebuilt and both ECO configurations SIGNOFF PASS
+     - +38.5 (partition 1.2); 0 at the latches (top)
+     - 0, 0
+     - +25.1 (partition 1.2); +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2
