@@ -65,7 +65,7 @@ beside the routing and netlist checks and passed on f2e0bb2 in 31.0
 minutes (37.5 minutes on 694881f, with the run of r016 sharing the
 machine, 36 minutes on 8ec72ba beside the run of r017, and 40 minutes on 7f1dacd,
 with release 1.3's generator tests and the partition's patterns and their
-checks, beside the run of r018).
+checks, beside the run of r018, and 31 minutes on 059e89f alone).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
