@@ -1472,3 +1472,18 @@ handoff-atpg: $(ATPG)/top/patterns.stil
 check-atpg-small: $(ATPG_ENGINE)
 	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small
 	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small_negative --negative
+
+# Coverage study of the top with the generator's exact load model
+# The latches behind the alignment arrays' clock gates keep the word that the
+# shift writes (--shift-latches 1). These patterns are not release 1.3's and
+# make check-atpg does not run on them; the study writes its own folder.
+.PHONY: atpg-study
+ATPG_STUDY_OPTIONS := --shift-latches 1
+atpg-study: $(ATPG_DESCRIPTION) $(ATPG_ENGINE)
+	python3 atpg/run_atpg.py --level top --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v $(atpg_inputs) \
+		--engine-options "$(ATPG_STUDY_OPTIONS)" --out $(ATPG)/study_shift_latches
+	python3 atpg/stil_write.py --level top --patterns $(ATPG)/study_shift_latches/patterns.txt \
+		--description $(ATPG_DESCRIPTION) --netlist $(ECO_TOP_ROUTE)/rfdac_top.v \
+		--out $(ATPG)/study_shift_latches/patterns.stil
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_forced.py --level top --stil $(ATPG)/study_shift_latches/patterns.stil \
+		$(atpg_netlists) --jobs $(ATPG_FORCED_JOBS) --threads $(ATPG_SIM_THREADS) --out $(ATPG)/study_shift_latches/forced

@@ -972,7 +972,9 @@ int Engine::generate() {
         "%zu faults",
         c.name.c_str(), c.nodeCount, c.maxLevel, c.flops.size(), c.scan.size(), c.latches.size(), c.macros.size(),
         c.freeInputs.size(), c.clocks.size(), c.faults.size());
+    machine.shiftLatches = options.shiftLatches != 0;
     machine.prepare();
+    if (machine.shiftLatches) say("setup: %d latches fixed by the shift values after the load", machine.shiftKnownLatches);
     say("setup: %zu steps, %d flops and %d latches clocked in shift", c.setup.size(), machine.shiftClockedFlops,
         machine.shiftClockedLatches);
     for (int t = 0; t < std::max(1, options.threads); t++) simulators.emplace_back(new FaultSimulator(c));
@@ -999,7 +1001,9 @@ int Engine::generate() {
 int Engine::faultsim() {
     const Circuit& c = circuit;
     say("circuit %s: %d nodes, %zu scan cells, %zu faults", c.name.c_str(), c.nodeCount, c.scan.size(), c.faults.size());
+    machine.shiftLatches = options.shiftLatches != 0;
     machine.prepare();
+    if (machine.shiftLatches) say("setup: %d latches fixed by the shift values after the load", machine.shiftKnownLatches);
     for (int t = 0; t < std::max(1, options.threads); t++) simulators.emplace_back(new FaultSimulator(c));
     structuralClasses();
     lap("classes");

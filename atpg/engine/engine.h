@@ -21,6 +21,7 @@ struct Options {
     int window = 6;                   // faults offered to each cube
     int attempts = 2;                 // unconfirmed tests before a fault is aborted
     int visits = 3;                   // times a fault may be offered in the deterministic phase
+    int shiftLatches = 0;             // 1: latches that the shift values fix keep that value after the load
 };
 
 enum FaultClass : uint8_t {

@@ -211,10 +211,86 @@ void Machine::prepare() {
     loadFlop = flopState;
     loadLatch = latchStored;
     shiftClockedFlops = shiftClockedLatches = 0;
+    std::vector<char> latchClocked(c.latches.size(), 0);
     for (size_t i = 0; i < c.flops.size(); i++)
         if (clocked(c.flops[i].clk)) { loadFlop[i] = wordX(); shiftClockedFlops++; }
     for (size_t l = 0; l < c.latches.size(); l++)
-        if (clocked(c.faninsOf(c.latches[l])[1])) { loadLatch[l] = wordX(); shiftClockedLatches++; }
+        if (clocked(c.faninsOf(c.latches[l])[1])) { loadLatch[l] = wordX(); shiftClockedLatches++; latchClocked[l] = 1; }
+
+    // With --shift-latches 1: a latch that is open in the shift's low phase
+    // takes its input there in every shift cycle; where the shift values
+    // alone fix that input (a clock gate's enable latch with the scan enable
+    // at 1), it holds that value after the load, whatever the flops held.
+    shiftCone.clear();
+    if (!shiftLatches) return;
+    for (int k : c.clocks) shift[k] = wordConst(0);
+    setSources(low.data(), shift, loadFlop, nullptr);
+    evaluate(low.data(), loadLatch.data());
+    shiftKnownLatches = 0;
+    shiftCone.assign(nodes, {});
+    const std::vector<Word> storedInShift = loadLatch;
+    std::vector<uint32_t> seen(nodes, 0), overlayMark(nodes, 0);
+    std::vector<Word> overlay(nodes);
+    uint32_t overlayTick = 0;
+    std::vector<int> stack, cone;
+    for (size_t l = 0; l < c.latches.size(); l++) {
+        if (!latchClocked[l]) continue;
+        const int latch = c.latches[l];
+        const Word good = low[latch];
+        if ((good.one | good.zero) != ALL) continue;
+        loadLatch[l] = good;
+        shiftKnownLatches++;
+        // The shift is not fault-simulated. A fault in the latch's input cone
+        // that changes what it takes there, with every shift-clocked flop
+        // and latch at X, starts the faulty machine with the latch at X.
+        uint32_t mark = uint32_t(shiftKnownLatches);
+        stack.assign(1, latch);
+        cone.clear();
+        seen[latch] = mark;
+        while (!stack.empty()) {
+            int n = stack.back();
+            stack.pop_back();
+            cone.push_back(n);
+            if (isSource(c.op[n])) continue;
+            const int32_t* in = c.faninsOf(n);
+            for (int k = 0; k < c.faninCount(n); k++)
+                if (in[k] >= 0 && seen[in[k]] != mark) { seen[in[k]] = mark; stack.push_back(in[k]); }
+        }
+        std::sort(cone.begin(), cone.end());
+        for (int n : cone) {
+            // A flop or macro output is X in this evaluation already
+            if (c.op[n] == OP_DFF || c.op[n] == OP_RAMOUT) continue;
+            for (int stuck = 0; stuck < 2; stuck++) {
+                const Word forced = wordConst(stuck);
+                if (low[n].one == forced.one && low[n].zero == forced.zero) continue;
+                overlayTick++;
+                overlay[n] = forced;
+                overlayMark[n] = overlayTick;
+                auto get = [&](int id, uint64_t& one, uint64_t& zero) {
+                    const Word& w = overlayMark[id] == overlayTick ? overlay[id] : low[id];
+                    one = w.one;
+                    zero = w.zero;
+                };
+                for (int m : cone) {
+                    if (m <= n || isSource(c.op[m])) continue;
+                    const int32_t* in = c.faninsOf(m);
+                    Word result;
+                    if (isLatch(c.op[m])) {
+                        Word d, g;
+                        get(in[0], d.one, d.zero);
+                        get(in[1], g.one, g.zero);
+                        result = latchValue(c.op[m] == OP_LATCH1, d, g, storedInShift[c.aux[m]]);
+                    } else {
+                        evaluateOp<uint64_t, ALL>(c.op[m], in, c.faninCount(m), get, result.one, result.zero);
+                    }
+                    overlay[m] = result;
+                    overlayMark[m] = overlayTick;
+                }
+                const Word& faulty = overlayMark[latch] == overlayTick ? overlay[latch] : low[latch];
+                if (faulty.one != good.one || faulty.zero != good.zero) shiftCone[n].push_back(int(2 * l + stuck));
+            }
+        }
+    }
 }
 
 // Good machine simulation of one block, keeping every frame
@@ -237,6 +313,7 @@ void Machine::simulate(const PatternBlock& block, GoodBlock& good) const {
     for (size_t cell = 0; cell < c.scan.size(); cell++) flopState[c.scan[cell].dff] = block.load[cell];
     std::vector<Word> latchStored = loadLatch;
     good.latchInitial = loadLatch;
+    good.shiftCone = shiftCone.empty() ? nullptr : &shiftCone;
     std::vector<MacroState> macros(c.macros.size(), unknownMacro());
     Word* v = good.frame(0);
     setSources(v, inputs, flopState, &macros);
@@ -404,6 +481,16 @@ Detection FaultSimulator::run(const GoodBlock& good, int site, int stuck) {
             detection.cell = cell;
         }
     };
+
+    // Latches whose load value the fault may have changed in the shift start at X
+    if (good.shiftCone)
+        for (int code : (*good.shiftCone)[site]) {
+            int l = code >> 1;
+            if ((code & 1) != stuck || latchMark[l] == latchGeneration) continue;
+            latchMark[l] = latchGeneration;
+            latchValueFaulty[l] = wordX();
+            latchList.push_back(l);
+        }
 
     for (int f = 0; f < good.frames; f++) {
         int pulse = f == 0 ? -1 : (f - 1) / 3;

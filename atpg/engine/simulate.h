@@ -56,6 +56,7 @@ struct GoodBlock {
     std::vector<Word> values;                          // frame-major node values
     std::vector<std::vector<MacroState>> macroAfter;   // state after each pulse
     std::vector<Word> latchInitial;                    // latch state after the load
+    const std::vector<std::vector<int>>* shiftCone = nullptr;   // see Machine::shiftCone
     const Word* frame(int index) const { return values.data() + size_t(index) * nodes; }
     Word* frame(int index) { return values.data() + size_t(index) * nodes; }
 };
@@ -69,7 +70,11 @@ public:
     const Circuit& circuit;
     std::vector<Word> loadFlop;        // state after the load, before the scan values
     std::vector<Word> loadLatch;
-    int shiftClockedFlops = 0, shiftClockedLatches = 0;
+    bool shiftLatches = false;         // keep the latches that the shift values fix (--shift-latches 1)
+    int shiftClockedFlops = 0, shiftClockedLatches = 0, shiftKnownLatches = 0;
+    // Per node, 2 * latch + stuck value for each latch that the shift fixes and
+    // that the node stuck at that value would change in the shift
+    std::vector<std::vector<int>> shiftCone;
 
 private:
     void evaluate(Word* values, const Word* latchStored) const;

@@ -128,6 +128,35 @@ RESET_RECORDS = [
 RESET_SCAN = ["a", "q"]
 RESET_TEMPLATES = "template reset reset - 0 64\nstep core_rst_n=0\nstep core_rst_n=0 pulse core_clk\nend\n"
 
+# A clock gate with the scan enable on its SE pin in front of a high-transparent latch that a flop reads.
+# The shift opens the gate, so the latch holds the flop w's loaded value; only --shift-latches 1 keeps that
+# value, and a fault that changes the gate's enable latch in the shift must leave the faulty latch unknown.
+SHIFT = [
+    ("clk", "PI core_clk"), ("se", "PI scan_en"), ("din", "PI din"),
+    ("w", "DFF @dw @clk -1 -1"), ("dw", "BUF @w"), ("e", "DFF @de @clk -1 -1"), ("de", "BUF @e"),
+    ("sep", "BUF @se"), ("en", "OR @e @sep"), ("lat", "LATCH @en @clk 0"), ("gclk", "AND @clk @lat"),
+    ("al", "LATCH @w @gclk 1"), ("rd", "BUF @al"), ("o", "DFF @do @clk -1 -1"), ("do", "XOR @rd @din"),
+]
+SHIFT_RECORDS = ["constrain scan_en 0", "shift scan_en 1", "clock core_clk", "setup scan_en=0"]
+SHIFT_SCAN = ["w", "e", "o"]
+SHIFT_OFF = {("rd", 0): "BL", ("rd", 1): "BL", ("al", 0): "BL", ("al", 1): "BL"}
+SHIFT_ON = {("rd", 0): "DT", ("rd", 1): "DT", ("al", 0): "DT", ("al", 1): "DT"}
+SHIFT_NEVER_DT = [("sep", 0), ("en", 0)]
+
+# A latch gate enabled by test_mode: the shift opens it as the captures do. The buffer of test_mode stuck
+# at 0 closes the gate in the shift too, so the latch keeps a stale word; a second pulse that sees the latch
+# miss its write must not count as a detection.
+SHIFT_TM = [
+    ("clk", "PI core_clk"), ("se", "PI scan_en"), ("tm", "PI test_mode"), ("din", "PI din"),
+    ("w", "DFF @dw @clk -1 -1"), ("dw", "NOT @w"),
+    ("tmb", "BUF @tm"), ("lat", "LATCH @tmb @clk 0"), ("gclk", "AND @clk @lat"),
+    ("al", "LATCH @w @gclk 1"), ("rd", "BUF @al"), ("o", "DFF @do @clk -1 -1"), ("do", "XOR @rd @din"),
+]
+SHIFT_TM_RECORDS = ["constrain scan_en 0", "constrain test_mode 1", "shift scan_en 1", "shift test_mode 1",
+                    "clock core_clk", "setup scan_en=0 test_mode=1"]
+SHIFT_TM_SCAN = ["w", "o"]
+SHIFT_TM_TEMPLATES = "template multi_core_clk multi core_clk 2 64\nend\n"
+
 LOOP = [("i", "PI core_clk"), ("a", "AND @i @b"), ("b", "NOT @a")]
 
 
@@ -326,6 +355,47 @@ def main():
     regraded = read_classes(os.path.join(graded, "faults.txt"))
     runner.check("faultsim reads the reset pattern back and detects the reset gate fault",
                  result.returncode == 0 and regraded[2 * ids["rn"] + 1] == "DT", result.stdout[-300:])
+
+    # Latches that the shift values fix
+    shift = os.path.join(work, "shift.txt")
+    ids = write_circuit(shift, "shift", SHIFT, SHIFT_RECORDS, SHIFT_SCAN)
+    status, faults = runner.generate(shift, os.path.join(work, "shift_off"), "--threads", "1")
+    runner.expect_classes("without --shift-latches the latch behind the gate is unknown after the load", faults, ids,
+                          SHIFT_OFF, default=None)
+    shift_outputs = []
+    for threads in ("1", "2"):
+        out = os.path.join(work, f"shift_on_{threads}")
+        status, faults = runner.generate(shift, out, "--threads", threads, "--shift-latches", "1")
+        shift_outputs.append(out)
+    runner.check("shift-latches generate exits 0", status == 0)
+    runner.expect_classes("with --shift-latches 1 the latch holds the loaded word", faults, ids, SHIFT_ON, default=None)
+    classes = read_classes(faults)
+    wrong = [f"{key} sa{value}" for key, value in SHIFT_NEVER_DT if classes.get(2 * ids[key] + value) == "DT"]
+    runner.check("a fault that changes the gate's enable in the shift is never DT", not wrong, ", ".join(wrong))
+    same = all(open(os.path.join(shift_outputs[0], name)).read() == open(os.path.join(shift_outputs[1], name)).read()
+               for name in ("faults.txt", "patterns.txt"))
+    runner.check("shift-latches results equal for 1 and 2 threads", same)
+    summary = read_summary(os.path.join(shift_outputs[0], "summary.json"))
+    runner.check("summary records --shift-latches 1", summary.get("shift_latches") == 1)
+    shift_patterns = os.path.join(shift_outputs[0], "patterns.txt")
+    result = runner.run("faultsim", "--circuit", shift, "--patterns", shift_patterns, "--out",
+                        os.path.join(work, "shift_graded"), "--threads", "1", "--shift-latches", "1")
+    runner.check("faultsim with --shift-latches 1 accepts the patterns", result.returncode == 0, result.stdout[-300:])
+    result = runner.run("faultsim", "--circuit", shift, "--patterns", shift_patterns, "--out",
+                        os.path.join(work, "shift_graded_off"), "--threads", "1")
+    runner.check("faultsim without it rejects their unloads", result.returncode == 1, result.stdout[-300:])
+
+    shift_tm = os.path.join(work, "shift_tm.txt")
+    ids = write_circuit(shift_tm, "shift_tm", SHIFT_TM, SHIFT_TM_RECORDS, SHIFT_TM_SCAN)
+    shift_tm_templates = os.path.join(work, "shift_tm_templates.txt")
+    with open(shift_tm_templates, "w") as handle:
+        handle.write(SHIFT_TM_TEMPLATES)
+    status, faults = runner.generate(shift_tm, os.path.join(work, "shift_tm"), "--threads", "1", "--shift-latches", "1",
+                                     "--templates", shift_tm_templates)
+    classes = read_classes(faults)
+    runner.check("a gate enable stuck closed in the shift leaves the latch unknown, not DT",
+                 status == 0 and classes.get(2 * ids["tmb"]) != "DT" and classes.get(2 * ids["rd"]) == "DT",
+                 f"tmb sa0 {classes.get(2 * ids['tmb'])}, rd sa0 {classes.get(2 * ids['rd'])}")
 
     # Hand-worked unloads, then one of them spoiled
     patterns = os.path.join(work, "hand_patterns.txt")
