@@ -1432,20 +1432,25 @@ $(ATPG)/partition/patterns.stil: $(ATPG)/partition/patterns.txt
 # on a damaged input and must fail there. Every check runs after another
 # fails, and the target fails if any did.
 ATPG_FORCED_JOBS := 4
+ATPG_PLANTED_JOBS := 3
 ATPG_SIM_THREADS := 2
 # $(call atpg_checks,LEVEL)
+# The planted faults' simulations run beside the forced-load simulation, with
+# their output in planted.log, which is printed when they end.
 atpg_checks = failed=""; \
 	$(MAKE) --no-print-directory check-atpg-small || failed="$$failed small"; \
+	$(SIM_CHECK_ENV) python3 tests/atpg/run_planted.py --level $(1) --faults $(ATPG)/$(1)/faults.txt \
+		--cells $(ATPG)/$(1)/scan_cells.txt --patterns-file $(ATPG)/$(1)/patterns.txt \
+		--stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) --jobs $(ATPG_PLANTED_JOBS) \
+		--out $(ATPG)/$(1)/planted > $(ATPG)/$(1)/planted.log 2>&1 & planted=$$!; \
 	$(SIM_CHECK_ENV) python3 tests/atpg/run_forced.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
 		--jobs $(ATPG_FORCED_JOBS) --threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/forced || failed="$$failed forced"; \
 	$(SIM_CHECK_ENV) python3 tests/atpg/run_serial.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
 		--jobs 3 --threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/serial || failed="$$failed serial"; \
 	$(SIM_CHECK_ENV) python3 tests/atpg/run_negative.py --level $(1) --stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) \
 		--threads $(ATPG_SIM_THREADS) --out $(ATPG)/$(1)/negative || failed="$$failed negative"; \
-	$(SIM_CHECK_ENV) python3 tests/atpg/run_planted.py --level $(1) --faults $(ATPG)/$(1)/faults.txt \
-		--cells $(ATPG)/$(1)/scan_cells.txt --patterns-file $(ATPG)/$(1)/patterns.txt \
-		--stil $(ATPG)/$(1)/patterns.stil $(atpg_netlists) --jobs $(ATPG_FORCED_JOBS) \
-		--out $(ATPG)/$(1)/planted || failed="$$failed planted"; \
+	wait $$planted || failed="$$failed planted"; \
+	cat $(ATPG)/$(1)/planted.log; \
 	if [ -n "$$failed" ]; then echo "check-atpg: $(1): failed:$$failed"; exit 1; fi; \
 	echo "check-atpg: $(1): every check passed"
 
@@ -1473,17 +1478,13 @@ check-atpg-small: $(ATPG_ENGINE)
 	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small
 	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small_negative --negative
 
-# Coverage study of the top with the generator's exact load model
-# The latches behind the alignment arrays' clock gates keep the word that the
-# shift writes (--shift-latches 1). These patterns are not release 1.3's and
-# make check-atpg does not run on them; the study writes its own folder.
+# Coverage studies of test points on patched copies of the top's circuit
+# (tck-scan, macro-bypass, align-gates, reset-control; see atpg/circuit.py).
+# The patterns of a patched circuit are not release 1.3's and no simulation
+# checks them; each study writes a folder of its own.
 .PHONY: atpg-study
-ATPG_STUDY_OPTIONS := --shift-latches 1
+comma := ,
+ATPG_STUDY_PATCH := tck-scan,align-gates
 atpg-study: $(ATPG_DESCRIPTION) $(ATPG_ENGINE)
 	python3 atpg/run_atpg.py --level top --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v $(atpg_inputs) \
-		--engine-options "$(ATPG_STUDY_OPTIONS)" --out $(ATPG)/study_shift_latches
-	python3 atpg/stil_write.py --level top --patterns $(ATPG)/study_shift_latches/patterns.txt \
-		--description $(ATPG_DESCRIPTION) --netlist $(ECO_TOP_ROUTE)/rfdac_top.v \
-		--out $(ATPG)/study_shift_latches/patterns.stil
-	$(SIM_CHECK_ENV) python3 tests/atpg/run_forced.py --level top --stil $(ATPG)/study_shift_latches/patterns.stil \
-		$(atpg_netlists) --jobs $(ATPG_FORCED_JOBS) --threads $(ATPG_SIM_THREADS) --out $(ATPG)/study_shift_latches/forced
+		--patch $(ATPG_STUDY_PATCH) --out $(ATPG)/study/$(subst $(comma),_,$(ATPG_STUDY_PATCH))

@@ -881,6 +881,43 @@ def patch_macro_bypass(builder, cells):
     return added
 
 
+def patch_align_gates(builder, cells):
+    """Add a control and an observation test point to each channel's alignment entry gates.
+
+    A scan flop of each channel is ORed into the scan enable at every entry
+    gate's SE pin, so that a pattern can open the gates in a capture, and a
+    scan flop of each channel captures the parity of its sixteen gates'
+    functional enables, so that a reset capture sees an enable that stays
+    low while the reset clears the entries.
+    """
+    clock = builder.driver["core_clk"]
+    pattern = re.compile(r"u_align(\d+)\.g_entry\[(\d+)\]\.u_gate\.u_icg$")
+    gates = {}
+    for record in builder.cells:
+        match = pattern.match(record["name"])
+        if match and record.get("sequential") == "clock_gate":
+            gates.setdefault(int(match.group(1)), []).append(record)
+    chain = max(cell[0] for cell in cells) + 1
+    added = 0
+    for channel in sorted(gates):
+        control = builder.node("DFF", -1, clock, -1, -1)
+        builder.nodes[control] = ("DFF", [control, clock, -1, -1])
+        parity = None
+        for record in gates[channel]:
+            pin = builder.sites[record["inputs"]["SE"]]["node"]
+            op, operands = builder.nodes[pin]
+            builder.nodes[pin] = (op, [builder.node("OR", operands[0], control)])
+            enable = builder.sites[record["inputs"]["ENA"]]["node"]
+            parity = enable if parity is None else builder.node("XOR", parity, enable)
+        observe = builder.node("DFF", parity, clock, -1, -1)
+        for node, role in ((control, "control"), (observe, "observe")):
+            added += 1
+            cells.append((chain, added, {"state": node, "name": f"test_point.align{channel}.{role}"}, 0, "core_clk"))
+    if not gates:
+        raise CircuitError("no alignment entry gate found")
+    return added
+
+
 def write(args, builder, ports, cells):
     started = time.time()
     builder.site_index_of_node = {}
@@ -907,6 +944,8 @@ def write(args, builder, ports, cells):
             added = patch_macro_bypass(builder, cells)
         elif patch == "reset-control":
             added = patch_reset_control(builder, cells)
+        elif patch == "align-gates":
+            added = patch_align_gates(builder, cells)
         else:
             raise CircuitError(f"unknown patch {patch}")
         print(f"circuit: patch {patch} adds {added} scan cells", flush=True)
@@ -986,7 +1025,7 @@ def main():
     parser.add_argument("--description", required=True, help="scan_description.json of the top")
     parser.add_argument("--liberty", nargs="+", required=True, help="the kit's regular-threshold Liberty files")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--patch", default="", help="test points for a coverage study: tck-scan, macro-bypass, reset-control")
+    parser.add_argument("--patch", default="", help="test points for a coverage study: tck-scan, macro-bypass, reset-control, align-gates")
     args = parser.parse_args()
     try:
         if args.level == "top" and not args.top_netlist:

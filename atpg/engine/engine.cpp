@@ -910,6 +910,69 @@ void Engine::finalPasses(bool compact) {
         }
         open.swap(still);
     });
+
+    // A latch whose gate pin is stuck at its closing value never opens and
+    // holds one unknown value for good. The pattern set detects the fault if
+    // it does so with the latch starting at 0 and with it starting at 1; the
+    // later of the two first detections is the pattern by which it has.
+    std::vector<int> shut;
+    std::vector<int> shutLatch;
+    for (int h : open) {
+        const Fault& fault = c.faults[heads[h]];
+        int node = c.sites[fault.site].node;
+        if (c.fanoutStart[node + 1] - c.fanoutStart[node] != 1) continue;
+        int reader = c.fanout[c.fanoutStart[node]];
+        if (!isLatch(c.op[reader])) continue;
+        const int32_t* in = c.faninsOf(reader);
+        int closing = c.op[reader] == OP_LATCH1 ? 0 : 1;
+        if (in[1] != node || in[0] == node || fault.value != closing) continue;
+        shut.push_back(h);
+        shutLatch.push_back(c.aux[reader]);
+    }
+    if (!shut.empty()) {
+        std::vector<int> first[2];
+        std::vector<int> cell[2];
+        for (int value = 0; value < 2; value++) {
+            first[value].assign(shut.size(), -1);
+            cell[value].assign(shut.size(), -1);
+            std::vector<int> pending(shut.size());
+            for (size_t k = 0; k < shut.size(); k++) pending[k] = int(k);
+            blocksOver(order, [&](const std::vector<int>& members) {
+                if (pending.empty()) return;
+                std::vector<const Pattern*> list;
+                for (int p : members) list.push_back(&patterns[p]);
+                machine.simulate(blockOf(list), good);
+                std::vector<FaultTarget> targets;
+                for (int k : pending) {
+                    const Fault& fault = c.faults[heads[shut[k]]];
+                    targets.push_back(FaultTarget{c.sites[fault.site].node, fault.value, shutLatch[k], value});
+                }
+                std::vector<Detection> results;
+                simulateFaults(good, targets, results, simulators, options.threads);
+                std::vector<int> still;
+                for (size_t j = 0; j < pending.size(); j++) {
+                    if (results[j].pattern >= 0) {
+                        first[value][pending[j]] = members[results[j].pattern];
+                        cell[value][pending[j]] = results[j].cell;
+                    } else {
+                        still.push_back(pending[j]);
+                    }
+                }
+                pending.swap(still);
+            });
+        }
+        size_t credited = 0;
+        for (size_t k = 0; k < shut.size(); k++) {
+            if (first[0][k] < 0 || first[1][k] < 0) continue;
+            int value = first[0][k] > first[1][k] ? 0 : 1;
+            finalPattern[shut[k]] = first[value][k];
+            finalCell[shut[k]] = cell[value][k];
+            credited++;
+        }
+        shutClosedLatches = credited;
+        say("final: %zu of %zu collapsed faults that hold a latch shut detected with the latch at 0 and at 1",
+            credited, shut.size());
+    }
     if (mismatchedPatterns) {
         unloadMismatch = true;
         say("error: %zu patterns have an unload that differs from the good machine simulation", mismatchedPatterns);

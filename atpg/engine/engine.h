@@ -21,7 +21,7 @@ struct Options {
     int window = 6;                   // faults offered to each cube
     int attempts = 2;                 // unconfirmed tests before a fault is aborted
     int visits = 3;                   // times a fault may be offered in the deterministic phase
-    int shiftLatches = 0;             // 1: latches that the shift values fix keep that value after the load
+    int shiftLatches = 1;             // 1: latches that the shift values fix keep that value after the load
 };
 
 enum FaultClass : uint8_t {
@@ -102,6 +102,7 @@ private:
     std::vector<uint8_t> shadow;           // per node, macro shadow
     std::vector<int> live;                 // heads still simulated
     std::vector<int> finalPattern, finalCell;
+    size_t shutClosedLatches = 0;       // faults credited by the latch rule of finalPasses
     std::vector<uint8_t> headClass;        // final result ignoring the chain mark
     std::vector<uint8_t> faultClass;
     std::vector<uint8_t> ownStructural;

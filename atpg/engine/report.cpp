@@ -245,7 +245,8 @@ void Engine::writeSummary(bool graded) const {
     else
         std::fprintf(file, "  \"patterns_file\": \"%s\",\n  \"unloads_match\": %s,\n  \"pos_match\": %s,\n",
                      options.patterns.c_str(), unloadMismatch ? "false" : "true", poMismatch ? "false" : "true");
-    if (options.shiftLatches) std::fprintf(file, "  \"shift_latches\": 1,\n");
+    std::fprintf(file, "  \"shift_latches\": %d,\n", options.shiftLatches ? 1 : 0);
+    std::fprintf(file, "  \"shut_latch_faults_detected\": %zu,\n", shutClosedLatches);
     std::fprintf(file, "  \"threads\": %d,\n  \"coverage_percent_note\": \"test coverage = (DT+DC)/(all-TI-UU-RE), "
                        "fault coverage = (DT+DC)/all\",\n", options.threads);
     std::fprintf(file, "  \"faults\": {\n    \"block\": {\"uncollapsed\": %s,\n              \"collapsed\": %s}",

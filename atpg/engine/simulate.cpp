@@ -199,11 +199,15 @@ void Machine::prepare() {
     for (size_t k = 0; k < c.inputs.size(); k++)
         if (c.inputs[k].shiftValue >= 0) shift[k] = wordConst(c.inputs[k].shiftValue);
     for (int k : c.clocks) shift[k] = wordConst(0);
+    // The high phase sees the latches as the low phase left them, so that a
+    // clock gate's enable latch opens the gate that it controls.
     setSources(low.data(), shift, flopState, nullptr);
     evaluate(low.data(), latchStored.data());
+    std::vector<Word> lowStored = latchStored;
+    for (size_t l = 0; l < c.latches.size(); l++) lowStored[l] = low[c.latches[l]];
     for (int k : c.clocks) shift[k] = wordConst(1);
     setSources(high.data(), shift, flopState, nullptr);
-    evaluate(high.data(), latchStored.data());
+    evaluate(high.data(), lowStored.data());
     auto clocked = [&](int node) {
         int a = bitOf(low[node], 0), b = bitOf(high[node], 0);
         return a == 2 || b == 2 || a != b;
@@ -453,7 +457,7 @@ void FaultSimulator::propagateFrom(int node) {
     }
 }
 
-Detection FaultSimulator::run(const GoodBlock& good, int site, int stuck) {
+Detection FaultSimulator::run(const GoodBlock& good, int site, int stuck, int latch, int initial) {
     const Circuit& c = circuit;
     if (tick > 0xF0000000u) resetMarks();
     Detection detection;
@@ -491,6 +495,11 @@ Detection FaultSimulator::run(const GoodBlock& good, int site, int stuck) {
             latchValueFaulty[l] = wordX();
             latchList.push_back(l);
         }
+    if (latch >= 0) {
+        if (latchMark[latch] != latchGeneration) latchList.push_back(latch);
+        latchMark[latch] = latchGeneration;
+        latchValueFaulty[latch] = wordConst(initial);
+    }
 
     for (int f = 0; f < good.frames; f++) {
         int pulse = f == 0 ? -1 : (f - 1) / 3;
@@ -693,7 +702,7 @@ void simulateFaults(const GoodBlock& good, const std::vector<FaultTarget>& targe
             size_t start = next.fetch_add(chunk);
             if (start >= targets.size()) break;
             size_t end = std::min(targets.size(), start + chunk);
-            for (size_t k = start; k < end; k++) results[k] = simulator.run(good, targets[k].node, targets[k].stuck);
+            for (size_t k = start; k < end; k++) results[k] = simulator.run(good, targets[k].node, targets[k].stuck, targets[k].latch, targets[k].initial);
         }
     };
     int count = std::max(1, std::min(threads, int(workers.size())));

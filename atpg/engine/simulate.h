@@ -90,7 +90,8 @@ struct Detection {
 class FaultSimulator {
 public:
     explicit FaultSimulator(const Circuit& circuit);
-    Detection run(const GoodBlock& good, int site, int stuck);
+    // latch >= 0: that latch starts the faulty machine at the given value (a latch whose gate the fault holds shut)
+    Detection run(const GoodBlock& good, int site, int stuck, int latch = -1, int initial = 0);
 
 private:
     uint32_t nextTick();
@@ -138,6 +139,8 @@ private:
 struct FaultTarget {
     int node;
     int stuck;
+    int latch = -1;                    // see FaultSimulator::run
+    int initial = 0;
 };
 void simulateFaults(const GoodBlock& good, const std::vector<FaultTarget>& targets, std::vector<Detection>& results,
                     std::vector<std::unique_ptr<FaultSimulator>>& workers, int threads);

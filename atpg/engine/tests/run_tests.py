@@ -157,6 +157,25 @@ SHIFT_TM_RECORDS = ["constrain scan_en 0", "constrain test_mode 1", "shift scan_
 SHIFT_TM_SCAN = ["w", "o"]
 SHIFT_TM_TEMPLATES = "template multi_core_clk multi core_clk 2 64\nend\n"
 
+# Two latches behind a clock gate that the setup clears (their data is ANDed with the reset, low in the
+# setup). The shift opens the gate, so the latches are clocked in the shift and their setup value is gone
+# after the load. The gate's net stuck at 0 keeps both closed in the setup too, so their words are unknown in
+# the faulty device and the fault must not be DT. One latch's own gate pin stuck at 0 holds that latch at one
+# unknown value, which the patterns detect if they read it as 0 and as 1.
+SETUP = [
+    ("clk", "PI core_clk"), ("se", "PI scan_en"), ("rst", "PI core_rst_n"), ("din", "PI din"),
+    ("w", "DFF @dw @clk -1 -1"), ("dw", "NOT @w"), ("v", "DFF @dv @clk -1 -1"), ("dv", "NOT @v"),
+    ("en", "OR @se @nrst"), ("nrst", "NOT @rst"), ("lat", "LATCH @en @clk 0"), ("gclk", "AND @clk @lat"),
+    ("alg", "BUF @gclk"), ("p1", "BUF @alg"), ("p2", "BUF @alg"),
+    ("wd", "AND @w @rst"), ("al", "LATCH @wd @p1 1"), ("rd", "BUF @al"),
+    ("o", "DFF @do @clk -1 -1"), ("do", "XOR @rd @din"),
+    ("vd", "AND @v @rst"), ("al2", "LATCH @vd @p2 1"), ("rd2", "BUF @al2"),
+    ("o2", "DFF @do2 @clk -1 -1"), ("do2", "XOR @rd2 @din"),
+]
+SETUP_RECORDS = ["constrain scan_en 0", "constrain core_rst_n 1", "shift scan_en 1", "shift core_rst_n 1",
+                 "clock core_clk", "setup scan_en=0 core_rst_n=0 pulse core_clk", "setup scan_en=0 core_rst_n=1"]
+SETUP_SCAN = ["w", "v", "o", "o2"]
+
 LOOP = [("i", "PI core_clk"), ("a", "AND @i @b"), ("b", "NOT @a")]
 
 
@@ -359,16 +378,17 @@ def main():
     # Latches that the shift values fix
     shift = os.path.join(work, "shift.txt")
     ids = write_circuit(shift, "shift", SHIFT, SHIFT_RECORDS, SHIFT_SCAN)
-    status, faults = runner.generate(shift, os.path.join(work, "shift_off"), "--threads", "1")
-    runner.expect_classes("without --shift-latches the latch behind the gate is unknown after the load", faults, ids,
+    status, faults = runner.generate(shift, os.path.join(work, "shift_off"), "--threads", "1", "--shift-latches", "0")
+    runner.expect_classes("with --shift-latches 0 the latch behind the gate is unknown after the load", faults, ids,
                           SHIFT_OFF, default=None)
     shift_outputs = []
     for threads in ("1", "2"):
         out = os.path.join(work, f"shift_on_{threads}")
-        status, faults = runner.generate(shift, out, "--threads", threads, "--shift-latches", "1")
+        status, faults = runner.generate(shift, out, "--threads", threads)
         shift_outputs.append(out)
     runner.check("shift-latches generate exits 0", status == 0)
-    runner.expect_classes("with --shift-latches 1 the latch holds the loaded word", faults, ids, SHIFT_ON, default=None)
+    runner.expect_classes("by default (--shift-latches 1) the latch holds the loaded word", faults, ids, SHIFT_ON,
+                          default=None)
     classes = read_classes(faults)
     wrong = [f"{key} sa{value}" for key, value in SHIFT_NEVER_DT if classes.get(2 * ids[key] + value) == "DT"]
     runner.check("a fault that changes the gate's enable in the shift is never DT", not wrong, ", ".join(wrong))
@@ -379,23 +399,39 @@ def main():
     runner.check("summary records --shift-latches 1", summary.get("shift_latches") == 1)
     shift_patterns = os.path.join(shift_outputs[0], "patterns.txt")
     result = runner.run("faultsim", "--circuit", shift, "--patterns", shift_patterns, "--out",
-                        os.path.join(work, "shift_graded"), "--threads", "1", "--shift-latches", "1")
-    runner.check("faultsim with --shift-latches 1 accepts the patterns", result.returncode == 0, result.stdout[-300:])
+                        os.path.join(work, "shift_graded"), "--threads", "1")
+    runner.check("faultsim accepts the patterns", result.returncode == 0, result.stdout[-300:])
     result = runner.run("faultsim", "--circuit", shift, "--patterns", shift_patterns, "--out",
-                        os.path.join(work, "shift_graded_off"), "--threads", "1")
-    runner.check("faultsim without it rejects their unloads", result.returncode == 1, result.stdout[-300:])
+                        os.path.join(work, "shift_graded_off"), "--threads", "1", "--shift-latches", "0")
+    runner.check("faultsim with --shift-latches 0 rejects their unloads", result.returncode == 1, result.stdout[-300:])
 
     shift_tm = os.path.join(work, "shift_tm.txt")
     ids = write_circuit(shift_tm, "shift_tm", SHIFT_TM, SHIFT_TM_RECORDS, SHIFT_TM_SCAN)
     shift_tm_templates = os.path.join(work, "shift_tm_templates.txt")
     with open(shift_tm_templates, "w") as handle:
         handle.write(SHIFT_TM_TEMPLATES)
-    status, faults = runner.generate(shift_tm, os.path.join(work, "shift_tm"), "--threads", "1", "--shift-latches", "1",
+    status, faults = runner.generate(shift_tm, os.path.join(work, "shift_tm"), "--threads", "1",
                                      "--templates", shift_tm_templates)
     classes = read_classes(faults)
     runner.check("a gate enable stuck closed in the shift leaves the latch unknown, not DT",
                  status == 0 and classes.get(2 * ids["tmb"]) != "DT" and classes.get(2 * ids["rd"]) == "DT",
                  f"tmb sa0 {classes.get(2 * ids['tmb'])}, rd sa0 {classes.get(2 * ids['rd'])}")
+
+    setup = os.path.join(work, "setup.txt")
+    ids = write_circuit(setup, "setup", SETUP, SETUP_RECORDS, SETUP_SCAN)
+    for option in ("1", "0"):
+        status, faults = runner.generate(setup, os.path.join(work, f"setup_{option}"), "--threads", "1",
+                                         "--shift-latches", option, "--templates", shift_tm_templates)
+        classes = read_classes(faults)
+        runner.check(f"two gated latches' gate net stuck closed is not DT on the setup's word (--shift-latches {option})",
+                     status == 0 and classes.get(2 * ids["alg"]) != "DT", f"alg sa0 {classes.get(2 * ids['alg'])}")
+        if option == "1":
+            summary = read_summary(os.path.join(work, "setup_1", "summary.json"))
+            runner.check("one latch's gate pin stuck closed is DT, read as 0 and as 1",
+                         classes.get(2 * ids["p1"]) == "DT" and classes.get(2 * ids["p2"]) == "DT" and
+                         summary.get("shut_latch_faults_detected") == 2,
+                         f"p1 sa0 {classes.get(2 * ids['p1'])}, p2 sa0 {classes.get(2 * ids['p2'])}, "
+                         f"{summary.get('shut_latch_faults_detected')}")
 
     # Hand-worked unloads, then one of them spoiled
     patterns = os.path.join(work, "hand_patterns.txt")
