@@ -1,6 +1,9 @@
 // Generation phases
 #include "engine.h"
 
+#include <functional>
+#include <queue>
+
 #include <algorithm>
 #include <atomic>
 #include <cstdarg>
@@ -973,6 +976,11 @@ void Engine::finalPasses(bool compact) {
         say("final: %zu of %zu collapsed faults that hold a latch shut detected with the latch at 0 and at 1",
             credited, shut.size());
     }
+    if (options.shutGroups) {
+        std::vector<int> rest;
+        for (int h : open) if (finalPattern[h] < 0) rest.push_back(h);
+        shutGroupPass(rest, [&](const std::function<void(const std::vector<int>&)>& visit) { blocksOver(order, visit); });
+    }
     if (mismatchedPatterns) {
         unloadMismatch = true;
         say("error: %zu patterns have an unload that differs from the good machine simulation", mismatchedPatterns);
@@ -986,6 +994,122 @@ void Engine::finalPasses(bool compact) {
     say("final: %zu patterns, %zu collapsed faults detected, %zu of %zu unload bits and %zu of %zu po bits masked, "
         "%.1f s",
         patterns.size(), found, maskedBits, unloadBits, maskedPoBits, poBits, nowSeconds() - lapTime);
+}
+
+// With --shut-groups 1: a fault that holds one or more latches shut (their gate
+// at the closing value whatever the other sources are) leaves each of them
+// at one unknown value for good. If the patterns find it with one of those
+// latches starting at 0 and also at 1, every other one being X, they detect it
+// whatever the latches hold. Up to four latches of each fault are tried.
+void Engine::shutGroupPass(const std::vector<int>& candidates,
+                           const std::function<void(const std::function<void(const std::vector<int>&)>&)>& blocks) {
+    const Circuit& c = circuit;
+    std::vector<Word> known(size_t(c.nodeCount));
+    std::vector<uint32_t> mark(size_t(c.nodeCount), 0);
+    uint32_t tick = 0;
+    std::vector<int> faults;
+    std::vector<std::vector<int>> groups;
+    for (int h : candidates) {
+        const Fault& fault = c.faults[heads[h]];
+        int node = c.sites[fault.site].node;
+        tick++;
+        known[node] = wordConst(fault.value);
+        mark[node] = tick;
+        std::priority_queue<int, std::vector<int>, std::greater<int>> queue;
+        std::vector<int> shut;
+        bool overflow = false;
+        size_t visited = 0;
+        auto push = [&](int from) {
+            for (uint32_t k = c.fanoutStart[from]; k < c.fanoutStart[from + 1]; k++) queue.push(c.fanout[k]);
+        };
+        push(node);
+        int last = -1;
+        while (!queue.empty()) {
+            int m = queue.top();
+            queue.pop();
+            if (m == last) continue;
+            last = m;
+            if (++visited > 4096) { overflow = true; break; }
+            uint8_t op = c.op[m];
+            if (op == OP_DFF || mark[m] == tick) continue;
+            const int32_t* in = c.faninsOf(m);
+            if (isLatch(op)) {
+                int closing = op == OP_LATCH1 ? 0 : 1;
+                if (mark[in[1]] == tick && known[in[1]].one == wordConst(closing).one &&
+                    known[in[1]].zero == wordConst(closing).zero)
+                    shut.push_back(c.aux[m]);
+                continue;
+            }
+            auto get = [&](int id, uint64_t& one, uint64_t& zero) {
+                if (mark[id] == tick) { one = known[id].one; zero = known[id].zero; }
+                else { one = 0; zero = 0; }
+            };
+            Word result;
+            evaluateOp<uint64_t, ALL>(op, in, c.faninCount(m), get, result.one, result.zero);
+            if ((result.one | result.zero) != ALL) continue;
+            known[m] = result;
+            mark[m] = tick;
+            push(m);
+        }
+        if (overflow || shut.empty()) continue;
+        std::sort(shut.begin(), shut.end());
+        faults.push_back(h);
+        groups.push_back(shut);
+    }
+    size_t credited = 0;
+    std::vector<int> pending(faults.size());
+    for (size_t k = 0; k < faults.size(); k++) pending[k] = int(k);
+    for (size_t round = 0; round < 4 && !pending.empty(); round++) {
+        std::vector<int> tried;
+        for (int k : pending) if (round < groups[k].size()) tried.push_back(k);
+        if (tried.empty()) break;
+        std::vector<int> first(2 * tried.size(), -1), cell(2 * tried.size(), -1);
+        std::vector<int> open(2 * tried.size());
+        for (size_t j = 0; j < open.size(); j++) open[j] = int(j);
+        blocks([&](const std::vector<int>& members) {
+            if (open.empty()) return;
+            std::vector<const Pattern*> list;
+            for (int p : members) list.push_back(&patterns[p]);
+            machine.simulate(blockOf(list), good);
+            std::vector<FaultTarget> targets;
+            for (int j : open) {
+                int k = tried[size_t(j / 2)];
+                const Fault& fault = c.faults[heads[faults[size_t(k)]]];
+                targets.push_back(FaultTarget{c.sites[fault.site].node, fault.value, groups[size_t(k)][round], j % 2});
+            }
+            std::vector<Detection> results;
+            simulateFaults(good, targets, results, simulators, options.threads);
+            std::vector<int> still;
+            for (size_t i = 0; i < open.size(); i++) {
+                if (results[i].pattern >= 0) {
+                    first[size_t(open[i])] = members[results[i].pattern];
+                    cell[size_t(open[i])] = results[i].cell;
+                } else {
+                    still.push_back(open[i]);
+                }
+            }
+            open.swap(still);
+        });
+        std::vector<int> next;
+        for (size_t j = 0; j < tried.size(); j++) {
+            int k = tried[j];
+            if (first[2 * j] >= 0 && first[2 * j + 1] >= 0) {
+                size_t pick = first[2 * j] > first[2 * j + 1] ? 2 * j : 2 * j + 1;
+                finalPattern[faults[size_t(k)]] = first[pick];
+                finalCell[faults[size_t(k)]] = cell[pick];
+                credited++;
+            } else {
+                next.push_back(k);
+            }
+        }
+        for (int k : pending) if (round >= groups[size_t(k)].size()) next.push_back(k);
+        std::sort(next.begin(), next.end());
+        next.erase(std::unique(next.begin(), next.end()), next.end());
+        pending.swap(next);
+    }
+    shutGroupFaults = credited;
+    say("final: %zu of %zu collapsed faults that hold latches shut detected with one of them at 0 and at 1",
+        credited, faults.size());
 }
 
 // Final classes in the order of precedence

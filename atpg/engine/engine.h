@@ -1,6 +1,7 @@
 // Pattern generation and fault grading
 #pragma once
 
+#include <functional>
 #include <memory>
 #include <string>
 #include <utility>
@@ -22,6 +23,7 @@ struct Options {
     int attempts = 2;                 // unconfirmed tests before a fault is aborted
     int visits = 3;                   // times a fault may be offered in the deterministic phase
     int shiftLatches = 1;             // 1: latches that the shift values fix keep that value after the load
+    int shutGroups = 0;               // 1: credit faults that hold several latches shut (study)
 };
 
 enum FaultClass : uint8_t {
@@ -73,6 +75,8 @@ private:
     void templatePhase();
     void deterministicPhase();
     void finalPasses(bool compact);
+    void shutGroupPass(const std::vector<int>& candidates,
+                       const std::function<void(const std::function<void(const std::vector<int>&)>&)>& blocks);
     int classify(bool graded);
     void writeFaults() const;
     void writePatterns() const;
@@ -103,6 +107,7 @@ private:
     std::vector<int> live;                 // heads still simulated
     std::vector<int> finalPattern, finalCell;
     size_t shutClosedLatches = 0;       // faults credited by the latch rule of finalPasses
+    size_t shutGroupFaults = 0;         // faults credited by shutGroupPass
     std::vector<uint8_t> headClass;        // final result ignoring the chain mark
     std::vector<uint8_t> faultClass;
     std::vector<uint8_t> ownStructural;

@@ -14,6 +14,7 @@ int usage() {
                  "usage: atpg generate --circuit C --out DIR --threads N --seed S [--templates T]\n"
                  "                     [--backtrack-limit L] [--random-limit B] [--random-stop F]\n"
                  "                     [--window W] [--attempts A] [--visits V] [--shift-latches 0|1]\n"
+                 "                     [--shut-groups 0|1]\n"
                  "       atpg faultsim --circuit C --patterns P --out DIR --threads N [--shift-latches 0|1]\n");
     return 2;
 }
@@ -51,6 +52,7 @@ int main(int argc, char** argv) {
         else if (name == "--attempts") options.attempts = int(number());
         else if (name == "--visits") options.visits = int(number());
         else if (name == "--shift-latches") options.shiftLatches = int(number());
+        else if (name == "--shut-groups") options.shutGroups = int(number());
         else {
             std::fprintf(stderr, "atpg: error: unknown option %s\n", name.c_str());
             return usage();

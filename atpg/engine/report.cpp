@@ -247,6 +247,7 @@ void Engine::writeSummary(bool graded) const {
                      options.patterns.c_str(), unloadMismatch ? "false" : "true", poMismatch ? "false" : "true");
     std::fprintf(file, "  \"shift_latches\": %d,\n", options.shiftLatches ? 1 : 0);
     std::fprintf(file, "  \"shut_latch_faults_detected\": %zu,\n", shutClosedLatches);
+    if (options.shutGroups) std::fprintf(file, "  \"shut_groups\": 1,\n  \"shut_group_faults_detected\": %zu,\n", shutGroupFaults);
     std::fprintf(file, "  \"threads\": %d,\n  \"coverage_percent_note\": \"test coverage = (DT+DC)/(all-TI-UU-RE), "
                        "fault coverage = (DT+DC)/all\",\n", options.threads);
     std::fprintf(file, "  \"faults\": {\n    \"block\": {\"uncollapsed\": %s,\n              \"collapsed\": %s}",

@@ -176,6 +176,17 @@ SETUP_RECORDS = ["constrain scan_en 0", "constrain core_rst_n 1", "shift scan_en
                  "clock core_clk", "setup scan_en=0 core_rst_n=0 pulse core_clk", "setup scan_en=0 core_rst_n=1"]
 SETUP_SCAN = ["w", "v", "o", "o2"]
 
+# Two latches on one clock buffer that always take 0: the buffer stuck at 0 holds both shut, and only a
+# latch holding 1 differs from the good device, so --shut-groups 1 must not credit it.
+ONESIDE = [
+    ("clk", "PI core_clk"), ("se", "PI scan_en"), ("zero", "C0"), ("x", "DFF @dx @clk -1 -1"), ("dx", "NOT @x"),
+    ("g1", "BUF @clk"), ("l1", "LATCH @zero @g1 1"), ("l2", "LATCH @zero @g1 1"),
+    ("r1", "BUF @l1"), ("r2", "BUF @l2"), ("o1", "DFF @d1 @clk -1 -1"), ("d1", "XOR @r1 @x"),
+    ("o2", "DFF @d2 @clk -1 -1"), ("d2", "XOR @r2 @x"),
+]
+ONESIDE_RECORDS = ["constrain scan_en 0", "shift scan_en 1", "clock core_clk", "setup scan_en=0"]
+ONESIDE_SCAN = ["x", "o1", "o2"]
+
 LOOP = [("i", "PI core_clk"), ("a", "AND @i @b"), ("b", "NOT @a")]
 
 
@@ -432,6 +443,21 @@ def main():
                          summary.get("shut_latch_faults_detected") == 2,
                          f"p1 sa0 {classes.get(2 * ids['p1'])}, p2 sa0 {classes.get(2 * ids['p2'])}, "
                          f"{summary.get('shut_latch_faults_detected')}")
+
+    status, faults = runner.generate(setup, os.path.join(work, "setup_groups"), "--threads", "1",
+                                     "--templates", shift_tm_templates, "--shut-groups", "1")
+    classes = read_classes(faults)
+    summary = read_summary(os.path.join(work, "setup_groups", "summary.json"))
+    runner.check("with --shut-groups 1 the gate net that holds two latches shut is DT, read as 0 and as 1",
+                 status == 0 and classes.get(2 * ids["alg"]) == "DT" and summary.get("shut_group_faults_detected", 0) >= 1,
+                 f"alg sa0 {classes.get(2 * ids['alg'])}, {summary.get('shut_group_faults_detected')}")
+    oneside = os.path.join(work, "oneside.txt")
+    ids = write_circuit(oneside, "oneside", ONESIDE, ONESIDE_RECORDS, ONESIDE_SCAN)
+    status, faults = runner.generate(oneside, os.path.join(work, "oneside"), "--threads", "1", "--shut-groups", "1")
+    classes = read_classes(faults)
+    runner.check("--shut-groups 1 does not credit latches held shut that only a 1 would show",
+                 status == 0 and classes.get(2 * ids["g1"]) != "DT" and classes.get(2 * ids["r1"] + 1) == "DT",
+                 f"g1 sa0 {classes.get(2 * ids['g1'])}, r1 sa1 {classes.get(2 * ids['r1'] + 1)}")
 
     # Hand-worked unloads, then one of them spoiled
     patterns = os.path.join(work, "hand_patterns.txt")
