@@ -1479,12 +1479,15 @@ check-atpg-small: $(ATPG_ENGINE)
 	python3 tests/atpg/run_small.py --engine $(ATPG_ENGINE) --out $(ATPG)/small_negative --negative
 
 # Coverage studies of test points on patched copies of the top's circuit
-# (tck-scan, macro-bypass, align-gates, reset-control; see atpg/circuit.py).
-# The patterns of a patched circuit are not release 1.3's and no simulation
-# checks them; each study writes a folder of its own.
+# (tck-scan, macro-bypass, align-gates, reset-control; see atpg/circuit.py),
+# with generator options of a study (ATPG_STUDY_OPTIONS, such as
+# --shut-groups 1). The patterns of a study are not release 1.3's and no
+# simulation checks them; each study writes a folder of its own.
 .PHONY: atpg-study
 comma := ,
-ATPG_STUDY_PATCH := tck-scan,align-gates
+ATPG_STUDY_PATCH   := tck-scan,align-gates,macro-bypass
+ATPG_STUDY_OPTIONS := --shut-groups 1
+ATPG_STUDY_NAME     = $(or $(subst $(comma),_,$(ATPG_STUDY_PATCH)),none)$(if $(ATPG_STUDY_OPTIONS),_options)
 atpg-study: $(ATPG_DESCRIPTION) $(ATPG_ENGINE)
 	python3 atpg/run_atpg.py --level top --top-netlist $(ECO_TOP_ROUTE)/rfdac_top.v $(atpg_inputs) \
-		--patch $(ATPG_STUDY_PATCH) --out $(ATPG)/study/$(subst $(comma),_,$(ATPG_STUDY_PATCH))
+		--patch "$(ATPG_STUDY_PATCH)" --engine-options "$(ATPG_STUDY_OPTIONS)" --out $(ATPG)/study/$(ATPG_STUDY_NAME)
