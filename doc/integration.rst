@@ -1103,34 +1103,35 @@ Every capture keeps the scan protocol: ``test_mode`` at 1, ``scan_en`` at 0,
 and ``reset_2`` a reset is held low through the capture, under the tester's
 rule; every other capture has the resets high, and ``reset_3`` is the
 protocol's reset between patterns placed between a load and its unload. Without the reset
-patterns the partition's own run reaches 96.56% test coverage instead of
-98.28%.
+patterns the partition's own run reached 96.56% test coverage instead of
+98.28% (r018's generator).
 
 A scan-out or output bit that the generator cannot predict is an ``X`` and
 must not be compared. The unknown values come from the macros, whose
 content the shift leaves unknown, the first stages of the synchronizers, and
-the flops that they reach. Shorter chains are padded with ``X`` at the end
+the flops that they reach. The alignment entries take the word that the
+last shift cycle writes, since the scan enable opens their clock gates. Shorter chains are padded with ``X`` at the end
 of their scan-out data.
 
-.. list-table:: Pattern set of release 1.3 (r018)
+.. list-table:: Pattern set of release 1.3 (r019)
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Figure
    * - patterns
-     - 2,422: 1,641 single capture on ``core_clk``, 68 on ``pclk``, 427
-       with two pulses (3 of them on ``pclk``), 197 macro patterns with
+     - 2,225: 1,652 single capture on ``core_clk``, 67 on ``pclk``, 242
+       with two pulses (3 of them on ``pclk``), 175 macro patterns with
        three pulses, 89 reset patterns
    * - masked unload bits
-     - 978,776 of 88,109,938 (1.1%)
+     - 583,504 of 80,943,275 (0.7%)
    * - masked output bits
-     - 12,619 of 1,957,387
+     - 10,208 of 1,792,104
    * - tester cycles and test time at 100 MHz
-     - 2,638,413 cycles (2,632,464 of them shift cycles), 26.4 ms
+     - 2,423,848 cycles (2,418,522 of them shift cycles), 24.2 ms
    * - generation
-     - 55 s for the generator's core on 8 threads, 3.2 minutes with the
-       circuit file and the STIL file
+     - 56 s for the generator's core on 8 threads (peak 1.5 GB), 2.8 minutes
+       with the circuit file and the STIL file
 
 There are no transition-fault (at-speed) patterns, because capture runs at
 the tester rate of 100 MHz (specification, section Test). The memories'
@@ -1147,7 +1148,7 @@ over all faults less the tied, unused and redundant ones; fault coverage
 counts them over all faults. The figures are for uncollapsed faults; the
 fault report also gives them after equivalence collapsing.
 
-.. list-table:: Stuck-at coverage of release 1.2's layouts (r018)
+.. list-table:: Stuck-at coverage of release 1.2's layouts (r019)
    :header-rows: 1
    :widths: 22 14 16 16 16 16
 
@@ -1159,33 +1160,36 @@ fault report also gives them after equivalence collapsing.
      - Collapsed test coverage
    * - whole block
      - 2,370,264
-     - 2,250,581
-     - 98.15%
-     - 94.95%
-     - 97.98%
+     - 2,249,706
+     - 98.11%
+     - 94.91%
+     - 97.96%
    * - the eight partitions
      - 2,220,672
-     - 2,115,445
+     - 2,115,480
      - 98.29%
      - 95.26%
      - 98.14%
    * - the top's own logic
      - 149,592
-     - 135,136
-     - 96.02%
-     - 90.34%
-     - 95.14%
+     - 134,226
+     - 95.37%
+     - 89.73%
+     - 94.78%
 
 The detected faults include those that the chain test detects by
 implication (389,275 in the block): the scan inputs, the scan flops'
 outputs, the buffers, inverters and lockup latches between them, the scan
 flops' clock pins and the clock tree above them, and the scan enable pins of
-the scan flops and of the clock gates in front of them stuck at 0. The
+the scan flops and of the clock gates in front of them stuck at 0. A latch
+whose gate pin is stuck shut keeps one unknown value; such a fault counts
+as detected when patterns see it with the latch at 0 and at 1 (4,132
+collapsed classes, the alignment entries' gate pins). The
 redundant faults (76,740) are proved untestable with every
 input and state free; most sit on cells whose inputs synthesis tied to one
 net, such as ``A2`` and ``A3`` of an ``AO32``.
 
-.. list-table:: Undetected faults of partition u_ch0 and of the top's own logic (r018)
+.. list-table:: Undetected faults of partition u_ch0 and of the top's own logic (r019)
    :header-rows: 1
    :widths: 28 14 14 44
 
@@ -1200,30 +1204,47 @@ net, such as ``A2`` and ``A3`` of an ``AO32``.
        ``u_regs``, which only a functional write and read of a macro reach
    * - blocked
      - 1,321
-     - 1,092
-     - no single-capture test exists with the alignment latches and macros
-       unknown (``u_lut``, ``u_regs``, the alignment arrays' clock gates)
+     - 1,981
+     - no single-capture test exists with the macros unknown (``u_lut``,
+       ``u_regs``); at the top, faults that hold alignment entries shut
+       or act only in the shift (the arrays' clock gates)
    * - in the ``tck`` domain
      - 0
      - 4,444
      - the TAP, which stands in Test-Logic-Reset in every pattern
    * - aborted
-     - 144
-     - 68
+     - 140
+     - 89
      - the search gave no verdict within 256 backtracks
    * - tied and unused
      - 32
      - 240
      - held by ``test_mode`` or a tie cell, or driving nothing
 
-The top's own logic misses 98%. Its largest class is
-the TAP's: ``tck`` stands still in every pattern, so its 4,444 faults stay
-undetected. Two fixes were fault-simulated. Taking the TAP's 160 flops into
-a chain with ``tck`` as a capture clock (a test point, on a patched copy of
-the netlist) raises the top's test coverage to 99.13% and the block's to
-98.34%. A TAP pattern through the test setup, fault-simulated with ``tck``
+The top's own logic misses 98%. Its largest class is the TAP's: ``tck``
+stands still in every pattern, so its 4,444 faults (3.0% of the top's)
+stay undetected. Taking the TAP's 160 flops into a chain with ``tck`` as a
+capture clock (a test point, fault-simulated on a patched copy of the
+netlist) raises the top's test coverage to 98.48% and the block's to
+98.30%. A TAP pattern through the test setup, fault-simulated with ``tck``
 pulsing, would test the same faults without a design change; the generator
 does not yet simulate one.
+
+The top's blocked faults (1,981, 1.3%) sit mostly at the alignment arrays
+(1,721): about 1,190 hold a 32-bit entry shut (the gated clock buffers,
+the clock gates' outputs and clock pins stuck at 0); 128 are the entry
+gates' ``SE`` pins and about 90 the buffers of their scan enable stuck at
+0, which act only in the shift; 128 are the gates' clock pins stuck at 1;
+and 124 the reset terms of the gates' enables, which only a reset capture
+reaches while the reset also clears the delay that a read would need. The rest are in the reset synchronizers (156), the MBIST
+controller (45) and the configuration bridge (22). Two fixes were
+fault-simulated. Crediting a fault that holds several latches shut when
+the patterns see one of them at 0 and at 1 (the generator's
+``--shut-groups 1``, not used for the release) takes the class to 789 and
+the top to 96.26%; a test point at the entry gates, a scan flop of each
+channel ORed into their scan enable and a scan flop that captures the
+parity of their enables (16 flops), detects 197 more, and with both the top
+reaches 96.40%. With the TAP's test point as well it reaches 99.37%.
 
 The partitions meet the plan, but their largest class, the macros' shadow
 (3,121 faults in each, 1.1%), would need a test point: a registered bypass
@@ -1231,17 +1252,14 @@ of each macro in test mode, where a scan flop per read data bit captures the
 write data and drives the read data, and one scan flop captures the parity
 of the address, enable and write pins (2,112 scan flops in all). On a
 patched copy of the netlist it raises each partition to 99.83% and the
-block to 99.60%.
+block to 99.56%; with the three test points and ``--shut-groups 1`` the
+block reaches 99.81% and the top 99.49% (r019, section Test points and
+generator studies).
 
-Of the top's blocked faults (1,092, 0.73% of its faults), 832 sit at the
-alignment arrays: 256 on the entry gates' scan enable stuck at 0 and clock
-stuck at 1, which leave an entry holding an unknown word rather than a wrong
-one, and
-about 50 a channel on the read select, whose tests need a known latch word
-that the search does not model. The rest are in the MBIST controller (45)
-and the synchronizers of ``trst_n`` (36) and elsewhere. Eight times as many
-alignment patterns left the count unchanged. No test point for this class
-was fault-simulated.
+Release 1.3's first patterns (r018) counted faults that keep an alignment
+entry closed as detected on the word that the setup wrote, which the faulty
+device never takes, and gave 98.15%, 98.29% and 96.02%; the generator was
+corrected before this set was made (r019).
 
 Checks of the patterns
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1543,7 +1561,8 @@ What is open
 Both levels pass sign-off with the release bars in release 1.1 (run record
 r014) and in release 1.2 (r015), every check of the project's own passes at
 both releases, both were rebuilt from an empty build folder in one run
-(r016), release 1.3 adds the stuck-at patterns for release 1.2 (r018), and
+(r016), release 1.3 adds the stuck-at patterns for release 1.2, and all
+three were built from an empty build folder in one run (r019), and
 ``signoff/pending`` lists nothing. The items below are what you should know of.
 
 .. list-table:: Known misses and weaknesses
@@ -1557,18 +1576,23 @@ both releases, both were rebuilt from an empty build folder in one run
      - +6.2 ps in sign-off, the thinnest margin over all modes and corners
      - r014
    * - stuck-at coverage of the top's own logic
-     - 96.02% test coverage against 98%. ``tck`` stands still in every
-       pattern, so the TAP's 4,444 faults stay undetected; a TAP pattern
-       through the test setup is not simulated by the generator. 1,092
-       faults, most at the alignment arrays' clock gates, stay blocked.
-     - section Scan, r018
+     - 95.37% test coverage against 98%. ``tck`` stands still in every
+       pattern, so the TAP's 4,444 faults stay undetected (a TAP test point
+       gives 98.48%); a TAP pattern through the test setup is not simulated
+       by the generator. 1,981 faults, most of them holding alignment
+       entries shut or acting only in the shift, stay blocked. The block
+       meets 98% by 0.11 points.
+     - section Scan, r019
    * - chain test and reset patterns
      - The chain test's faults count as detected by implication and are
        not fault-simulated; a 0011 flush can miss a scan enable pin stuck
        at 0 for some held input values (the generator's self-test). The
        reset patterns hold a reset low through one capture under the
-       tester's rule; without them a partition reaches 96.56%.
-     - section Scan, r018
+       tester's rule; without them a partition reached 96.56% with r018's
+       generator. The shift is not fault-simulated: a scan enable pin stuck
+       at 0 at a latch's clock gate, which leaves the latch with its old
+       word through a load, is never detected.
+     - section Scan, r018, r019
    * - reset paths in test mode
      - The reset paths through the synchronizers' bypass are timed in no
        mode. The tester's rule (section Resets in test mode) keeps them out

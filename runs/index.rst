@@ -202,12 +202,29 @@ given only once a run reaches global and detailed routing.
      - 7f1dacd
      - release 1.3: stuck-at patterns for release 1.2's layouts, 2,422
        patterns through the 36 chains; test coverage 98.15% (block), 98.29%
-       (partitions), 96.02% (top's own logic, missed: the TAP); every pattern
+       (partitions), 96.02% (top's own logic, missed: the TAP), overstated
+       by a generator fault that r019 corrects; every pattern
        simulated on the routed netlists with no mismatch; release 1.2's ECO
        stages rebuilt and both ECO configurations SIGNOFF PASS
      - +38.5 (partition 1.2); 0 at the latches (top)
      - 0, 0
      - +25.1 (partition 1.2); +6.2 (top)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2
+   * - :doc:`r019_release13_from_empty`
+     - both
+     - 914c876
+     - the generator's shift analysis corrected (r018's coverage was
+       overstated); releases 1.1, 1.2 and 1.3 from an empty build, SIGNOFF
+       PASS of all four configurations with the release bars, every project
+       check passed, ``make atpg`` and ``make check-atpg`` among them; 2,225
+       patterns, test coverage 98.11% (block), 98.29% (partitions), 95.37%
+       (top's own logic, missed: the TAP and 1,981 blocked); test-point and
+       generator studies
+     - +38.6 (partition 1.1), +38.5 (1.2); 0 at the latches (top)
+     - 0, 0
+     - +25.3 (partition 1.1), +25.1 (1.2); +6.2 (top)
      - 0
      - 0
      - dies 13,034 and 160,164 um2

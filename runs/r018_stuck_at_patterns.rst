@@ -1,6 +1,18 @@
 r018: stuck-at patterns for release 1.2, release 1.3
 ====================================================
 
+.. note::
+
+   Later finding (r019): the generator of this run kept the setup's word in
+   the alignment arrays' entries after the load, because its analysis of
+   the shift missed the latches behind clock gates. A fault that keeps an
+   entry closed, such as its gate pin stuck at 0, was counted as detected on
+   that word, which the faulty device never takes, so the coverage figures
+   below are overstated. The corrected generator (914c876) gives, on this
+   run's netlists, 98.11% for the whole block, 98.29% over the eight
+   partitions and 95.37% for the top's own logic; r019 holds release 1.3's
+   figures.
+
 Release 1.2's scan description, scan shift and capture simulations and
 MBIST replay passed, but a tester had only the scan description and one
 hand-built pattern, and no fault coverage figure existed. Release 1.3 adds

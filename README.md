@@ -65,7 +65,8 @@ beside the routing and netlist checks and passed on f2e0bb2 in 31.0
 minutes (37.5 minutes on 694881f, with the run of r016 sharing the
 machine, 36 minutes on 8ec72ba beside the run of r017, and 40 minutes on 7f1dacd,
 with release 1.3's generator tests and the partition's patterns and their
-checks, beside the run of r018, and 31 minutes on 059e89f alone).
+checks, beside the run of r018, 31 minutes on 059e89f alone, and 34
+minutes on 0c4072e, with the corrected generator, beside the run of r019).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
@@ -97,28 +98,35 @@ every recorded figure equal (r017, 159 minutes).
 ## Release 1.3
 
 Release 1.3 adds stuck-at scan patterns for release 1.2's layouts, whose
-RTL, constraints, layouts and sign-off runs stay as they are (run record
-r018). The project's own pattern generator (`atpg/`, with its core in C++)
-reads the routed netlists of the top and its eight partitions flat with
-release 1.2's scan description, and writes 2,422 patterns for the top's 36
-chains in STIL, with a fault report. `make atpg` builds them, `make
-check-atpg` simulates every pattern on the routed netlists with its load
-forced into the flops and a sample of 32 shifted through the ports, plants
-faults in copies of the netlists and runs the generator's self-test, and
-`make handoff-eco` adds the STIL file and the fault report to release 1.2's
-views. `make signoff` runs both after release 1.2's checks.
+RTL, constraints, layouts and sign-off runs stay as they are. The project's
+own pattern generator (`atpg/`, with its core in C++) reads the routed
+netlists of the top and its eight partitions flat with release 1.2's scan
+description, and writes 2,225 patterns for the top's 36 chains in STIL,
+with a fault report. `make atpg` builds them, `make check-atpg` simulates
+every pattern on the routed netlists with its load forced into the flops
+and a sample of 32 shifted through the ports, plants faults in copies of
+the netlists and runs the generator's self-test, and `make handoff-eco`
+adds the STIL file and the fault report to release 1.2's views. `make
+signoff` runs both after release 1.2's checks.
 
 | figure | whole block | the eight partitions | top's own logic |
 |---|---|---|---|
 | faults (uncollapsed) | 2,370,264 | 2,220,672 | 149,592 |
-| test coverage | 98.15% | 98.29% (each 98.28% to 98.30%) | 96.02% |
-| fault coverage | 94.95% | 95.26% | 90.34% |
-| test coverage, collapsed faults | 97.98% | 98.14% | 95.14% |
+| test coverage | 98.11% | 98.29% (each 98.29% to 98.30%) | 95.37% |
+| fault coverage | 94.91% | 95.26% | 89.73% |
+| test coverage, collapsed faults | 97.96% | 98.14% | 94.78% |
 
 The top's own logic misses 98% because the TAP (4,444 faults) stands
-still in every pattern; the integration notes (section Scan, Stuck-at
-patterns) give the classes and the fixes that were fault-simulated.
-Release 1.3 is commit 7f1dacd with the records that follow it.
+still in every pattern, and 1,981 faults at the alignment arrays and the
+reset synchronizers stay blocked; the integration notes (section Scan,
+Stuck-at patterns) give the classes and the fixes that were
+fault-simulated. Release 1.3 is commit 914c876, built with releases 1.1 and
+1.2 from an empty build folder by one `make signoff
+SIGNOFF_RUN_FLAGS=--release` (run record r019), with the records that
+follow it. Its first patterns (r018, on 7f1dacd) overstated the coverage
+(98.15%, 98.29% and 96.02%): the generator counted faults that keep an
+alignment entry closed as detected on a word that the faulty device never
+takes; r019 gives the correction.
 
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
@@ -165,11 +173,11 @@ from a report, a review or a failing test, given in its commit message.
 | March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | 8a90f8f, r014 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; both releases rebuilt from an empty build folder by one `make signoff` with the same figures; release 1.2's again with release 1.3's checks | 8a90f8f, r014; 10109b9, r015; b1a0057, r016; 8ec72ba, r017; 7f1dacd, r018 |
-| stuck-at test coverage, whole block | at least 98% | 98.15% (94.95% fault coverage; 97.98% over collapsed faults) | 7f1dacd, r018 |
-| stuck-at test coverage, partitions | at least 98% | 98.29% over the eight, each 98.28% to 98.30% (95.26% fault coverage; 98.14% over collapsed faults) | 7f1dacd, r018 |
-| stuck-at test coverage, top's own logic | at least 98% | 96.02% (90.34% fault coverage); missed, the TAP's 4,444 faults are not tested | 7f1dacd, r018 |
-| stuck-at patterns on the routed netlists | no mismatch, masked bits aside | every pattern forced and 32 shifted through the ports: no mismatch | 7f1dacd, r018 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; the releases rebuilt from an empty build folder by one `make signoff` with the same figures, the last time with release 1.3's patterns and checks | 8a90f8f, r014; 10109b9, r015; b1a0057, r016; 8ec72ba, r017; 914c876, r019 |
+| stuck-at test coverage, whole block | at least 98% | 98.11% (94.91% fault coverage; 97.96% over collapsed faults) | 914c876, r019 |
+| stuck-at test coverage, partitions | at least 98% | 98.29% over the eight, each 98.29% to 98.30% (95.26% fault coverage; 98.14% over collapsed faults) | 914c876, r019 |
+| stuck-at test coverage, top's own logic | at least 98% | 95.37% (89.73% fault coverage); missed, the TAP's 4,444 faults are not tested and 1,981 are blocked | 914c876, r019 |
+| stuck-at patterns on the routed netlists | no mismatch, masked bits aside | every pattern forced and 32 shifted through the ports: no mismatch | 914c876, r019 |
 | release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized (10109b9, r015); at the top every frozen item unchanged against release 1.1's routed layout, the wires of M1 to M9 among them, 0 cells added, removed, resized or moved and 0 nets rerouted (sign-off) | 10109b9, r015; 8ec72ba, r017 |
 
 ## What stays open
@@ -184,16 +192,11 @@ integrator):
   func bounds, not timed. The simulations run without cell delays: the scan
   capture run follows the rule for `core_rst_n` with `core_clk`, and the
   stuck-at patterns' serial run for all three resets through the test setup
-  (r018).
+  (r019).
 - The configuration path's witness runs on one clock pattern of the
   interface (`pclk` at its fastest); the proofs cover every phase.
 - Sign-off's DRC runs its deck on a sample of windows that it chooses: 36
   of the partition's 153 and 332 of the top's 1,656 (r013, the same in r014).
-- Release 1.3 was not built by one `make signoff SIGNOFF_RUN_FLAGS=--release`
-  from an empty build folder. Its run (r018) started from r017's build of
-  release 1.1, rebuilt release 1.2's ECO stages with the same layouts, and
-  ran release 1.2's sign-off and checks by `make signoff-eco`, with the
-  pattern checks run beside it as the commands of `make check-atpg`.
 - Sign-off refuses `--record` with `--release` in one run, so the figures
   that the release run compares were recorded by a `make signoff` of its
   own, from an empty build on the parent commit (r014).
@@ -201,12 +204,18 @@ integrator):
   which `make signoff` runs.
 - The top's hold margin is +6.2 ps in sign-off, the thinnest over all
   modes and corners (r014).
-- The stuck-at test coverage of the top's own logic is 96.02% against
-  98%: `tck` stands still in every pattern, so the TAP's 4,444 faults stay
-  undetected. Taking the TAP's flops into a chain with `tck` as a capture
-  clock raised it to 99.13% on a patched copy of the netlist; a
+- The stuck-at test coverage of the top's own logic is 95.37% against
+  98% (r019): `tck` stands still in every pattern, so the TAP's 4,444
+  faults stay undetected. Taking the TAP's flops into a chain with `tck` as
+  a capture clock raised it to 98.48% on a patched copy of the netlist; a
   fault-simulated TAP pattern through the test setup would do it without a
-  design change, and the generator does not simulate one yet.
+  design change, and the generator does not simulate one yet. The top's
+  1,981 blocked faults (1.3%) mostly hold an alignment entry shut or act
+  only in the shift; crediting a fault that holds several latches shut when
+  the patterns see one of them at 0 and at 1 (`--shut-groups 1`, a study
+  option) and a 16-flop test point at the entry gates take the top to
+  96.40%, and with the TAP's test point to 99.37%. The whole block meets
+  98% by 0.11 points.
 - The stuck-at patterns include 89 reset patterns that hold `core_rst_n`
   or `presetn` low through a capture, under the tester's rule for resets in
   test mode; without them the partition's own run reaches 96.56% instead
@@ -215,10 +224,11 @@ integrator):
   implication and are not fault-simulated. The self-test's exhaustive
   analysis found that a 0011 flush can miss a scan enable pin stuck at 0
   for some held input values, so that part of the implication is not a
-  proof. The alignment latches' contents are unknown to the generator's
-  search, so their faults are found by simulated patterns only, and 1,092
-  faults of the top's own logic stay blocked (0.73%); no test point for
-  them was fault-simulated. The lockup latches that end the partitions'
+  proof. The shift is not fault-simulated, so a scan enable pin stuck at 0
+  at an alignment entry's clock gate, which leaves the entry with its old
+  word through a load, is never detected. The alignment latches' contents
+  are unknown to the generator's search, so their faults are found by
+  simulated patterns only. The lockup latches that end the partitions'
   chains are left out of the chain test's implication, so their clock pin
   faults (about 40) count as blocked or aborted. No transition-fault
   patterns exist, since capture runs at 100 MHz.
@@ -255,6 +265,7 @@ The tools and which one runs each step are described in `tools/README.rst`.
 | `make check-bridge-mutant` | the proofs on the configuration path: the invariants under which top mutant 21 acts as the design, and the core reset's bound of three `pclk` edges |
 | `make pictures pictures-routed` | layout pictures of the placed and routed levels |
 | `make atpg check-atpg` | release 1.3: the stuck-at patterns of the whole block in STIL with the fault report (`build/atpg/top`), and their checks on the routed netlists; `make atpg-partition check-atpg-partition` does the same for one partition through its own four chains, as CI does |
+| `make atpg-study` | a coverage study of the top's patterns on a patched copy of the circuit, with the test points that `ATPG_STUDY_PATCH` names and the generator options of `ATPG_STUDY_OPTIONS` (`--shut-groups 1`); its patterns are not the release's and no simulation checks them |
 | `make eco` | release 1.2: the functional ECO on release 1.1's routed partition, its views, and the top timed again on them with its GDS merged |
 | `make signoff-eco` | release 1.2: both ECO sign-off runs, the project's checks on the ECO layouts (`make check-eco`) and the models against flat timing (`make check-models-eco`, which builds `make handoff-eco` first) |
 
