@@ -123,7 +123,10 @@ Stuck-at patterns) give the classes and the fixes that were
 fault-simulated. Release 1.3 is commit 914c876, built with releases 1.1 and
 1.2 from an empty build folder by one `make signoff
 SIGNOFF_RUN_FLAGS=--release` (run record r019), with the records that
-follow it. Its first patterns (r018, on 7f1dacd) overstated the coverage
+follow it. The commits after it add the generator's study option
+`--shut-groups`, off by default (with it off the release's pattern file
+and fault list come out unchanged), `make atpg-study` and documents. Its
+first patterns (r018, on 7f1dacd) overstated the coverage
 (98.15%, 98.29% and 96.02%): the generator counted faults that keep an
 alignment entry closed as detected on a word that the faulty device never
 takes; r019 gives the correction.
