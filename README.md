@@ -66,7 +66,8 @@ minutes (37.5 minutes on 694881f, with the run of r016 sharing the
 machine, 36 minutes on 8ec72ba beside the run of r017, and 40 minutes on 7f1dacd,
 with release 1.3's generator tests and the partition's patterns and their
 checks, beside the run of r018, 31 minutes on 059e89f alone, and 34
-minutes on 0c4072e, with the corrected generator, beside the run of r019).
+minutes on 0c4072e, with the corrected generator, beside the run of r019,
+and 28 minutes on 10d5de9 alone).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
