@@ -677,7 +677,7 @@ equivalence-top: $(EQUIV_TOP_NETLIST)
 # The proofs, the MBIST and scan capture runs on the routed netlists and the
 # hand-off views close CI, after the flow has routed both levels.
 ci-checks: equivalence check-mbist check-placement-top check-bridge-mutant check-scan-capture handoff check-handoff-negative \
-	ci-eco check-atpg-partition
+	ci-eco check-atpg-partition eco-bench-negative
 
 # Proof that top mutant 21 is equivalent in the interface's use
 # Sign-off's mutants check leaves top mutant 21 (the bridge's outstanding_q
@@ -1022,7 +1022,7 @@ ECO_CHANNEL_RUNS  ?= +test=workload,+test=reset,+test=config,+test=table,+test=b
 	+test=bist_stuck +stuck_ram=u_ram_b2 +stuck_bit=5,+test=overload,+test=rounding,+test=mute,+test=mute_reset
 ECO_TOP_RUNS      ?= +test=workload,+test=reset_core,+test=reset_apb,+test=reset_tap,+test=bridge,+test=mapdelay,\
 	+test=mbist,+test=mbist_fault +stuck_ram=u_ch5.u_lut.u_ram_a1 +stuck_bit=3,+test=tap,\
-	+test=mbist_fault +stuck_ram=u_lut.u_ram +stuck_bit=30,+test=mute
+	+test=mbist_fault +stuck_ram=u_lut.u_ram +stuck_bit=30,+test=mute,+test=reset_apb_held
 ECO_KIT_SEQUENTIAL = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
 
 bench_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
@@ -1071,13 +1071,34 @@ $(ECO_BENCH)/rfdac_top/passed: $(ECO_SOURCE)/patches.txt
 	@$(call eco_bench,$(@D),rfdac_top_tb,$(ECO_TOP_RUNS))
 	touch $@
 
-# Release 1.2 layout
-# The functional ECO starts from release 1.1's routed databases. The patched
-# partition is synthesized as the released one is, its changed cones are
-# copied into the routed partition, and the partition gets the post-route
-# repair, its GDS and its views. The top keeps its own database, is timed
-# again on the new views, and its GDS is merged with the new partition's.
-.PHONY: picture-eco eco eco-synth-channel eco-patch-channel eco-channel-views eco-time-top signoff-eco handoff-eco
+# The held-access run on the bank without release 1.4's mend
+# The patched copy with release 1.1's rfdac_apb_regs.v, where a CFG_DATA
+# access that a host holds through presetn is never answered: the run must
+# fail, and on the hang.
+.PHONY: eco-bench-negative
+
+ECO_NEGATIVE := $(BUILD)/eco/bench_negative
+
+eco-bench-negative: $(ECO_SOURCE)/patches.txt
+	rm -rf $(ECO_NEGATIVE)
+	mkdir -p $(ECO_NEGATIVE)/run
+	cp -r $(ECO_SOURCE) $(ECO_NEGATIVE)/source
+	cp rtl/rfdac_apb_regs.v $(ECO_NEGATIVE)/source/rtl/rfdac_apb_regs.v
+	! cmp -s rtl/rfdac_apb_regs.v $(ECO_SOURCE)/rtl/rfdac_apb_regs.v
+	@$(MAKE) --no-print-directory ECO_BENCH=$(ECO_NEGATIVE)/run ECO_BENCH_SOURCE=$(ECO_NEGATIVE)/source \
+		ECO_TOP_RUNS=+test=reset_apb_held $(ECO_NEGATIVE)/run/rfdac_top/passed -o $(ECO_SOURCE)/patches.txt \
+		> $(ECO_NEGATIVE)/run.log 2>&1 && { echo "eco-bench-negative: the run passed without the mend"; exit 1; } || true
+	grep -q 'the transfer was still open' $(ECO_NEGATIVE)/run/rfdac_top/run0.log
+	@echo "eco-bench-negative: without the mend the held-access run fails on the open transfer, as it must"
+
+# ECO layouts of releases 1.2 and 1.4
+# The functional ECO starts from release 1.1's routed databases. Each
+# patched level is synthesized as the released one is, its changed cones are
+# copied into its routed database, and it gets the post-route repair with
+# every released cell held, and its GDS. The partition then gets its views,
+# and the top is timed on them and merged with the new partition's GDS.
+.PHONY: picture-eco eco eco-synth-channel eco-patch-channel eco-channel-views eco-synth-top eco-patch-top \
+	signoff-eco handoff-eco
 
 ECO                := $(BUILD)/eco
 ECO_CHANNEL        := $(ECO)/rfdac_channel
@@ -1160,24 +1181,54 @@ $(ECO_CHANNEL_VIEWS)/rfdac_channel_%.lib: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def
 	$(call layout,flow/top/block_views.tcl,$(ECO_CHANNEL_VIEWS)/rfdac_channel_$*.log)
 	$(call VIEW_RESET_ARCS,$@,core_rst_n)
 
-# Time the top on the new views and merge its GDS
-# The top's database, netlist and parasitics are copied unchanged. The copy
-# of the DEF is compared with release 1.1's here byte for byte; sign-off's
-# frozen check compares it item by item with release 1.1's DEF read into a
-# database of its own ($(ECO_TOP_START) below).
-eco-time-top: $(ECO_TOP_ROUTE)/rfdac_top.gds
+# Synthesize the patched top
+# As the released top, with the partition a black box timed by the placed
+# partition's slow view, so that the two netlists differ by the patch alone.
+ECO_TOP       := $(ECO)/rfdac_top
+ECO_TOP_SYNTH := $(ECO_TOP)/synth
+ECO_TOP_EDIT  := $(ECO_TOP)/edit
 
+eco-synth-top: $(ECO_TOP_SYNTH)/rfdac_top.v
+
+$(ECO_TOP_SYNTH)/rfdac_top.v: $(ECO_SOURCE)/patches.txt $(CHANNEL_LIB) constraints/rfdac_top_func.sdc \
+	tools/synth.tcl tools/tools.mk
+	$(call synthesize,rfdac_top,$(addprefix $(ECO_SOURCE)/,$(TOP_FILES)),constraints/rfdac_top_func.sdc,$(ECO_TOP_SYNTH),,rfdac_channel,$(CHANNEL_LIB))
+
+# Find the top's changed cones
+# As the partition's, with the partition a cell whose pins end the cones.
+$(ECO_TOP)/patch.tcl: $(ECO_TOP_SYNTH)/rfdac_top.v $(TOP_SYNTH)/rfdac_top.v $(TOP_ROUTE)/rfdac_top.v \
+	$(CHANNEL_LIB) flow/eco/cones.py
+	mkdir -p $(@D)
+	python3 flow/eco/cones.py --released $(TOP_SYNTH)/rfdac_top.v \
+		--released-registers $(TOP_SYNTH)/registers.txt --patched $(ECO_TOP_SYNTH)/rfdac_top.v \
+		--patched-registers $(ECO_TOP_SYNTH)/registers.txt --layout $(TOP_ROUTE)/rfdac_top.v \
+		$(foreach lib,$(KIT_LIBS) $(CHANNEL_LIB),--lib $(lib)) --out $@ 2>&1 | tee $(ECO_TOP)/cones.log
+
+# Patch, place and route the top on the new views
+# The top's patch adds no register, so its chains stay as released.
+eco-patch-top: $(ECO_TOP_ROUTE)/rfdac_top.def
+
+$(ECO_TOP_EDIT)/rfdac_top.def: private TOP_CHANNEL_VIEWS = $(ECO_CHANNEL_VIEWS)
+$(ECO_TOP_EDIT)/rfdac_top.def: private TOP_LAYOUT_THREADS = $(ECO_THREADS)
+$(ECO_TOP_EDIT)/rfdac_top.def: $(ECO_TOP)/patch.tcl $(TOP_ROUTE)/rfdac_top.def $(TOP_PLACE)/scan_chains.txt \
+	$(ECO_CHANNEL_VIEWS)/rfdac_channel.lef $(ECO_CHANNEL_VIEWS)/rfdac_channel_ss.lib \
+	$(ECO_CHANNEL_VIEWS)/rfdac_channel_ff.lib flow/eco/top_patch.tcl flow/eco/edit.tcl flow/eco/settings.tcl \
+	$(TOP_SDCS) $(TOP_STAGE_SCRIPTS)
+	export FLOW_SPEF=$(TOP_ROUTE)/rfdac_top.spef FLOW_CHAINS=$(TOP_PLACE)/scan_chains.txt \
+		ECO_PATCH=$(ECO_TOP)/patch.tcl; \
+	$(call top_stage,flow/eco/top_patch.tcl,FLOW_DB=$(TOP_ROUTE)/rfdac_top.odb,$(ECO_TOP_EDIT))
+	cmp $(TOP_PLACE)/scan_chains.txt $(ECO_TOP_EDIT)/scan_chains.txt
+
+# Repair the top after the route
+# As the released post-route ECO, with every released cell held.
 $(ECO_TOP_ROUTE)/rfdac_top.def: private TOP_CHANNEL_VIEWS = $(ECO_CHANNEL_VIEWS)
 $(ECO_TOP_ROUTE)/rfdac_top.def: private TOP_LAYOUT_THREADS = $(ECO_THREADS)
-$(ECO_TOP_ROUTE)/rfdac_top.def: $(TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef \
-	$(ECO_CHANNEL_VIEWS)/rfdac_channel_ss.lib $(ECO_CHANNEL_VIEWS)/rfdac_channel_ff.lib flow/eco/top.tcl \
-	$(TOP_SDCS) $(TOP_STAGE_SCRIPTS)
-	export FLOW_SPEF=$(TOP_ROUTE)/rfdac_top.spef; \
-	$(call top_stage,flow/eco/top.tcl,FLOW_DB=$(TOP_ROUTE)/rfdac_top.odb,$(ECO_TOP_ROUTE))
-	cmp $(TOP_ROUTE)/rfdac_top.def $@
-	@echo "eco-time-top: the top's DEF is release 1.1's"
+$(ECO_TOP_ROUTE)/rfdac_top.def: $(ECO_TOP_EDIT)/rfdac_top.def flow/eco/top_repair.tcl flow/route/eco_steps.tcl
+	export FLOW_SPEF=$(ECO_TOP_EDIT)/rfdac_top.spef ECO_RELEASED_CELLS=$(ECO_TOP_EDIT)/released_cells.txt; \
+	$(call top_stage,flow/eco/top_repair.tcl,FLOW_DB=$(ECO_TOP_EDIT)/rfdac_top.odb,$(ECO_TOP_ROUTE))
+	cp $(ECO_TOP_EDIT)/scan_chains.txt $(ECO_TOP_ROUTE)/scan_chains.txt
 
-$(ECO_TOP_ROUTE)/rfdac_top.v: $(ECO_TOP_ROUTE)/rfdac_top.def ;
+$(ECO_TOP_ROUTE)/rfdac_top.v $(ECO_TOP_ROUTE)/scan_chains.txt: $(ECO_TOP_ROUTE)/rfdac_top.def ;
 
 # Start of the top's frozen check
 # Release 1.1's routed DEF, read into the database format that sign-off
@@ -1198,8 +1249,13 @@ $(ECO_TOP_ROUTE)/rfdac_top.gds: $(ECO_TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_ROU
 		-rd cell_gds='$(KIT_GDS)' -rd block_gds='$(ECO_CHANNEL_ROUTE)/rfdac_channel.gds' \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_TOP_ROUTE)/merge_gds.log
 
-# Draw the ECO partition with its new cells marked
-picture-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel_eco.svg
+# Draw the ECO levels with their new cells marked
+picture-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel_eco.svg $(ECO_TOP_ROUTE)/rfdac_top_eco.svg
+
+$(ECO_TOP_ROUTE)/rfdac_top_eco.svg: $(ECO_TOP_ROUTE)/rfdac_top.def $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef \
+	scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< $(foreach lef,$(KIT_LEFS) $(ECO_CHANNEL_VIEWS)/rfdac_channel.lef,--lef $(lef)) \
+		--mark 'eco_*' --title 'rfdac_top, release 1.4:' --out $@
 
 $(ECO_CHANNEL_ROUTE)/rfdac_channel_eco.svg: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS),--lef $(lef)) \
@@ -1221,7 +1277,7 @@ $(ECO)/designs/rfdac_top.json: designs/rfdac_top.json $(ECO_SOURCE)/patches.txt 
 # runs even after a failure, and the target fails if any did.
 .PHONY: signoff-eco-channel signoff-eco-top
 
-SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top check-eco atpg check-atpg check-models-eco
+SIGNOFF_ECO_STEPS := signoff-eco-channel signoff-eco-top eco-bench-negative check-eco atpg check-atpg check-models-eco
 
 signoff-eco:
 	@failed=""; \
@@ -1261,18 +1317,18 @@ handoff-eco: $(ECO_TOP_ROUTE)/rfdac_top.gds $(ECO_CHANNEL_ROUTE)/rfdac_channel.g
 		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
 	$(MAKE) --no-print-directory handoff-atpg
 
-# Release 1.2's ECO stage in CI
-# CI routes release 1.1 at both levels, so it builds release 1.2 from there
-# as make eco does, and holds the ECO's logs to the released route checks:
-# no router or antenna violation and no negative slack in any mode. The top
-# keeps release 1.1's route and is timed again on the new views. The ECO's
-# sign-off runs and checks run in make signoff-eco only.
+# The ECO stage in CI
+# CI routes release 1.1 at both levels, so it builds the ECO layouts from
+# there as make eco does, and holds the ECO's logs to the released route
+# checks: no router or antenna violation and no negative slack in any mode.
+# The ECO's sign-off runs and checks run in make signoff-eco only.
 .PHONY: ci-eco
 
 ci-eco: eco
 	python3 scripts/check_route.py --level rfdac_channel --log $(ECO_CHANNEL_EDIT)/channel.log \
 		--log $(ECO_CHANNEL_ROUTE)/repair.log
-	python3 scripts/check_route.py --level rfdac_top --log $(TOP_ROUTING)/route.log --log $(ECO_TOP_ROUTE)/top.log
+	python3 scripts/check_route.py --level rfdac_top --log $(ECO_TOP_EDIT)/top_patch.log \
+		--log $(ECO_TOP_ROUTE)/top_repair.log
 
 # Compare release 1.2's models with flat timing
 # The released comparison runs again on the same links as the hand-off:
@@ -1287,19 +1343,17 @@ check-models-eco: handoff-eco
 		TOP_CHANNEL_VIEWS=$(ECO_HANDOFF_INPUTS)/views \
 		-o $(STAMPS)/eco-top -o $(STAMPS)/eco-channel
 
-# Checks of release 1.2
+# Checks of the ECO layouts
 # The project's own checks run again on the ECO's layouts. A second make
 # runs each released rule on links in folders of their own, one for each
 # stage that the rule names, with the linked netlists and layouts held, so
-# that no layout rule runs there. The partition's files are the ECO's, with
-# its own chain file. The top's are its routed files, which are release
-# 1.1's, with release 1.1's chain file, since its netlist did not change.
-# Scan shift and the four-state simulation run on the routed netlists too,
-# and the proofs take the patched RTL. The released four-state and scan
-# capture rules read the RTL of the repository, so those two scripts are run
-# here with the patched RTL. Every check runs after another fails, and the
-# target fails if any did.
-.PHONY: check-eco check-eco-fourstate check-eco-scan-capture
+# that no layout rule runs there. Each level's files are the ECO's, with its
+# own chain file. Scan shift and the four-state simulation run on the routed
+# netlists too, and the proofs take the patched RTL. The released
+# four-state, scan capture and bridge proof rules read the RTL of the
+# repository, so those three scripts are run here with the patched RTL.
+# Every check runs after another fails, and the target fails if any did.
+.PHONY: check-eco check-eco-fourstate check-eco-scan-capture check-eco-bridge-mutant
 
 ECO_CHECKS              := $(ECO)/checks
 ECO_CHECK_INPUTS        := $(ECO_CHECKS)/inputs
@@ -1310,9 +1364,9 @@ ECO_CHECK_TOP_PLACE     := $(ECO_CHECK_INPUTS)/top_place
 ECO_CHECK_SYNTH         := $(ECO_CHECK_INPUTS)/channel_synth
 ECO_IR_CHANNEL_RUN      ?= $(BUILD)/signoff/rfdac_channel_eco
 ECO_IR_TOP_RUN          ?= $(BUILD)/signoff/rfdac_top_eco
-ECO_CHECK_RTL           := $(call design_files,designs/rfdac_channel.json)
+ECO_CHECK_RTL           := $(call design_files,designs/rfdac_top.json)
 ECO_CHECK_STEPS         := check-scan scan-description check-eco-scan-capture check-mbist check-eco-fourstate \
-	equivalence check-flat-timing check-ir
+	equivalence check-flat-timing check-ir check-eco-bridge-mutant
 ECO_CHECK_HELD          := $(addprefix $(ECO_CHECK_CHANNEL_ROUTE)/rfdac_channel.,def v) \
 	$(addprefix $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.,def v) $(ECO_CHECK_CHANNEL_PLACE)/scan_chains.txt \
 	$(addprefix $(ECO_CHECK_TOP_ROUTE)/rfdac_top.,def v) $(addprefix $(ECO_CHECK_TOP_PLACE)/rfdac_top.,def v) \
@@ -1339,11 +1393,11 @@ check-eco: $(ECO_CHANNEL_ROUTE)/rfdac_channel.def $(ECO_TOP_ROUTE)/rfdac_top.def
 	ln -s $(abspath $(ECO_CHANNEL_ROUTE)/repair.log) $(ECO_CHECK_CHANNEL_ROUTE)/eco.log
 	ln -s $(abspath $(addprefix $(ECO_CHANNEL_ROUTE)/,rfdac_channel.def scan_chains.txt)) $(ECO_CHECK_CHANNEL_PLACE)/
 	ln -s $(abspath $(addprefix $(ECO_TOP_ROUTE)/rfdac_top.,odb def v spef)) $(ECO_CHECK_TOP_ROUTE)/
-	ln -s $(abspath $(ECO_TOP_ROUTE)/top.log) $(ECO_CHECK_TOP_ROUTE)/eco.log
+	ln -s $(abspath $(ECO_TOP_ROUTE)/top_repair.log) $(ECO_CHECK_TOP_ROUTE)/eco.log
 	ln -s $(abspath $(ECO_TOP_ROUTE)/rfdac_top.def) $(ECO_CHECK_TOP_PLACE)/
 	$(call eco_check_logic,$(ECO_CHANNEL_ROUTE)/rfdac_channel.v,$(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v)
 	$(call eco_check_logic,$(ECO_TOP_ROUTE)/rfdac_top.v,$(ECO_CHECK_TOP_PLACE)/rfdac_top.v)
-	ln -s $(abspath $(TOP_PLACE)/scan_chains.txt $(TOP_PLACE)/power_sources.toml) $(ECO_CHECK_TOP_PLACE)/
+	ln -s $(abspath $(ECO_TOP_ROUTE)/scan_chains.txt $(TOP_PLACE)/power_sources.toml) $(ECO_CHECK_TOP_PLACE)/
 	ln -s $(abspath $(ECO_CHANNEL_SYNTH)/rfdac_channel.v $(ECO_CHANNEL_SYNTH)/stages) $(ECO_CHECK_SYNTH)/
 	@failed=""; \
 	for step in $(ECO_CHECK_STEPS); do \
@@ -1359,6 +1413,12 @@ check-eco-fourstate: $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v $(ECO_CHECK_TOP_
 		--channel-netlist $(ECO_CHECK_CHANNEL_PLACE)/rfdac_channel.v \
 		--top-netlist $(ECO_CHECK_TOP_PLACE)/rfdac_top.v \
 		$(foreach file,$(ECO_CHECK_RTL),--override $(file)=$(ECO_SOURCE)/$(file)) --out $(ECO_CHECKS)/fourstate
+
+# Prove top mutant 21 and the core reset's bound on the patched RTL
+check-eco-bridge-mutant: $(ECO_SOURCE)/patches.txt
+	rm -rf $(ECO_CHECKS)/bridge_mutant
+	python3 tests/formal/run_bridge_mutant.py --prover $(FORMAL_TOOL) --rtl $(ECO_SOURCE)/rtl \
+		--out $(ECO_CHECKS)/bridge_mutant
 
 # Simulate scan capture with the patched RTL's reset
 check-eco-scan-capture: $(ECO_CHECKS)/scan/scan_description.json

@@ -147,3 +147,25 @@
      .unary_i      (unary_i),
      .sign_i       (sign_i),
      .unary_q      (unary_q),
+--- a/rtl/rfdac_apb_regs.v
++++ b/rtl/rfdac_apb_regs.v
+@@ -57,13 +57,15 @@
+   assign req_wdata = pwdata;
+ 
+   // decode the setup phase, so that every output comes from a register
+-  // An access that meets the reset still ends, with an error, so that no
+-  // master waits on a bank in reset.
++  // In reset the bank answers every access cycle that is not already
++  // completing, with an error and no effect: a setup, and an access phase
++  // that was waiting on the core when the reset came, since an APB host that
++  // this reset does not clear holds its transfer until pready.
+   always @(posedge clk) begin
+     if (!rst_n) begin
+       prdata <= 32'd0;
+-      pready <= setup;
+-      pslverr <= setup;
++      pready <= psel & ~(penable & pready);
++      pslverr <= psel & ~(penable & pready);
+       cfg_word <= 12'd0;
+       cfg_target <= 4'd0;
+       cfg_auto <= 1'b0;

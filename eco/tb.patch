@@ -569,7 +569,142 @@
        differing = model_differs(0, seen_now, 0);
        if (differing != 0) begin
          model_mismatches = model_mismatches + 1;
-@@ -2110,7 +2147,9 @@
+@@ -1914,6 +1951,134 @@
+     end
+   endtask
+ 
++  // presetn alone under a waiting CFG_DATA access, with a host that presetn
++  // does not reset and that holds the transfer through it, as APB3 requires.
++  // For a read of channel 3's INFO and for a coefficient write, presetn falls
++  // in access cycle 1, 2, 3 and so on, as long as the access is still
++  // waiting there, and stays low for six pclk cycles. The transfer must end
++  // within five pclk edges of the fall, before presetn rises: with pslverr
++  // and prdata 0, or normally where its answer came within the three edges
++  // before the reset reaches the bank. STATUS then shows last_error at its
++  // reset value, and on the core side the write has landed whole or not at
++  // all and is not replayed later.
++  task test_reset_apb_held;
++    reg [31:0] value;
++    reg [31:0] old_value;
++    reg [31:0] written;
++    reg [31:0] later;
++    reg [11:0] word;
++    reg        write;
++    reg        sweeping;
++    reg        ended_okay;
++    reg        reset_trial;
++    integer    kind;
++    integer    trial;
++    integer    access_cycle;
++    integer    channel;
++    integer    edges;
++    integer    end_edge;
++    integer    landed;
++    integer    trials;
++    begin
++      power_up;
++      apb.hold_in_reset = 1'b1;
++      landed = 0;
++      trial = 0;
++      for (kind = 0; kind < 2; kind = kind + 1) begin
++        write = kind;
++        trials = 0;
++        sweeping = 1'b1;
++        for (access_cycle = 1; sweeping && access_cycle <= 16; access_cycle = access_cycle + 1) begin
++          channel = write ? (trial + 1) % 8 : 3;
++          word = write ? COEF_BASE + trial % 16 : CH_INFO;
++          if (write) begin
++            core_read(channel, word, old_value);
++            written = {16'h0, old_value[15:0] ^ 16'hA5C3 ^ trial[15:0]};
++          end else begin
++            old_value = 32'h0;
++            written = 32'h0;
++          end
++          set_cfg_addr(1'b0, channel, word);
++
++          // presetn falls inside the access cycle if the access still waits there
++          start_side_access(0.0, write, APB_CFG_DATA, written);
++          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
++          repeat (access_cycle - 1) @(negedge pclk);
++          #(2.0);
++          away_from_edges;
++          reset_trial = side_busy && apb_pready === 1'b0;
++          ended_okay = 1'b0;
++          if (!reset_trial) begin
++            note($sformatf("%0s: the access no longer waits in access cycle %0d", write ? "write" : "read",
++                           access_cycle));
++            sweeping = 1'b0;
++            wait (!side_busy);
++          end else begin
++            presetn = 1'b0;
++
++            // Count the pclk edges until the transfer ends; presetn rises after six cycles
++            end_edge = -1;
++            ended_okay = 1'b0;
++            for (edges = 1; edges <= 6; edges = edges + 1) begin
++              @(posedge pclk);
++              if (end_edge < 0 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
++                end_edge = edges;
++                ended_okay = apb_pslverr === 1'b0 && edges <= 3;
++                if (!ended_okay && (apb_pslverr !== 1'b1 || apb_prdata !== 32'h0))
++                  fault($sformatf("trial %0d: transfer ended at edge %0d with pslverr %b and prdata 0x%08h, expected 1 and 0",
++                                  trial, edges, apb_pslverr, apb_prdata));
++              end
++            end
++            @(negedge pclk);
++            presetn = 1'b1;
++            cfg_addr_known = 1'b1;
++            cfg_addr_value = 32'h0;
++            if (end_edge < 0 || end_edge > 5)
++              fault($sformatf("trial %0d: presetn in access cycle %0d: the transfer was still open %0d pclk edges after presetn fell",
++                              trial, access_cycle, 6));
++            else
++              note($sformatf("trial %0d: %0s, presetn in access cycle %0d, transfer ended %0s at pclk edge %0d after the fall",
++                             trial, write ? "write" : "read", access_cycle, ended_okay ? "normally" : "with pslverr",
++                             end_edge));
++            wait (!side_busy);
++            if (ended_okay ? side_status != OKAY : (side_status != SLVERR || side_rdata !== 32'h0))
++              fault($sformatf("trial %0d: the host saw status %0d and prdata 0x%08h", trial, side_status, side_rdata));
++            if (ended_okay && !write && side_rdata !== taps)
++              fault($sformatf("trial %0d: INFO read 0x%08h", trial, side_rdata));
++
++            // No effect in the bank: last_error and CFG_ADDR keep their reset values
++            wait_core_ready;
++            apb_read_expect(APB_STATUS, 32'h1, 32'h3, OKAY);
++            apb_read_expect(APB_CFG_ADDR, 32'h0, 32'hFFFF_FFFF, OKAY);
++            trials = trials + 1;
++            trial = trial + 1;
++          end
++
++          // On the core side the write landed whole or not at all, and it is not replayed
++          if (write) begin
++            core_read(channel, word, value);
++            if (value === written)
++              landed = landed + reset_trial;
++            else if (value !== old_value || !reset_trial || ended_okay)
++              fault($sformatf("trial %0d: reads 0x%08h, old 0x%08h, written 0x%08h", trial, value, old_value, written));
++            later = {16'h0, value[15:0] ^ 16'h0FF0};
++            core_write(channel, word, later);
++            #(300.0);
++            core_read_expect(channel, word, later, 32'hFFFF);
++            model.coef_shadow[channel][word - COEF_BASE] = later[15:0];
++          end else begin
++            core_read_expect(channel, CH_INFO, taps, 32'hFFFF_FFFF);
++          end
++        end
++        if (trials < 2)
++          fault($sformatf("%0s: presetn met a waiting access in only %0d access cycles", write ? "write" : "read", trials));
++      end
++      note($sformatf("%0d of the held writes landed in the core", landed));
++      apb.hold_in_reset = 1'b0;
++      core_cycles(60);
++    end
++  endtask
++
+   // Marker words in bank B, one per quarter and channel, kept outside the model
+   function [11:0] pattern_index(input integer k);
+     pattern_index = 1 + 299 * k;
+@@ -2110,7 +2275,9 @@
          core_expect_error(1'b1, k, CH_STATUS, 32'h0);
        end
        core_expect_error(1'b0, BROADCAST, CH_STATUS, 32'h0);
@@ -580,7 +715,7 @@
        core_expect_error(1'b1, 4'd3, 12'h100, 32'h0);
        core_expect_error(1'b0, 4'd3, 12'h7FF, 32'h0);
        apb_read_expect(APB_STATUS, 32'h3, 32'h7, OKAY);
-@@ -2422,6 +2461,122 @@
+@@ -2422,6 +2589,122 @@
      end
    endtask
  
@@ -703,15 +838,16 @@
    // March C- through the TAP, repeated runs, rejected starts, starts and resets around runs
    task test_mbist;
      integer first_boundary;
-@@ -2870,6 +3025,7 @@
+@@ -2870,6 +3153,8 @@
        "mbist":       selected = 6;
        "mbist_fault": selected = 7;
        "tap":         selected = 8;
 +      "mute":        selected = 9;
++      "reset_apb_held": selected = 10;
        default:       fault("unknown test name");
      endcase
      if (selected >= 0)
-@@ -2931,6 +3087,12 @@
+@@ -2931,6 +3216,18 @@
      run_done = 1'b1;
    end
  
@@ -721,10 +857,16 @@
 +    run_done = 1'b1;
 +  end
 +
++  initial begin : run_reset_apb_held
++    wait (selected == 10);
++    test_reset_apb_held;
++    run_done = 1'b1;
++  end
++
    // Stop a run that hangs
    initial begin : watchdog
      wait (selected >= 0);
-@@ -2939,6 +3101,7 @@
+@@ -2939,6 +3236,7 @@
        6:       watchdog_ns = 450000.0;
        7:       watchdog_ns = 300000.0;
        2:       watchdog_ns = 250000.0;
@@ -732,3 +874,50 @@
        default: watchdog_ns = 200000.0;
      endcase
      #(watchdog_ns);
+--- a/tb/rfdac_top_apb_master.v
++++ b/tb/rfdac_top_apb_master.v
+@@ -26,6 +26,7 @@
+   realtime return_time;
+   reg      start_now;
+   integer  unknown_count;
++  reg      hold_in_reset;
+ 
+   initial begin
+     paddr = 12'h0;
+@@ -38,13 +39,16 @@
+     return_time = -1.0;
+     start_now = 1'b0;
+     unknown_count = 0;
++    hold_in_reset = 1'b0;
+   end
+ 
+   // One transfer. It starts at once when called at the falling edge where the last one
+   // ended (or when start_now is set), else at the next falling edge, and it returns at
+   // the falling edge after the completing rising edge, so that accesses can run back to
+-  // back. Like any APB host, it abandons a transfer when presetn falls during it; a
+-  // transfer begun while presetn is low is carried on, to see how the bank answers.
++  // back. A host that presetn resets abandons a transfer when presetn falls during it;
++  // a transfer begun while presetn is low is carried on, to see how the bank answers.
++  // With hold_in_reset at 1 the master is a host that presetn does not reset: as
++  // APB3 requires, it holds every transfer unchanged until pready.
+   task access(input write, input [11:0] address, input [31:0] wdata,
+               output [31:0] rdata, output integer status, output integer wait_cycles);
+     reg done;
+@@ -66,7 +70,7 @@
+       wait_cycles = 0;
+       done = 1'b0;
+       #(sample_offset);
+-      if (!presetn && !began_in_reset) begin
++      if (!presetn && !began_in_reset && !hold_in_reset) begin
+         status = ABANDONED;
+         done = 1'b1;
+       end
+@@ -76,7 +80,7 @@
+       penable = 1'b1;
+       while (!done) begin
+         #(sample_offset);
+-        if (!presetn && !began_in_reset) begin
++        if (!presetn && !began_in_reset && !hold_in_reset) begin
+           status = ABANDONED;
+           done = 1'b1;
+         end else if (pready === 1'b1) begin

@@ -1,4 +1,4 @@
-# Top level sign-off, release 1.2
+# Top level sign-off, releases 1.2 and 1.4
 # The bump feed points come from the placed top's power grid.
 include = ["signoff/rfdac_top.limits.toml", "$build/rfdac_top/place/power_sources.toml"]
 design = "$build/eco/designs/rfdac_top.json"
@@ -8,10 +8,10 @@ patience = 3
 [vars]
 build = "build"
 
-# The top's own synthesis and layout are release 1.1's, merged with the
-# ECO partition's GDS.
+# The patched top's synthesis and the top's functional ECO on release 1.1's
+# routed top, merged with the ECO partition's GDS.
 [files]
-synth = "$build/rfdac_top/synth/rfdac_top.v"
+synth = "$build/eco/rfdac_top/synth/rfdac_top.v"
 def = "$build/eco/rfdac_top/eco/rfdac_top.def"
 gds = "$build/eco/rfdac_top/eco/rfdac_top.gds"
 
@@ -145,26 +145,33 @@ workload = "+test=workload +cases=$build/eco/source/tests/cases"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# Release 1.1's routed top, unchanged
-# The top's DEF is release 1.1's, copied byte for byte, and sign-off takes
-# no start that equals the final layout, nor the layout tool's own database,
-# whose schema is newer than its reader's. The start is release 1.1's routed
-# DEF read into the database format that sign-off reads
-# (scripts/def_to_odb.tcl), so every item is compared with release 1.1,
-# the wires and vias of every layer among them.
+# Functional ECO on release 1.1's routed top
+# Release 1.4 mends the APB bank's answer in reset by copying the new cones
+# of its pready and pslverr registers into release 1.1's routed top. The
+# netlist, its logic and the base layers change with the copied cones, so
+# they are not kept; M8 and M9, which no changed net uses, are. The start is
+# release 1.1's routed DEF read into the database format that sign-off reads
+# (scripts/def_to_odb.tcl), since sign-off takes neither a start that equals
+# the final layout nor the layout tool's own database, whose schema is newer
+# than its reader's.
 [frozen]
 start = "$build/eco/rfdac_top/start/rfdac_top.odb"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes only the partition; the top's own netlist and layout are release 1.1's"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+# The swept gates of the two registers' old cones, three hold buffers among
+# them, are the only removed cells (edit/removed_cells.txt of the ECO stage
+# lists them).
+except = ["_20414_", "_20415_", "_20418_", "_20419_", "_20469_", "_20470_", "_20471_", "hold3411", "hold4310",
+    "hold5368"]
+reason = "release 1.4 mends the APB bank's answer to an access that is waiting when presetn asserts, as a functional ECO on release 1.1's routed top; no released cell moves or changes size, the clock tree and every port, pin and edge stay, and only the gates of the two changed cones are added or swept"
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 9
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 10
 
 [[goal]]
 figure = "cells_resized"
@@ -176,4 +183,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 44

@@ -1,4 +1,9 @@
 # Top timing over the ECO partition
+# Not run by make: release 1.2's top stage timed release 1.1's routed top on
+# the ECO partition's views with it and copied the top unchanged, up to
+# commit 21ffc3d. Since release 1.4 the top has a functional ECO of its own
+# (flow/eco/top_patch.tcl and flow/eco/top_repair.tcl), which times it on
+# those views.
 
 source flow/top/load.tcl
 source flow/route/report.tcl

@@ -44,9 +44,9 @@ JOBS = {
 }
 
 
-def write_job(out, name, params, engine):
+def write_job(out, name, params, engine, rtl):
     mode, command, depth = engine
-    sources = [os.path.join(ROOT, "rtl", f) for f in RTL]
+    sources = [os.path.join(rtl, f) for f in RTL]
     mutant = os.path.join(out, "rfdac_cfg_bridge_m21.v")
     miter = os.path.join(HERE, "bridge_miter.sv")
     chparam = " ".join("-set %s %d" % (k, v) for k, v in params.items())
@@ -95,11 +95,18 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--prover", default="sby", help="the model checker's command (tools/tools.mk)")
     parser.add_argument("--jobs", type=int, default=3, help="jobs run side by side")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
+                        help="folder of the RTL files, such as a patched copy (default: the repository's rtl)")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
+    rtl = os.path.abspath(args.rtl)
+    missing = [f for f in RTL if not os.path.isfile(os.path.join(rtl, f))]
+    if missing:
+        sys.exit("formal: %s lacks %s" % (rtl, ", ".join(missing)))
+    print("formal: RTL from %s" % rtl, flush=True)
     os.makedirs(out, exist_ok=True)
     subprocess.run([sys.executable, os.path.join(HERE, "bridge_mutant.py"),
-                    os.path.join(ROOT, "rtl", "rfdac_cfg_bridge.v"),
+                    os.path.join(rtl, "rfdac_cfg_bridge.v"),
                     os.path.join(out, "rfdac_cfg_bridge_m21.v")], check=True)
 
     # Run the jobs, at most --jobs at a time
@@ -111,7 +118,7 @@ def main():
     while waiting or running:
         while waiting and len(running) < args.jobs:
             name = waiting.pop(0)
-            sby = write_job(out, name, JOBS[name][0], JOBS[name][3])
+            sby = write_job(out, name, JOBS[name][0], JOBS[name][3], rtl)
             log = open(os.path.join(out, name + ".log"), "w")
             proc = subprocess.Popen([args.prover, "-f", sby], cwd=out, stdout=log, stderr=subprocess.STDOUT,
                                     start_new_session=True)
