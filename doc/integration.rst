@@ -335,8 +335,8 @@ Resets
 The three resets are active low and asynchronous at their pins, and in func
 and mbist you can assert and release them at any time. Inside, each reset
 reaches every domain that it clears through a synchronizer of its own, with
-asynchronous assertion and synchronous release, and the TAP takes ``trst_n``
-directly.
+assertion and release both synchronous to its clock, so a domain needs its
+clock running to enter reset, and the TAP takes ``trst_n`` directly.
 ``core_rst_n`` passes to the partitions unsynchronized, and each partition
 synchronizes it itself. The pins have no timing budget. In func and mbist
 every path from a reset pin is bounded to one core period (904.2 ps), and in
@@ -365,8 +365,8 @@ the failure at two edges (job ``reset_2_pclk``).
      - Clears
      - Leaves unchanged
    * - ``core_rst_n``
-     - 128 ``core_clk`` cycles (115.7 ns), spanning at least three ``pclk``
-       rising edges
+     - 128 ``core_clk`` cycles (115.7 ns), three ``pclk`` rising edges and
+       four ``tck`` periods
      - the data path of every channel, the map (to identity), the delays (to
        0), the coefficients (to pass-through), the active bank (to A), the
        overload flags, the configuration master, the MBIST controller and its
@@ -375,14 +375,16 @@ the failure at two edges (job ``reset_2_pclk``).
      - the table contents, the APB registers, the TAP and its copy of the
        MBIST result
    * - ``presetn``
-     - 4 ``pclk`` cycles (40 ns)
+     - 4 ``pclk`` cycles (40 ns) and 4 ``core_clk`` cycles
      - the APB bank (CFG_ADDR and last_error to 0) and both halves of the
-       configuration bridge. An access that the core side had already taken
-       completes there, and its answer is dropped.
+       configuration bridge. A CFG_DATA access that is waiting ends with
+       ``pslverr``. An access that the core side had already taken completes
+       there, and its answer is dropped.
      - every core register, the tables, coefficients, map and delays, the
        MBIST controller and the TAP
    * - ``trst_n``
-     - 4 ``tck`` cycles (80 ns), with ``tck`` running
+     - 4 ``tck`` cycles (80 ns) and 4 ``core_clk`` cycles, with ``tck``
+       running
      - the TAP (Test-Logic-Reset, with IDCODE in the IR), its MBIST start
        request, ``pending`` and its copy of the result. It never starts
        MBIST.
@@ -1490,7 +1492,8 @@ run ``core_clk`` slower than 1,105.92 MHz, lengthen the wait in proportion.
    :header-rows: 1
    :widths: 56 24 20
 
-   * - Interval from the start's Update-DR edge
+   * - Interval from the rising ``tck`` edge that leaves the start's
+       Update-DR
      - Measured
      - Time
    * - until the controller accepts the start

@@ -47,18 +47,20 @@ Top ports
      - in
      - 1
      - asynchronous
-     - core reset, active low, at least 128 cycles and three ``pclk``
-       rising edges
+     - core reset, active low, at least 128 ``core_clk`` cycles, three
+       ``pclk`` rising edges and four ``tck`` periods
    * - ``presetn``
      - in
      - 1
      - asynchronous
-     - APB reset, active low, at least 4 ``pclk`` cycles
+     - APB reset, active low, at least 4 ``pclk`` cycles and 4 ``core_clk``
+       cycles
    * - ``trst_n``
      - in
      - 1
      - asynchronous
-     - TAP reset, active low, at least 4 ``tck`` cycles with ``tck`` running
+     - TAP reset, active low, at least 4 ``tck`` cycles and 4 ``core_clk``
+       cycles, with ``tck`` running
    * - ``smp_valid[7:0]``
      - in
      - 8
@@ -383,8 +385,9 @@ addresses. ``presetn`` leaves every one of these registers unchanged, and
    * - 0x008
      - MBIST_STATUS
      - R
-     - bit 0 done, bit 1 running, bit 2 rejected (a start was seen and not
-       accepted since the last accepted start). Reset 0.
+     - bit 0 done (cleared when a start is accepted), bit 1 running, bit 2
+       rejected (a start was seen and not accepted since the last accepted
+       start). Reset 0.
    * - 0x009
      - MBIST_FAIL_LO
      - R
@@ -594,10 +597,12 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The IR
 captures 0b0001, and Test-Logic-Reset selects IDCODE. The block has no pads,
-so there is no boundary-scan register. ``tap_tdo`` is 0 outside Shift-IR and
-Shift-DR. Entering Test-Logic-Reset through ``tap_tms`` resets the IR only,
-while ``trst_n`` also resets the start toggle, ``pending`` and the result copy.
-Data registers shift LSB first.
+so there is no boundary-scan register. IDCODE bits 11:1 are 0, because the
+block has no JEP106 manufacturer code, so the IDCODE does not meet IEEE 1149.1
+in that field. ``tap_tdo`` is 0 outside Shift-IR and Shift-DR. Entering
+Test-Logic-Reset through ``tap_tms`` resets the IR only, while ``trst_n`` also
+resets the start toggle, ``pending`` and the result copy. Data registers shift
+LSB first.
 
 .. list-table::
    :header-rows: 1
@@ -614,9 +619,10 @@ Data registers shift LSB first.
    * - 0b1000
      - MBIST_CTRL
      - 1
-     - captures 0. Update-DR with the bit at 1 toggles ``start_req``, clears
-       the result copy (done, rejected and fail bits 0) and sets
-       ``pending``. Update-DR with 0 does nothing.
+     - captures 0. Update-DR with the bit at 1 toggles ``start_req`` at the
+       rising ``tck`` edge that leaves Update-DR, clears the result copy
+       (done, rejected and fail bits 0) and sets ``pending``. Update-DR with
+       0 does nothing.
    * - 0b1001
      - MBIST_STATUS
      - 67
@@ -633,7 +639,7 @@ Data registers shift LSB first.
 
 To run MBIST you load MBIST_CTRL, shift a 1 and pass Update-DR, then load
 MBIST_STATUS and capture it until ``pending`` is 0. The core side sees the
-start three to four cycles after Update-DR. A run takes 2,568 core cycles from
+start three to four cycles after that edge. A run takes 2,568 core cycles from
 the edge that accepts the start (2.32 us, about 116 ``tck`` periods). Its
 result then crosses to ``tck`` and is shown after a window of four ``tck``
 cycles in which no core reset arrives, about seven ``tck`` periods after the
@@ -682,14 +688,18 @@ Resets at the ports
      - While its logic is in reset
      - First accepted
    * - samples
-     - dropped during ``core_rst_n``, codes and trim words 0
+     - dropped during ``core_rst_n``, codes and trim words 0. After
+       ``core_rst_n`` rises, the trim outputs stay 0 up to the seventh
+       ``core_clk`` edge and show the data path's words from the eighth.
      - the sample captured at the sixth ``core_clk`` edge after
        ``core_rst_n`` rises
    * - APB
-     - during ``presetn`` every access ends in its first access cycle with
-       ``pslverr`` and no effect. During ``core_rst_n`` CFG_DATA ends at once
-       with ``pslverr`` and nothing crosses, while ID, STATUS and CFG_ADDR
-       work normally.
+     - during ``presetn`` every access ends with ``pslverr``, ``apb_prdata``
+       0 and no effect. One that starts in the reset ends in its first access
+       cycle, and a CFG_DATA access that is waiting when the reset reaches
+       the APB half ends one ``pclk`` cycle after that. During ``core_rst_n``
+       CFG_DATA ends at once with ``pslverr`` and nothing crosses, while ID,
+       STATUS and CFG_ADDR work normally.
      - any register from the fifth ``pclk`` edge after ``presetn`` rises.
        CFG_DATA once STATUS bit 0 (core_ready) reads 1.
    * - TAP
@@ -710,9 +720,15 @@ Resets at the ports
      - registered inputs 0, fail bits 0
      - as the configuration port
 
-You must hold ``core_rst_n`` low for at least 128 ``core_clk`` cycles and
-across at least three rising edges of ``pclk``. The APB half of the bridge
-clears its request at the third ``pclk`` edge after ``core_rst_n`` falls. If
+You must hold ``core_rst_n`` low for at least 128 ``core_clk`` cycles, across
+at least three rising edges of ``pclk`` and for at least four ``tck``
+periods, ``presetn`` for at least 4 ``pclk`` cycles and 4 ``core_clk`` cycles,
+and ``trst_n`` for at least 4 ``tck`` cycles and 4 ``core_clk`` cycles, with
+``tck`` running. Each figure covers a clock that the reset must clear, so
+with a clock slower than its rated period the longest of them binds: with
+``tck`` at 20 MHz the four ``tck`` periods (200 ns) are longer than the 128
+core cycles (115.7 ns). The APB half of the bridge clears its request at the
+third ``pclk`` edge after ``core_rst_n`` falls. If
 the core half leaves reset before that edge, a CFG_DATA access that meets the
 reset, or the completed access before it, is carried out after the release,
 once or twice. A reset longer than three ``pclk`` periods spans three edges
@@ -764,8 +780,9 @@ Requests that meet
    * - a COEF write and APPLY
      - in order of arrival. APPLY copies the shadow set as it stands at its
        edge.
-   * - a STATUS write of 1 and a new overload registered at the edge at
-       which the write takes effect
+   * - a STATUS write of 1 and a flag set at the edge at which the write
+       takes effect (from a saturated ``u`` or clipped code registered one
+       edge earlier)
      - the flag stays 1, because setting wins over clearing
    * - STATUS cleared while the data path still overloads, or while samples
        have stopped after an overloading input
@@ -798,9 +815,14 @@ Requests that meet
    * - an APB access during ``presetn``
      - ends at once with ``pslverr``, no effect
    * - a CFG_DATA access waiting when ``presetn`` asserts
-     - abandoned at the APB. If the core side had taken it, it completes
-       there whole and its answer is dropped, otherwise it is dropped whole.
-       It is never replayed.
+     - ends with ``pslverr`` and ``apb_prdata`` 0 one ``pclk`` cycle after
+       the reset reaches the APB half, at the fourth or fifth rising edge of
+       ``pclk`` after ``presetn`` falls, unless its answer came before, and
+       has no effect in the bank (last_error keeps its reset value). A host
+       that holds the transfer through the reset, as APB3 requires of a host
+       that ``presetn`` does not reset, is therefore answered. If the core
+       side had taken the access, it completes there whole and its answer is
+       dropped, otherwise it is dropped whole. It is never replayed.
    * - CFG_DATA during ``core_rst_n``
      - ends at once with ``pslverr``, nothing crosses
    * - a CFG_DATA access waiting when ``core_rst_n`` asserts
@@ -836,5 +858,6 @@ Requests that meet
      - the TAP resets, the run goes on to its end, and its result is not
        taken by the TAP, which reads done 0, rejected 0 and pending 0 until
        the next start
-   * - ``bist_clear`` and a failing compare in the same cycle
+   * - a registered ``bist_clear`` and a fail bit set at the same edge (a
+       failing read registered one edge before the clear)
      - the clear wins. The controller never sends both.

@@ -715,9 +715,13 @@ rises is the first that captures samples.
    * - ``presetn``
      - ``pclk``, ``core_clk``
      - the APB bank (CFG_ADDR 0, last_error 0) and both halves of the bridge.
-       Every APB access during the reset ends at once with ``pslverr``. An
-       access that the core side had already taken is completed there and its
-       answer dropped, and one that had not is dropped whole.
+       Every APB access during the reset ends with ``pslverr``, ``apb_prdata``
+       0 and no effect, since in reset the bank answers every access cycle
+       that is not already completing. One that starts in the reset ends at
+       once, and a CFG_DATA access that is waiting when the reset reaches the
+       bank ends one ``pclk`` cycle later. An access that the core side had already taken
+       is completed there and its answer dropped, and one that had not is
+       dropped whole.
      - every core register, tables, coefficients, map, delays, MBIST, TAP
    * - ``trst_n``
      - the TAP directly, with its half of the result crossing, and
@@ -728,10 +732,11 @@ rises is the first that captures samples.
      - everything else in ``core_clk``, and ``pclk``. A run in progress goes on,
        and its result is not taken by the TAP.
 
-You must hold each reset for at least the minimum below. The minimum follows
-from the slowest clock that the reset must clear. A reset must hold until every
-copy of it has cleared its domain, so that both halves of every crossing are in
-reset together before either leaves it.
+You must hold each reset for at least the minimum below. The minimum counts
+every clock that the reset must clear in that clock's own cycles, so with a
+clock slower than its rated period the figure of that clock binds. A reset must
+hold until every copy of it has cleared its domain, so that both halves of
+every crossing are in reset together before either leaves it.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -746,17 +751,18 @@ reset together before either leaves it.
        the modulator history included, clears on a single edge, and the
        alignment latches in the high phase after it, so pipeline depth
        does not set the length.
-     - 128 core cycles (115.7 ns), spanning at least three ``pclk`` rising
-       edges (interface, section Resets at the ports). This covers two
-       ``tck`` and two ``pclk`` periods with their synchronizers' plain
-       flops (60 ns), and the full 80 ns with 35.7 ns to spare.
+     - at least 128 ``core_clk`` cycles, three ``pclk`` rising edges and four
+       ``tck`` periods (interface, section Resets at the ports). At the rated
+       clocks the 128 cycles (115.7 ns) bind and cover the 80 ns of ``tck``
+       with 35.7 ns to spare.
    * - ``presetn``
      - ``pclk`` 4 periods (40 ns), ``core_clk`` 4 cycles
-     - 4 ``pclk`` cycles (40 ns)
+     - at least 4 ``pclk`` cycles and 4 ``core_clk`` cycles
    * - ``trst_n``
      - the TAP's own flops at once, ``tck`` 4 periods (80 ns), ``core_clk`` 4
        cycles
-     - 4 ``tck`` cycles (80 ns), with ``tck`` running
+     - at least 4 ``tck`` cycles and 4 ``core_clk`` cycles, with ``tck``
+       running
 
 The benches apply each reset at its minimum length, alone and together, from a
 random start state, in mid-traffic and in each cycle of a transfer between
