@@ -228,3 +228,19 @@ given only once a run reaches global and detailed routing.
      - 0
      - 0
      - dies 13,034 and 160,164 um2
+   * - :doc:`r020_release14_apb_reset`
+     - both
+     - caf450e
+     - release 1.4: the APB bank answers in reset an access that waits on
+       the core side, as a functional ECO on release 1.1's routed top (9
+       cells added, 10 swept, none moved or resized); release 1.1 and the
+       ECO layouts from an empty build, SIGNOFF PASS of all four
+       configurations with the release bars, every project check passed;
+       2,226 patterns, test coverage 98.11% (block), 98.29% (partitions),
+       95.37% (top's own logic, missed: the TAP and 1,993 blocked)
+     - +38.6 (partition 1.1), +38.5 (1.2); 0 at the latches (top)
+     - 0, 0
+     - +25.3 (partition 1.1), +25.1 (1.2); +6.2 (top 1.1), +7.1 (top 1.4)
+     - 0
+     - 0
+     - dies 13,034 and 160,164 um2

@@ -46,28 +46,34 @@ netlist and layout stay as in release 1.1.
 
 The release's RTL, model and bench changes are the patches in `eco/`,
 applied by `make eco-source` to a copy, so `rtl/`, `model/` and `tb/` stay
-those of release 1.1. To build the releases from a clean checkout:
+those of release 1.1. Release 1.4's change to the top is in the same
+patches. From a clean checkout of this commit:
 
-- both: `make signoff` builds release 1.1, signs it off and runs its
-  checks, and then builds release 1.2 from its routed databases and signs
-  that off too;
+- both layouts: `make signoff` builds release 1.1, signs it off and runs
+  its checks, and then builds the ECO layouts, which are release 1.4's
+  (release 1.2's partition and release 1.4's top), from its routed
+  databases and signs them off too;
 - release 1.1 alone: the single stages below, `make signoff-channel
   signoff-top` for its sign-off runs and `make handoff` for its views;
-- release 1.2 alone, once release 1.1's layouts exist: `make eco`, then
-  `make signoff-eco` for both ECO sign-off runs, the project's checks on
-  the ECO layouts (`make check-eco`) and the models against flat timing
-  (`make check-models-eco`), and `make handoff-eco` for its views.
+- the ECO layouts alone, once release 1.1's exist: `make eco`, then `make
+  signoff-eco` for both ECO sign-off runs, the project's checks on the ECO
+  layouts (`make check-eco`), the patterns and the models against flat
+  timing (`make check-models-eco`), and `make handoff-eco` for their views.
 
-CI builds release 1.2's ECO stage from the release 1.1 layouts that it
-routes and holds it to the route checks (`make ci-eco`); the ECO's sign-off
-runs and checks are in `make signoff` only. CI runs its function checks
+Release 1.2 alone, with the top as released, builds from its commit
+10109b9.
+
+CI builds the ECO stage of both levels from the release 1.1 layouts that
+it routes and holds it to the route checks (`make ci-eco`); the ECO's
+sign-off runs and checks are in `make signoff` only. CI runs its function checks
 beside the routing and netlist checks and passed on f2e0bb2 in 31.0
 minutes (37.5 minutes on 694881f, with the run of r016 sharing the
 machine, 36 minutes on 8ec72ba beside the run of r017, and 40 minutes on 7f1dacd,
 with release 1.3's generator tests and the partition's patterns and their
 checks, beside the run of r018, 31 minutes on 059e89f alone, and 34
 minutes on 0c4072e, with the corrected generator, beside the run of r019,
-and 28 minutes on 10d5de9 alone).
+and 28 minutes on 10d5de9 alone, and 30 minutes on caf450e, with release
+1.4's top ECO and `make eco-bench-negative`, beside the run of r020).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
@@ -132,6 +138,36 @@ first patterns (r018, on 7f1dacd) overstated the coverage
 alignment entry closed as detected on a word that the faulty device never
 takes; r019 gives the correction.
 
+## Release 1.4
+
+Release 1.4 has the APB bank answer, in reset, a CFG_DATA access that is
+waiting on the core side, so that a host that `presetn` does not reset,
+which holds its transfer until `apb_pready` as APB3 requires, is answered.
+It is a functional ECO on release 1.1's routed top beside release 1.2's on
+the partition, with the stuck-at patterns for its layouts (run record r020
+gives the fault that it mends).
+
+| change from 1.3 | what it gives |
+|---|---|
+| in reset the bank answers every access cycle that is not already completing (`pready` and `pslverr` load `psel & ~(penable & pready)`) | a CFG_DATA access that is waiting when `presetn` reaches the bank ends with `pslverr` and `apb_prdata` 0 one `pclk` cycle later, at the fourth or fifth `pclk` edge after `presetn` falls, with no effect in the bank; the core side completes it whole or drops it whole and never replays it (interface, sections Resets at the ports and Requests that meet) |
+| top bench run `+test=reset_apb_held`: a host that `presetn` does not reset holds a CFG_DATA read and a write through `presetn` in each access cycle while they wait | passes on release 1.4; `make eco-bench-negative` runs it on release 1.1's bank, where it must fail on the open transfer (30 errors), in CI and in `make signoff` |
+| 9 cells added to the top, 10 swept from the old cones of the two registers, none moved or resized, 44 nets routed again (sign-off's frozen figures) | the top's clock tree, placement, ports, pins, outline and M8 and M9 wires as in release 1.1; hold +7.1 ps at FF (sign-off), setup +56.9 ps at flip-flops (flow) |
+| the stuck-at patterns generated again on the new top netlist | 2,226 patterns; test coverage 98.11% for the whole block, 98.29% for the partitions and 95.37% for the top's own logic, as in release 1.3; every pattern forced on the routed netlists and 32 shifted through the ports with no mismatch |
+
+The change, with its bench run, is in the patches of `eco/`, which `make
+eco-source` applies to a copy, so `rtl/`, `model/` and `tb/` stay those of
+release 1.1. `make eco` now synthesizes the patched top too, copies its
+changed cones into release 1.1's routed top (`flow/eco/top_patch.tcl`, with
+the edit steps that the partition's ECO shares in `flow/eco/edit.tcl`) and
+repairs it with every released cell held (`flow/eco/top_repair.tcl`).
+`flow/eco/top.tcl`, which timed the unchanged top on the ECO partition's
+views, is no longer run; it runs at commit 21ffc3d. Release 1.4 is commit
+caf450e. One `make signoff SIGNOFF_RUN_FLAGS=--release` in a clean clone of
+it, from an empty build folder, built release 1.1 and on it the ECO layouts
+of release 1.4 with their patterns, and signed off all four configurations
+(run record r020). Releases 1.2 and 1.3 still build from their commits
+(10109b9 and 914c876).
+
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
 
@@ -155,10 +191,10 @@ from a report, a review or a failing test, given in its commit message.
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | core clock at SS, partition | 904.2 ps | setup +38.6 ps, hold +25.3 ps, all modes and corners (sign-off) | 8a90f8f, r014 |
-| core clock at SS, top | 904.2 ps | setup 0 at the borrowing alignment latches, up to 154.4 ps borrowed and +212.0 ps on the paths from the latches (`make report-latches`); hold +6.2 ps (sign-off); +56.8 ps at flip-flops and ports (flow) | 8a90f8f, r014 |
-| flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; the 768 code registers within 10.0 ps of their mean | 8a90f8f, r014 |
+| core clock at SS, top | 904.2 ps | setup 0 at the borrowing alignment latches, up to 154.4 ps borrowed and +212.0 ps on the paths from the latches (`make report-latches`); hold +6.2 ps (sign-off); +56.8 ps at flip-flops and ports (flow); release 1.4 hold +7.1 ps (sign-off), +56.9 ps at flip-flops and ports (flow) | 8a90f8f, r014; caf450e, r020 |
+| flat timing across the levels | no negative slack, code registers within 30 ps | passes in every mode at SS and FF; the 768 code registers within 10.0 ps of their mean; release 1.4's layouts pass too | 8a90f8f, r014; caf450e, r020 |
 | `scan_en` in capture | 4 ns budget | at least +3,769.4 ps setup and +21.4 ps hold at every scan flop, clock gate and partition pin across the levels, slew 206.0 ps | 8a90f8f, r014 |
-| timing models against flat timing | at most 5 ps looser | at most 0.9 ps looser (partition view), 0.3 ps (top models), in every mode at SS and FF; release 1.2's models the same (0.94 and 0.32 ps) | 8a90f8f, r014; b1a0057, r016 |
+| timing models against flat timing | at most 5 ps looser | at most 0.9 ps looser (partition view), 0.3 ps (top models), in every mode at SS and FF; release 1.2's models the same (0.94 and 0.32 ps), and release 1.4's (0.9 and 0.3 ps) | 8a90f8f, r014; b1a0057, r016; caf450e, r020 |
 | hand-off SDCs against the project's | 1 ps at every port | 0.002 ps | 8a90f8f, r014 |
 | port-register skew, top | 45.2 ps (sign-off), 30 ps (specification) | 14.5 ps (sign-off) | 8a90f8f, r014 |
 | code pairs per cycle | at least 1.0 | 1.0 at both levels | 8a90f8f, r014 |
@@ -168,7 +204,7 @@ from a report, a review or a failing test, given in its commit message.
 | partition utilization | 63% | 63.0% as routed (floorplan check) | 8a90f8f, r014 |
 | channels between partitions | at most 10 um | 8.154 um | cb24749, r012 |
 | partition cells | about 33,500 (TAPS 1 to 4) | 33,230 at TAPS 4 (sign-off's count; synthesis counts 33,238) | 8a90f8f, r014 |
-| top cells | about 30,000 | 13,144 (sign-off's count), of them 4,096 alignment latches; nothing was added to reach a size | 8a90f8f, r014 |
+| top cells | about 30,000 | 13,144 (sign-off's count), of them 4,096 alignment latches, 13,126 in release 1.4's patched synthesis; nothing was added to reach a size | 8a90f8f, r014; caf450e, r020 |
 | SLVT share | at most 28% of cells | 1.8% partition, 13.0% top, of logic cells | cb24749, r012 |
 | scan chains | 4 per partition within 2%, 4 at the top none longer | partition 4 x 1,085; top 412 to 413 | 8a90f8f, r014 |
 | static IR drop, sign-off | 0.4% in a partition, 2.0% at the top | partition 0.166%; top 1.321% (worst rail) | 8a90f8f, r014 |
@@ -176,13 +212,14 @@ from a report, a review or a failing test, given in its commit message.
 | power (TT, workload) | none | partition 21.9 mW, top 184.7 mW with its eight partitions | 8a90f8f, r014 |
 | March C- through the TAP | passes on the final netlists | all 64 pass from the SVF file; a stuck bit fails its macro alone | 8a90f8f, r014 |
 | coverage | 90% of lines and branches | partition 100% and 100%; top 99.4% and 99.2%, no exclusions | cb24749, r012 |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved) | cb24749, r012 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; the releases rebuilt from an empty build folder by one `make signoff` with the same figures, the last time with release 1.3's patterns and checks | 8a90f8f, r014; 10109b9, r015; b1a0057, r016; 8ec72ba, r017; 914c876, r019 |
-| stuck-at test coverage, whole block | at least 98% | 98.11% (94.91% fault coverage; 97.96% over collapsed faults) | 914c876, r019 |
-| stuck-at test coverage, partitions | at least 98% | 98.29% over the eight, each 98.29% to 98.30% (95.26% fault coverage; 98.14% over collapsed faults) | 914c876, r019 |
-| stuck-at test coverage, top's own logic | at least 98% | 95.37% (89.73% fault coverage); missed, the TAP's 4,444 faults are not tested and 1,981 are blocked | 914c876, r019 |
-| stuck-at patterns on the routed netlists | no mismatch, masked bits aside | every pattern forced and 32 shifted through the ports: no mismatch | 914c876, r019 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 and 20 caught; top 29 and 20 (mutant 21 survives; the invariants that make it act as the design are proved), the same on release 1.4's RTL | cb24749, r012; caf450e, r020 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars, in release 1.1 and in release 1.2; the releases rebuilt from an empty build folder by one `make signoff` with the same figures, with release 1.3's patterns and checks; release 1.4 with release 1.1 from an empty build folder, both ECO configurations passing | 8a90f8f, r014; 10109b9, r015; b1a0057, r016; 8ec72ba, r017; 914c876, r019; caf450e, r020 |
+| stuck-at test coverage, whole block | at least 98% | 98.11% (94.91% fault coverage; 97.96% over collapsed faults), in release 1.3 and in release 1.4 | 914c876, r019; caf450e, r020 |
+| stuck-at test coverage, partitions | at least 98% | 98.29% over the eight, each 98.29% to 98.30% (95.26% fault coverage; 98.14% over collapsed faults), in release 1.3 and in release 1.4 | 914c876, r019; caf450e, r020 |
+| stuck-at test coverage, top's own logic | at least 98% | 95.37% (89.73% fault coverage) in release 1.3 and in release 1.4; missed, the TAP's 4,444 faults are not tested and 1,993 are blocked (1,981 in release 1.3) | 914c876, r019; caf450e, r020 |
+| stuck-at patterns on the routed netlists | no mismatch, masked bits aside | every pattern forced and 32 shifted through the ports: no mismatch, in release 1.3 and in release 1.4 | 914c876, r019; caf450e, r020 |
 | release 1.2 ECO | at most 332 cells added to the partition, none moved, the top's netlist unchanged | 120 added, 106 swept, none moved or resized (10109b9, r015); at the top every frozen item unchanged against release 1.1's routed layout, the wires of M1 to M9 among them, 0 cells added, removed, resized or moved and 0 nets rerouted (sign-off) | 10109b9, r015; 8ec72ba, r017 |
+| release 1.4 ECO | at most 9 cells added to the top and 10 removed, none moved or resized | 9 added, 10 swept, none moved or resized, 44 nets rerouted; placement, clock tree, ports, pins, pin order, outline and the M8 and M9 wires unchanged against release 1.1 (sign-off's frozen check) | caf450e, r020 |
 
 ## What stays open
 
@@ -204,22 +241,24 @@ integrator):
 - Sign-off refuses `--record` with `--release` in one run, so the figures
   that the release run compares were recorded by a `make signoff` of its
   own, from an empty build on the parent commit (r014).
-- CI runs release 1.2's ECO stage but not its sign-off runs or checks,
-  which `make signoff` runs.
-- The top's hold margin is +6.2 ps in sign-off, the thinnest over all
-  modes and corners (r014).
+- CI runs the ECO stage of both levels but not the ECO's sign-off runs or
+  checks, which `make signoff` runs.
+- The top's hold margin is +6.2 ps in sign-off in release 1.1 and +7.1 ps
+  in release 1.4, the thinnest over all modes and corners (r014, r020).
 - The stuck-at test coverage of the top's own logic is 95.37% against
-  98% (r019): `tck` stands still in every pattern, so the TAP's 4,444
+  98% (r019, and r020 in release 1.4): `tck` stands still in every pattern, so the TAP's 4,444
   faults stay undetected. Taking the TAP's flops into a chain with `tck` as
-  a capture clock raised it to 98.48% on a patched copy of the netlist; a
+  a capture clock raised it to 98.48% on a patched copy of release 1.2's
+  netlist; a
   fault-simulated TAP pattern through the test setup would do it without a
   design change, and the generator does not simulate one yet. The top's
   1,981 blocked faults (1.3%) mostly hold an alignment entry shut or act
   only in the shift; crediting a fault that holds several latches shut when
   the patterns see one of them at 0 and at 1 (`--shut-groups 1`, a study
   option) and a 16-flop test point at the entry gates take the top to
-  96.40%, and with the TAP's test point to 99.37%. The whole block meets
-  98% by 0.11 points.
+  96.40%, and with the TAP's test point to 99.37% (studies on release
+  1.2's netlists, r019). The whole block meets 98% by 0.11 points. In
+  release 1.4 the top keeps 95.37%, with 1,993 blocked faults (r020).
 - The stuck-at patterns include 89 reset patterns that hold `core_rst_n`
   or `presetn` low through a capture, under the tester's rule for resets in
   test mode; without them the partition's own run reaches 96.56% instead
@@ -256,7 +295,7 @@ The tools and which one runs each step are described in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, both levels from synthesis through routing, the post-route ECO and GDS, with the floorplan checks (the partition's utilization as routed among them) and the route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift and capture, four-state, equivalence, MBIST on the routed netlists, the top's placement check, the configuration path proofs, the hand-off views with their checks, and release 1.3's pattern generator: its tests and self-test, one partition's patterns and their simulation on the routed netlist |
+| `make ci` | the test command: model self-checks, both levels from synthesis through routing, the post-route ECO and GDS, with the floorplan checks (the partition's utilization as routed among them) and the route checks, `signoff run --early` on each placed level, `signoff run --only lock,design,bench,coverage,mutants` at both levels, scan shift and capture, four-state, equivalence, MBIST on the routed netlists, the top's placement check, the configuration path proofs, the hand-off views with their checks, the ECO layouts of both levels with their route checks and the held-access run on release 1.1's bank (`make eco-bench-negative`), and release 1.3's pattern generator: its tests and self-test, one partition's patterns and their simulation on the routed netlist |
 | `make signoff` | both levels to GDS, the whole sign-off run at the partition and then the top, and every check of the project's own, then release 1.2's ECO on those layouts with `make signoff-eco`; it runs outside CI |
 | `make route-channel route-top gds-channel gds-top` | clock trees, routing, the post-route ECO and GDS |
 | `make handoff` | the hand-off views in `build/handoff`, each read back and compared with the routed layout: the merged GDS, the LEF abstract, Liberty models at SS, TT and FF and models of the shift, capture and mbist modes at SS and FF (`make check-models` compares each with flat timing), netlists with and without physical cells, SPEF, the SDC of each mode, the code pin order, and the partition's views; `make check-handoff-negative` shows the checks failing on damaged copies |
@@ -268,10 +307,10 @@ The tools and which one runs each step are described in `tools/README.rst`.
 | `make check-scan check-fourstate equivalence` | the project's own simulations and proofs |
 | `make check-bridge-mutant` | the proofs on the configuration path: the invariants under which top mutant 21 acts as the design, and the core reset's bound of three `pclk` edges |
 | `make pictures pictures-routed` | layout pictures of the placed and routed levels |
-| `make atpg check-atpg` | release 1.3: the stuck-at patterns of the whole block in STIL with the fault report (`build/atpg/top`), and their checks on the routed netlists; `make atpg-partition check-atpg-partition` does the same for one partition through its own four chains, as CI does |
+| `make atpg check-atpg` | the stuck-at patterns of the ECO layouts (release 1.4's since caf450e, release 1.2's in release 1.3): the whole block in STIL with the fault report (`build/atpg/top`), and their checks on the routed netlists; `make atpg-partition check-atpg-partition` does the same for one partition through its own four chains, as CI does |
 | `make atpg-study` | a coverage study of the top's patterns on a patched copy of the circuit, with the test points that `ATPG_STUDY_PATCH` names and the generator options of `ATPG_STUDY_OPTIONS` (`--shut-groups 1`); its patterns are not the release's and no simulation checks them |
-| `make eco` | release 1.2: the functional ECO on release 1.1's routed partition, its views, and the top timed again on them with its GDS merged |
-| `make signoff-eco` | release 1.2: both ECO sign-off runs, the project's checks on the ECO layouts (`make check-eco`) and the models against flat timing (`make check-models-eco`, which builds `make handoff-eco` first) |
+| `make eco` | releases 1.2 and 1.4: the functional ECOs on release 1.1's routed partition and top, the partition's views, and the top timed on them with its GDS merged |
+| `make signoff-eco` | releases 1.2 to 1.4: both ECO sign-off runs, `make eco-bench-negative` (the held-access run on release 1.1's bank must fail), the project's checks on the ECO layouts (`make check-eco`), the stuck-at patterns and their checks, and the models against flat timing (`make check-models-eco`, which builds `make handoff-eco` first) |
 
 Build outputs go to `build/`. Nothing in it is committed.
 
