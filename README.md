@@ -60,8 +60,8 @@ patches. From a clean checkout of this commit:
   layouts (`make check-eco`), the patterns and the models against flat
   timing (`make check-models-eco`), and `make handoff-eco` for their views.
 
-Release 1.2 alone, with the top as released, builds from its commit
-10109b9.
+Release 1.2 alone, with the top as released, is built from its commit
+10109b9 (run record r015).
 
 CI builds the ECO stage of both levels from the release 1.1 layouts that
 it routes and holds it to the route checks (`make ci-eco`); the ECO's
@@ -165,8 +165,8 @@ views, is no longer run; it runs at commit 21ffc3d. Release 1.4 is commit
 caf450e. One `make signoff SIGNOFF_RUN_FLAGS=--release` in a clean clone of
 it, from an empty build folder, built release 1.1 and on it the ECO layouts
 of release 1.4 with their patterns, and signed off all four configurations
-(run record r020). Releases 1.2 and 1.3 still build from their commits
-(10109b9 and 914c876).
+(run record r020). Releases 1.2 and 1.3 are commits 10109b9 and 914c876
+(run records r015 and r019).
 
 Release 1.0 is commit cb24749 (run record r012) and still builds from
 that commit.
