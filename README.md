@@ -73,7 +73,8 @@ with release 1.3's generator tests and the partition's patterns and their
 checks, beside the run of r018, 31 minutes on 059e89f alone, and 34
 minutes on 0c4072e, with the corrected generator, beside the run of r019,
 and 28 minutes on 10d5de9 alone, and 30 minutes on caf450e, with release
-1.4's top ECO and `make eco-bench-negative`, beside the run of r020).
+1.4's top ECO and `make eco-bench-negative`, beside the run of r020, and 29
+minutes on 031b5c5 alone).
 
 On the layouts that `make eco` built from release 1.1's release build
 (scripts of 27bfe3a), both ECO configurations give, with the release bars,
